@@ -1,0 +1,275 @@
+=========================
+Albion-ADE specification
+=========================
+
+Albion-ADE estimates angle and Doppler for Wi-Fi sensing in the access point SoC. It takes channel state information (CSI) from the channel estimator, removes static clutter, keeps the last 32 snapshots in a corner-turn buffer, forms a 32-bin Doppler DFT per antenna and tone, forms 16 angle beams over three six-element subarrays, sums beam power over subarrays and tones into a Doppler-by-beam map, and streams cell-averaging CFAR detections. It is one flat block, ``albion_ade``, implemented in ASAP7 at 1.12 GHz. Ports and registers are specified in the interface document (:doc:`interface`).
+
+The figures in this document follow from the block owner's requirements and the architecture plan. Figures that rest on the kit's fake SRAM views, which exist only as typical-corner models, are estimates.
+
+Data flow
+=========
+
+A snapshot is 128 beats on the CSI stream, one 16-bit I/Q sample of one antenna per beat, in tone-major order: beat ``n = 8 * tone + antenna``, with tone 0 to 15 and antenna 0 to 7. A beat carries I in ``csi_tdata[15:0]`` and Q in ``csi_tdata[31:16]``, both two's complement, and ``csi_tlast`` marks beat 127.
+
+Ingest subtracts a clutter estimate from every sample, packs the eight antennas of one tone into a 256-bit word, and writes the word into the corner-turn buffer. The buffer holds 32 snapshot slots of 16 words. A new snapshot overwrites the oldest slot.
+
+A cube is the set of 32 complete snapshots present when the cube starts, taken in age order ``s = 0`` (oldest) to 31. For each tone ``t`` the lane array runs a Doppler pass D(t), which reads the buffer along slow time and writes 256 Doppler outputs into the Doppler store, and a beam pass B(t), which reads the Doppler store and sends 48 beam outputs to the power unit. The power unit sums beam power over subarrays and tones into the map. When the map of a cube is complete, CFAR reads it and sends detections on the detection stream.
+
+Clutter removal
+---------------
+
+The clutter register file holds one estimate for each antenna and tone at address ``8 * tone + antenna``. An estimate ``c`` is 24-bit two's complement I and Q with 8 fractional bits, so ``c = 256 * x`` for a steady sample ``x``. For each beat, with sample ``x`` and the stored estimate ``c`` of its antenna and tone:
+
+* the output is ``y = sat16(x - (c >>> 8))``;
+* the new estimate is ``c' = c + ((256 * x - c) >>> k)``, with ``k = clutter_shift`` (0 to 15).
+
+``>>>`` is an arithmetic right shift (rounding toward minus infinity) and ``sat16`` clamps to -32768 and 32767. I and Q are handled alike and apart. The estimate stays within the range of the samples that formed it, so 24 bits never overflow.
+
+While the clutter prime is armed, a snapshot loads ``c' = 256 * x`` and outputs ``y = 0`` for all 128 beats. The prime is armed by a core reset, by the ``clutter_clear`` command, and by every framing error, and it is disarmed when a primed snapshot commits. Arming takes effect at the first beat of the next snapshot. A framing error re-arms the prime because the beats of a misframed snapshot have already moved estimates of the wrong antennas, and only a full reload removes that residue.
+
+Word format
+-----------
+
+A corner-turn word holds one tone of one snapshot. Bits ``[32a+15:32a]`` are I and ``[32a+31:32a+16]`` are Q of antenna ``a``. The Doppler store uses the same layout for one bin, with antenna ``a`` in the same place.
+
+Cube start
+----------
+
+The sequencer starts a cube when all of the following hold in one cycle:
+
+* no cube is running, or the running cube's B(15) has issued its last command;
+* the core holds a configuration;
+* all 32 slots are valid;
+* ingest requests no corner-turn write in this cycle;
+* at least ``cube_hop`` snapshots have committed since the previous cube start (since the core reset, for the first cube).
+
+``cube_hop`` is a 6-bit setting. The values 0 and 1 both mean 1, and values above 32 mean 32. At the start the sequencer latches the slot of the oldest snapshot (the write pointer), the cube's settings (``doppler_shift``, ``beam_shift``, ``cfar_scale``) and the cube tag. The tag is the number of snapshots committed since the core reset, modulo 256, so the cube holds the committed snapshots ``tag - 32`` to ``tag - 1``. Configuration loaded later takes effect at the next cube start, except ``clutter_shift``, which ingest uses from the cycle after it is loaded.
+
+Pass schedule
+-------------
+
+The sequencer issues D(0), D(1), B(0), D(2), B(1), ..., D(15), B(14), B(15). Each pass is a series of groups, and each group gives every lane one output.
+
+In a Doppler pass the outputs are numbered ``o = 8 * k + a`` for bin ``k`` and antenna ``a``. Group ``g`` gives lane ``l`` output ``o = g * L + l`` (lanes with ``o >= 256`` are idle in the last group). A group has 32 issue steps ``s = 0 .. 31``. Step ``s`` reads the corner-turn word of tone ``t`` in slot ``(base + s) mod 32``, and each lane multiplies the sample of its antenna by ``W(k * s mod 32)``:
+
+    ``X[t][a][k] = round(sum over s of x_s[t][a] * W(k * s mod 32), doppler_shift)``
+
+In a beam pass the outputs of one bin are numbered ``o = 3 * b + u`` for beam ``b`` (0 to 15) and subarray ``u`` (0 to 2). For each bin ``k`` in turn, group ``g`` gives lane ``l`` output ``o = g * L + l`` (idle for ``o >= 48``). A group has 6 issue steps ``e = 0 .. 5``, and the lane multiplies antenna ``u + e`` of the Doppler word by ``W(2 * b * e mod 32)``:
+
+    ``Y[t][k][b][u] = round(sum over e of X[t][u + e][k] * W(2 * b * e mod 32), beam_shift)``
+
+The Doppler word of bin ``k`` is read from the store once, in the first step of the bin, and the broadcast stage holds it for the rest of the bin.
+
+Cube length
+-----------
+
+With ``L`` lanes, a cube takes
+
+    ``ceil(256 / L) * 32 * 16 + ceil(48 / L) * 6 * 32 * 16 + 15 * 16 + w``
+
+cycles from start to the last issue of B(15), where the term ``15 * 16`` is the wait of 16 cycles before each of B(0) to B(14) (see Pipeline and hazards) and ``w`` is the number of corner-turn writes during the cube. At ``L = 4`` this is 69,872 + ``w``. The next cube's D(0) follows B(15) directly when ``cube_hop`` is 1 and a snapshot has committed during the cube. At ``cube_hop`` = 1 and one beat every 7 cycles on the CSI stream, the interval between cube starts times ``L`` must not exceed 290,000.
+
+Each further snapshot that ``cube_hop`` asks for adds about one snapshot time (896 cycles at one beat per 7 cycles) to the interval, because the snapshot's last words can be written only behind the Doppler passes of the running cube.
+
+Arithmetic
+==========
+
+Coefficients
+------------
+
+``W(m) = exp(-j * 2 * pi * m / 32)`` for ``m = 0 .. 31``, as 12-bit two's complement I and Q at a scale of 2048:
+
+    ``W_I(m) = min(2047, round(2048 * cos(2 * pi * m / 32)))``
+    ``W_Q(m) = min(2047, round(-2048 * sin(2 * pi * m / 32)))``
+
+No entry falls on a half, so the rounding rule does not matter. The table is the same in every lane.
+
+Multiply and accumulate
+-----------------------
+
+A lane multiplies a 16-bit complex sample ``x`` by ``W``: ``p_I = x_I * W_I - x_Q * W_Q`` and ``p_Q = x_I * W_Q + x_Q * W_I``, exactly. It adds ``p`` into two 36-bit accumulators, cleared by the first step of a group. No sum of a group can overflow 36 bits (a Doppler sum is below 2^33).
+
+Rounding
+--------
+
+``round(v, n)`` for an accumulator value ``v`` and a shift ``n`` (0 to 31) is ``sat16((v + 2^(n-1)) >>> n)`` for ``n >= 1`` and ``sat16(v)`` for ``n = 0``, that is, round half up followed by saturation to -32768 and 32767. I and Q are rounded apart.
+
+Power
+-----
+
+For each bin and beam of tone ``t``, the beam power is ``Y_I^2 + Y_Q^2`` of each subarray (at most 2^31), summed over the three subarrays. The map holds ``M[k][b]``, the sum over the 16 tones of these sums, saturating at ``2^32 - 1``. Every term is non-negative, so saturating each partial sum gives the same result as saturating the total once. Tone 0 of a cube writes the map and later tones add to it.
+
+CFAR
+----
+
+CFAR reads the complete map of a cube. For the cell under test ``(k, b)`` the training cells are ``((k + i) mod 32, (b + j) mod 16)`` with ``|i| <= 2`` and ``|j| <= 2``, leaving out ``|i| <= 1`` and ``|j| <= 1``, which gives 16 cells in every position. Both axes wrap, because Doppler bins and the beams of a uniform array are both circular. With ``S`` the exact sum of the training cells (36 bits) and ``scale = cfar_scale`` (8-bit unsigned), the cell is a detection when
+
+    ``64 * M[k][b] > scale * S``
+
+that is, when the cell exceeds ``scale / 4`` times the mean of its training cells. The noise mean reported with a detection is ``N = S >> 4``.
+
+Detections leave in cell order, bin 0 to 31 and within a bin beam 0 to 15. The last detection of a cube has ``det_tlast`` set. A cube without detections sends one empty beat with ``det_tlast`` set. The detection word is given in the interface document.
+
+Units
+=====
+
+Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``.
+
+================== ===================== ==============================================================================
+unit               module                function
+================== ===================== ==============================================================================
+ingest             ade_ingest            CSI slave, skid buffer, framing check, clutter removal, word packing, corner-turn write requests, slot valid bits
+corner-turn        ade_corner_turn       four 256x128 macros as two banks, address and write registers at the pins, read staging with bank select (sliced)
+sequencer          ade_sequencer         cube start, pass order, read requests, lane commands, stalls, Doppler-store drain wait, B(0) hold, cube tag
+broadcast          ade_broadcast         command pipeline, source select, broadcast stage (sliced)
+lane               ade_lane              operand select, coefficient table, complex multiply, two 36-bit accumulators (sliced), rounding
+Han-Carlson adder  ade_hc_adder          the accumulators' adder
+Doppler store      ade_doppler_store     output word assembly, 64x256 macro, read staging
+power unit         ade_power             squares, subarray sums, map read-modify-write with saturation, the 256x64 map macro
+CFAR               ade_cfar              row buffers, training sums, threshold, detection words
+detection output   ade_det_out           four-entry FIFO and output register
+ring               ade_ring              ring node, shadow and committed registers, status view, on ``ring_clk``
+configuration      ade_cfg_sync          four-phase handshakes for configuration and status between ``ring_clk`` and ``clk``
+wrappers           ade_sram_*, ade_clock_gate, ade_sync, ade_reset_sync   SRAMs, ICG with test enable, two-flop synchronizer, reset synchronizer
+================== ===================== ==============================================================================
+
+Memories
+========
+
+The kit's fake SRAM views have their pins on one edge, on M4. Their Liberty views are typical only. The project supplies its own simulation models, because the kit's models OR new data into the old word on a write, and the register file's model does not have the pins of its LEF view.
+
+============================================== ====================== ========================================================================
+instance                                       macro                  address and word
+============================================== ====================== ========================================================================
+u_ingest.u_clutter                             fakeregfile_128x64     address ``8 * tone + antenna``; bits 23:0 I estimate, 47:24 Q estimate, 63:48 masked off
+u_corner_turn.u_ct_b0h0, _b0h1, _b1h0, _b1h1   fakeram_256x128        bank = slot bit 4, address = slot bits 3:0 and tone; half 0 holds word bits 127:0, half 1 bits 255:128
+u_doppler_store.u_doppler                      fakeram7_64x256        address = tone bit 0 and bin; one word per bin with all eight antennas
+u_power.u_map                                  fakeram_256x64         address = bin and beam bits 3:1; bits 31:0 even beam, 63:32 odd beam
+============================================== ====================== ========================================================================
+
+SRAM contents are unknown at reset and nothing is read before it is written. A 1RW macro never gets a read and a write in one cycle. Each macro has an address, control and write-data register at its pins, and its read data is registered once (the read staging) before use.
+
+Pipeline and hazards
+====================
+
+Broadcast latency
+-----------------
+
+The corner-turn address register, at the macro pins, is stage 0. The SRAM read is stage 1, the read staging register beside the macro pins stage 2, the broadcast stage stage 3, and the lane operand register, after the 8:1 antenna select, stage 4. The path is four cycles from the read address register to every lane's operand register. The requirements allow five, and the fifth is kept in reserve for a second broadcast level if placed timing needs it. A Doppler-store read reaches the broadcast stage with the same latency.
+
+Each read is issued with a lane command, which travels beside the data: stage 0 to 3 in the broadcast unit and stage 4 to 8 in the lane. In the lane, stage 5 holds the four products, stage 6 the real and imaginary sums, stage 7 the accumulators and stage 8 the rounded result.
+
+Snapshot write stall
+--------------------
+
+A corner-turn write has priority over a read. Ingest raises a write request one cycle before the write, and the sequencer issues nothing in that cycle. The empty step (command valid low) moves down the pipeline, so every lane holds its accumulators in the same cycle. No stall signal runs to the lanes. The stall applies to both kinds of pass, so it also stands between snapshot writes and beam passes, whose reads never touch the corner-turn.
+
+While a cube runs, a word of tone ``t`` of a new snapshot is written only after the cube's D(t) has issued its last read, because every slot belongs to the running cube. Until then ingest holds the word and stops accepting beats.
+
+Doppler store
+-------------
+
+The store is one 1RW macro. Doppler passes write it and beam passes read it, and the ping-pong halves let B(t) read half ``t mod 2`` while the last results of D(t+1) are still being written into the other half. The last store write of a Doppler pass happens 10 cycles after its last issue. The sequencer therefore issues the first step of a beam pass no earlier than 16 cycles after the last step of the Doppler pass before it, so that no read can meet a write, including when B(0) has been held for CFAR. A beam pass finishes its reads before the next Doppler pass writes the same half.
+
+Map and CFAR
+------------
+
+The power unit writes the map during beam passes. CFAR reads the finished map while the next cube runs D(0) and D(1). The sequencer holds the first step of a cube's B(0) until CFAR reports that it has read the whole previous map (``map_free``), so the wait happens before any beam result exists. The map port therefore never sees the power unit and CFAR together.
+
+Ingest
+======
+
+Beats are registered at the port and pass a two-entry skid buffer, so ``csi_tready`` comes from a register. Ingest counts beats from 0 to 127. A snapshot whose ``csi_tlast`` falls on a beat other than 127, or whose beat 127 lacks ``csi_tlast``, has a framing error. Its slot is marked invalid, the write pointer does not advance, the next snapshot rewrites that slot, the sticky error bit is set, the saturating 16-bit error count is incremented and the clutter prime is armed.
+
+After a core reset and after a framing error on a beat other than a ``csi_tlast`` beat, ingest discards beats up to and including the next ``csi_tlast``, so that counting restarts on a snapshot boundary. A discarded beat changes no estimate.
+
+A slot becomes invalid when the first word of a snapshot is written into it and valid when the snapshot's last word is written (the commit). A commit increments the write pointer and the commit count.
+
+Ingest hold
+-----------
+
+While a cube runs, its B(15) has started, all 32 slots are valid and ``cube_hop`` snapshots have committed since the cube started, ingest holds the first word of the next snapshot until the next cube starts. This keeps the engine from waiting for a snapshot in progress. The hold applies only while all slots are valid, so that after a framing error the replacement snapshot can be written and committed, and the hold then applies again.
+
+Back-pressure
+-------------
+
+Back-pressure travels from ``det_tready`` through the detection FIFO, CFAR, the B(0) hold, the lane array and ingest to ``csi_tready``. Nothing is dropped, and no wait depends on itself.
+
+Configuration and status
+========================
+
+Configuration is written over the ring into shadow registers on ``ring_clk``. A write of the commit bit copies the shadow registers and the command bits into the committed set, which stays stable while a four-phase handshake carries it to the core. The core loads it into its configuration register and from then on holds a configuration. The core starts no cube until it holds one.
+
+The ring keeps a flag, cleared by a ring reset and set by the first accepted commit. When the synchronized core-ready level rises and the flag is set, the ring sends the committed set again, with the command bits clear, so a core reset alone loses no setting. After a ring reset alone the flag is clear, nothing is sent, and the core keeps the settings it holds.
+
+A commit that arrives while a configuration transfer is active, or while a resend is waiting, is refused. Both register sets stay as they were and the node forwards the frame with the acknowledge flag clear, so software retries. A transfer stays active while the core is in reset.
+
+The ring side requests a status transfer whenever the status handshake is idle. The core copies its status into a holding register without reset when the request arrives, and the ring takes that copy into the status it shows when the acknowledge arrives. Status counts and sticky bits are kept in the core and cleared by a core reset or by the ``status_clear`` command.
+
+A four-phase handshake returns to idle when either side is reset. A side starts a new request only after it has seen the other side's acknowledge low.
+
+Clocks, modes and resets
+========================
+
+======== ========== ============================= ==================================================
+clock    port       period                        domain
+======== ========== ============================= ==================================================
+core     clk        0.892857 ns (1.12 GHz)        datapath, control, SRAMs, core side of the handshakes
+ring     ring_clk   10 ns, asynchronous to clk    ring node, shadow and committed registers, ring side of the handshakes
+======== ========== ============================= ==================================================
+
+There are two modes. In ``func`` the clocks run at the periods above. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is opened by its test enable.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side. Each passes a reset synchronizer of two asynchronously cleared flops followed by two plain flops on the same clock. Control registers reset synchronously from the last plain flop, so the reset reaches them all on one edge in assertion as in release. Datapath registers have no reset. ``test_mode`` bypasses both synchronizers.
+
+After ``rst_n`` falls, the core is in reset from the third rising ``clk`` edge. After ``rst_n`` rises, the core leaves reset at the fifth rising edge, and ``csi_tready`` can rise from then on. The ring side behaves alike on ``ring_clk``.
+
+Each reset must be held low for at least four ``ring_clk`` periods (40 ns, 45 ``clk`` periods). That covers the synchronizers and gives the core-ready level two full ``ring_clk`` periods low, so the ring's two-flop synchronizer sees it fall and rise.
+
+========================= ==================================================================================================
+reset                     effect
+========================= ==================================================================================================
+core reset alone          ``csi_tready`` and ``det_tvalid`` low; slots invalid, write pointer, commit count and tag zero; cube, CFAR and detection FIFO emptied; clutter prime armed and beats discarded through the next ``csi_tlast``; configuration and status counts cleared; core-ready low. The ring keeps its registers and resends the committed set when core-ready rises.
+ring reset alone          ``ring_out_valid`` low and arriving frames dropped; shadow and committed registers to their reset values; the resend flag and the shown status cleared; handshakes idle. The core keeps its configuration and goes on.
+both                      both of the above; the core holds no configuration until software commits again.
+========================= ==================================================================================================
+
+Test
+----
+
+Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. Each chain has one clock, is stitched by location, and ends on no synchronizer's first stage. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
+
+Floorplan and clocking
+======================
+
+Data flows west to east. The CSI pins and ingest are on the west edge, with the clutter register file flush with the south edge near them. The four corner-turn macros stand along the south edge as two mirrored pairs, each pair facing a 14 um channel. Channel A holds bits 127:0 of both banks and channel B bits 255:128, so the two read pins of a bit lie in one row, and its staging flop and bank select sit between them in bit order. The broadcast stage sits north of the bank, and the lanes stand side by side in the north band as bit-sliced columns, accumulator bit 0 nearest the broadcast stage. The Doppler store macro is east of the bank with its pins facing the lanes. The power unit, map macro, CFAR, detection output and ring node occupy the east end beside their pins. The detection stream and the ring are on the east edge, the scan and test pins on the south edge.
+
+A script places the sliced registers (corner-turn read staging, broadcast stage, lane accumulators) at computed sites in bit order before global placement and fixes them. Each must lie within 1 um of its site on the routed database.
+
+Signals use M1 to M7. One M7 track in three is kept clear of all metal across the block for the top level's radio-control routes. It is modeled as routing blockages on those tracks, written with the hand-off views, and the power grid's M7 shapes avoid them. M8 and M9 carry power only, with the block's supply pins on M9. Static IR drop is held within 2% per rail, with 4 mW for each 256x128 or 64x256 macro and 2 mW for each smaller one.
+
+Both clocks enter on the west edge. The SRAMs' clock pins hang on the register tree of ``clk``, not on a tree of their own, so the macros and the flops that they talk to are clocked together.
+
+Budgets
+=======
+
+======================================== ===============================================================================
+item                                     budget
+======================================== ===============================================================================
+setup at SS, 0.63 V, 100 C               892.9 ps less 27 ps uncertainty, with 5% derate on cells and nets
+hold at FF and SS                        8 ps uncertainty, 5% derate, 50 ps at every SRAM input
+SRAM access                              typical view, derated 10%
+CSI stream                               360 ps of the period outside the block, each way
+detection stream                         445 ps of the period outside the block, each way
+ring                                     4.5 ns each way
+threshold voltage                        LVT main library, SLVT under 28% of cells, RVT allowed
+throughput                               cube interval times ``L`` at most 290,000 cycles at ``cube_hop`` = 1
+======================================== ===============================================================================
+
+Verification
+============
+
+A bit-exact reference model in Python (``model/``) writes stimulus and expected results into ``tests/cases/``. The self-checking testbench (``tb/``) is written from this specification and checks every detection bit against the model's files, the AXI4-Stream rules on both streams, the ring protocol, and port behaviour during each reset. Assertions in the RTL check the fixed broadcast latency, the one-cycle stall, and that no 1RW macro sees a read and a write together.
