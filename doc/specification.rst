@@ -2,7 +2,7 @@
 Albion-ADE specification
 =========================
 
-Albion-ADE estimates angle and Doppler for Wi-Fi sensing in the access point SoC. It takes channel state information (CSI) from the channel estimator, removes static clutter, keeps the last 32 snapshots in a corner-turn buffer, forms a 32-bin Doppler DFT per antenna and tone, forms 16 angle beams over three six-element subarrays, sums beam power over subarrays and tones into a Doppler-by-beam map, and streams cell-averaging CFAR detections. It is one flat block, ``albion_ade``, implemented in ASAP7 at 1.12 GHz. Ports and registers are specified in the interface document (:doc:`interface`).
+Albion-ADE estimates angle and Doppler for Wi-Fi sensing in the access point SoC. It takes channel state information (CSI) from the channel estimator, removes static clutter, keeps the last 32 snapshots in a corner-turn buffer, forms a 32-bin Doppler DFT per antenna and tone, forms 16 angle beams over three six-element subarrays, sums beam power over subarrays and tones into a Doppler-by-beam map, and streams cell-averaging CFAR detections. It is one flat block, ``albion_ade``, implemented in ASAP7 at 1.12 GHz. Ports, registers and the outcome wherever requests meet are specified in the Albion-ADE interface document.
 
 The figures in this document follow from the block owner's requirements and the architecture plan. Figures that rest on the kit's fake SRAM views, which exist only as typical-corner models, are estimates.
 
@@ -25,7 +25,7 @@ The clutter register file holds one estimate for each antenna and tone at addres
 
 ``>>>`` is an arithmetic right shift (rounding toward minus infinity) and ``sat16`` clamps to -32768 and 32767. I and Q are handled alike and apart. The estimate stays within the range of the samples that formed it, so 24 bits never overflow.
 
-While the clutter prime is armed, a snapshot loads ``c' = 256 * x`` and outputs ``y = 0`` for all 128 beats. The prime is armed by a core reset, by the ``clutter_clear`` command, and by every framing error, and it is disarmed when a primed snapshot commits. Arming takes effect at the first beat of the next snapshot. A framing error re-arms the prime because the beats of a misframed snapshot have already moved estimates of the wrong antennas, and only a full reload removes that residue.
+While the clutter prime is armed, a snapshot loads ``c' = 256 * x`` and outputs ``y = 0`` for all 128 beats. The prime is armed by a core reset, by the ``clutter_clear`` command, and by every framing error. Arming takes effect at the first beat of the next snapshot. The prime is disarmed when a primed snapshot ends with ``csi_tlast`` on beat 127, which is the snapshot that then commits. The snapshot after it is not primed, even when its first beats are taken while the primed snapshot's last word still waits for its commit. A framing error re-arms the prime because the beats of a misframed snapshot have already moved estimates of the wrong antennas, and only a full reload removes that residue.
 
 Word format
 -----------
@@ -67,9 +67,9 @@ With ``L`` lanes, a cube takes
 
     ``ceil(256 / L) * 32 * 16 + ceil(48 / L) * 6 * 32 * 16 + 15 * 16 + w``
 
-cycles from start to the last issue of B(15), where the term ``15 * 16`` is the wait of 16 cycles before each of B(0) to B(14) (see Pipeline and hazards) and ``w`` is the number of corner-turn writes during the cube. At ``L = 4`` this is 69,872 + ``w``. The next cube's D(0) follows B(15) directly when ``cube_hop`` is 1 and a snapshot has committed during the cube. At ``cube_hop`` = 1 and one beat every 7 cycles on the CSI stream, the interval between cube starts times ``L`` must not exceed 290,000.
+cycles from its first issue up to and including the last issue of B(15). The term ``15 * 16`` is the 16 empty cycles before each of B(0) to B(14) (see Doppler store), and ``w`` is the number of corner-turn writes during the cube, each of which takes one issue cycle. At ``L = 4`` this is 69,872 + ``w``. The next cube's D(0) follows B(15) directly when ``cube_hop`` is 1 and a snapshot has committed during the cube. At ``cube_hop`` = 1 and one beat every 7 cycles on the CSI stream, the interval between cube starts times ``L`` must not exceed 290,000.
 
-Each further snapshot that ``cube_hop`` asks for adds about one snapshot time (896 cycles at one beat per 7 cycles) to the interval, because the snapshot's last words can be written only behind the Doppler passes of the running cube.
+Larger values of ``cube_hop`` lengthen the interval once the snapshots asked for no longer fit between the end of D(15) and the end of B(15). Each further snapshot then adds about one snapshot time (896 cycles at one beat per 7 cycles), because the first new snapshot can be written only behind the Doppler passes of the running cube. The estimates are in Sizes and margins.
 
 Arithmetic
 ==========
@@ -115,23 +115,26 @@ Units
 
 Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``.
 
-================== ===================== ==============================================================================
-unit               module                function
-================== ===================== ==============================================================================
-ingest             ade_ingest            CSI slave, skid buffer, framing check, clutter removal, word packing, corner-turn write requests, slot valid bits
-corner-turn        ade_corner_turn       four 256x128 macros as two banks, address and write registers at the pins, read staging with bank select (sliced)
-sequencer          ade_sequencer         cube start, pass order, read requests, lane commands, stalls, Doppler-store drain wait, B(0) hold, cube tag
-broadcast          ade_broadcast         command pipeline, source select, broadcast stage (sliced)
-lane               ade_lane              operand select, coefficient table, complex multiply, two 36-bit accumulators (sliced), rounding
-Han-Carlson adder  ade_hc_adder          the accumulators' adder
-Doppler store      ade_doppler_store     output word assembly, 64x256 macro, read staging
-power unit         ade_power             squares, subarray sums, map read-modify-write with saturation, the 256x64 map macro
-CFAR               ade_cfar              row buffers, training sums, threshold, detection words
-detection output   ade_det_out           four-entry FIFO and output register
-ring               ade_ring              ring node, shadow and committed registers, status view, on ``ring_clk``
-configuration      ade_cfg_sync          four-phase handshakes for configuration and status between ``ring_clk`` and ``clk``
-wrappers           ade_sram_*, ade_clock_gate, ade_sync, ade_reset_sync   SRAMs, ICG with test enable, two-flop synchronizer, reset synchronizer
-================== ===================== ==============================================================================
+================== ================= =================================================================================================================
+unit               module            function
+================== ================= =================================================================================================================
+ingest             ade_ingest        CSI slave, skid buffer, framing check, clutter removal, word packing, corner-turn write requests, slot valid bits
+corner-turn        ade_corner_turn   four 256x128 macros as two banks, address and write registers at the pins, read staging with bank select (sliced)
+sequencer          ade_sequencer     cube start, pass order, read requests, lane commands, stalls, Doppler-store drain wait, B(0) hold, cube tag
+broadcast          ade_broadcast     command pipeline, source select, broadcast stage (sliced)
+lane               ade_lane          operand select, coefficient table, complex multiply, two 36-bit accumulators (sliced), rounding
+Han-Carlson adder  ade_hc_adder      the accumulators' adder
+Doppler store      ade_doppler_store output word assembly, 64x256 macro, read staging
+power unit         ade_power         squares, subarray sums, map read-modify-write with saturation, the 256x64 map macro
+CFAR               ade_cfar          row buffers, training sums, threshold, detection words
+detection output   ade_det_out       four-entry FIFO and output register
+ring               ade_ring          ring node, shadow and committed registers, status view, on ``ring_clk``
+configuration      ade_cfg_sync      four-phase handshakes for configuration and status between ``ring_clk`` and ``clk``
+SRAM wrappers      ``ade_sram_*``    one per macro type, around the kit's macro
+clock gate         ade_clock_gate    the kit's ICG with test enable
+synchronizer       ade_sync          two-flop synchronizer
+reset synchronizer ade_reset_sync    two asynchronously cleared flops and two plain flops, test bypass
+================== ================= =================================================================================================================
 
 Memories
 ========
@@ -169,7 +172,9 @@ While a cube runs, a word of tone ``t`` of a new snapshot is written only after 
 Doppler store
 -------------
 
-The store is one 1RW macro. Doppler passes write it and beam passes read it, and the ping-pong halves let B(t) read half ``t mod 2`` while the last results of D(t+1) are still being written into the other half. The last store write of a Doppler pass happens 10 cycles after its last issue. The sequencer therefore issues the first step of a beam pass no earlier than 16 cycles after the last step of the Doppler pass before it, so that no read can meet a write, including when B(0) has been held for CFAR. A beam pass finishes its reads before the next Doppler pass writes the same half.
+The store is one 1RW macro. Doppler passes write it and beam passes read it. The ping-pong halves let D(t+1) write its results into half ``(t+1) mod 2`` while half ``t mod 2`` keeps the results of D(t) for B(t), which comes after D(t+1).
+
+The last store write of a Doppler pass happens 10 cycles after its last issue. When a beam pass follows a Doppler pass, the sequencer leaves the 16 cycles after the Doppler pass's last step empty and issues the first step of the beam pass in the cycle after them, so no read can meet a write. The wait runs alongside any B(0) hold for CFAR, and a held B(0) also starts no earlier, whenever ``map_free`` arrives. A beam pass issues its last read before the next Doppler pass issues its first step, and that pass writes nothing for 32 issue steps, so a beam read never meets the next pass's writes either.
 
 Map and CFAR
 ------------
@@ -200,11 +205,13 @@ Configuration and status
 
 Configuration is written over the ring into shadow registers on ``ring_clk``. A write of the commit bit copies the shadow registers and the command bits into the committed set, which stays stable while a four-phase handshake carries it to the core. The core loads it into its configuration register and from then on holds a configuration. The core starts no cube until it holds one.
 
-The ring keeps a flag, cleared by a ring reset and set by the first accepted commit. When the synchronized core-ready level rises and the flag is set, the ring sends the committed set again, with the command bits clear, so a core reset alone loses no setting. After a ring reset alone the flag is clear, nothing is sent, and the core keeps the settings it holds.
+Core-ready is a core register that is low while the core is in reset and is set when the core leaves reset. The ring reads it through a two-flop synchronizer. The ring keeps a flag, cleared by a ring reset and set by the first accepted commit. When the synchronized core-ready level rises and the flag is set, the ring sends the committed set again, with the command bits clear, so a core reset alone loses no setting. After a ring reset alone the flag is clear, nothing is sent, and the core keeps the settings it holds.
 
 A commit that arrives while a configuration transfer is active, or while a resend is waiting, is refused. Both register sets stay as they were and the node forwards the frame with the acknowledge flag clear, so software retries. A transfer stays active while the core is in reset.
 
-The ring side requests a status transfer whenever the status handshake is idle. The core copies its status into a holding register without reset when the request arrives, and the ring takes that copy into the status it shows when the acknowledge arrives. Status counts and sticky bits are kept in the core and cleared by a core reset or by the ``status_clear`` command.
+The committed set has no reset, like the status holding register. A ring reset drops the request at once, but the core can still be taking the set in the two ``clk`` cycles that its synchronizer lags, so the data must not change under it. This matters only when a transfer is pending while the core is in reset and the ring reset takes effect as the core leaves reset. The core then takes the complete committed set if the ring reset takes effect three or more ``clk`` cycles after the core leaves reset, and takes nothing if it takes effect three or more cycles before. Between those the order is free, and either outcome can occur. The core never takes reset values or a mixture of two sets.
+
+The ring side requests a status transfer whenever the status handshake is idle. The core copies its status into a holding register without reset when the request arrives, and the ring takes that copy into the status it shows when the acknowledge arrives. Status counts and sticky bits are kept in the core and cleared by a core reset or by the ``status_clear`` command. Status transfers follow one another while both sides are out of reset, and a status value that the ring shows is at most 16 ``ring_clk`` cycles old.
 
 A four-phase handshake returns to idle when either side is reset. A side starts a new request only after it has seen the other side's acknowledge low.
 
@@ -227,14 +234,14 @@ Resets
 
 After ``rst_n`` falls, the core is in reset from the third rising ``clk`` edge. After ``rst_n`` rises, the core leaves reset at the fifth rising edge, and ``csi_tready`` can rise from then on. The ring side behaves alike on ``ring_clk``.
 
-Each reset must be held low for at least four ``ring_clk`` periods (40 ns, 45 ``clk`` periods). That covers the synchronizers and gives the core-ready level two full ``ring_clk`` periods low, so the ring's two-flop synchronizer sees it fall and rise.
+Each reset must be held low for at least four ``ring_clk`` periods (40 ns, 45 ``clk`` periods). That covers the synchronizers and gives the core-ready level two full ``ring_clk`` periods low, so the ring's two-flop synchronizer sees it fall and rise. The length is derived in Sizes and margins, and the edge-by-edge sequence at the ports is given in the interface document (Where requests meet, Reset sequence).
 
 ========================= ==================================================================================================
 reset                     effect
 ========================= ==================================================================================================
 core reset alone          ``csi_tready`` and ``det_tvalid`` low; slots invalid, write pointer, commit count and tag zero; cube, CFAR and detection FIFO emptied; clutter prime armed and beats discarded through the next ``csi_tlast``; configuration and status counts cleared; core-ready low. The ring keeps its registers and resends the committed set when core-ready rises.
-ring reset alone          ``ring_out_valid`` low and arriving frames dropped; shadow and committed registers to their reset values; the resend flag and the shown status cleared; handshakes idle. The core keeps its configuration and goes on.
-both                      both of the above; the core holds no configuration until software commits again.
+ring reset alone          ``ring_out_valid`` low and arriving frames dropped; shadow registers to their reset values; the resend flag and the shown status cleared; handshakes idle. The committed set keeps its contents (see Configuration and status). The core keeps its configuration and goes on.
+both                      both of the above; the core holds no configuration until software commits again, except for a pending transfer as described in Configuration and status.
 ========================= ==================================================================================================
 
 Test
@@ -251,7 +258,7 @@ A script places the sliced registers (corner-turn read staging, broadcast stage,
 
 Signals use M1 to M7. One M7 track in three is kept clear of all metal across the block for the top level's radio-control routes. It is modeled as routing blockages on those tracks, written with the hand-off views, and the power grid's M7 shapes avoid them. M8 and M9 carry power only, with the block's supply pins on M9. Static IR drop is held within 2% per rail, with 4 mW for each 256x128 or 64x256 macro and 2 mW for each smaller one.
 
-Both clocks enter on the west edge. The SRAMs' clock pins hang on the register tree of ``clk``, not on a tree of their own, so the macros and the flops that they talk to are clocked together.
+``clk`` enters on the west edge with ``rst_n``, and ``ring_clk`` on the east edge with the other ring pins, beside the ring node. The SRAMs' clock pins hang on the register tree of ``clk``, not on a tree of their own, so the macros and the flops that they talk to are clocked together.
 
 Budgets
 =======
@@ -269,7 +276,130 @@ threshold voltage                        LVT main library, SLVT under 28% of cel
 throughput                               cube interval times ``L`` at most 290,000 cycles at ``cube_hop`` = 1
 ======================================== ===============================================================================
 
-Verification
-============
+Sizes and margins
+=================
 
-A bit-exact reference model in Python (``model/``) writes stimulus and expected results into ``tests/cases/``. The self-checking testbench (``tb/``) is written from this specification and checks every detection bit against the model's files, the AXI4-Stream rules on both streams, the ring protocol, and port behaviour during each reset. Assertions in the RTL check the fixed broadcast latency, the one-cycle stall, and that no 1RW macro sees a read and a write together.
+The figures below follow from the rules above. Cell area, stage delays and the CFAR time are estimates until synthesis and placement replace them, and every figure that rests on SRAM timing stays an estimate, because the kit's views are typical only.
+
+Memories
+--------
+
+============== ======================================== ==================== ============== =================
+instance       contents                                 macro                size (um)      area (um2)
+============== ======================================== ==================== ============== =================
+u_clutter      128 estimates of 2 x 24 bits             fakeregfile_128x64   8.36 x 33.6    280.9
+u_ct_* (four)  32 slots x 16 tones of 256 bits          fakeram_256x128      16.72 x 84     4 x 1,404.5
+u_doppler      2 halves x 32 bins of 256 bits           fakeram7_64x256      33.25 x 46.8   1,556.1
+u_map          32 bins x 16 beams of 32 bits            fakeram_256x64       16.72 x 42     702.2
+total                                                                                       8,157.2
+============== ======================================== ==================== ============== =================
+
+Outline
+-------
+
+Starting utilization counts synthesized cell area and macro area over core area, before scan, buffering and taps. With an estimated 5,800 um2 of cells (about 50,000 cells at L = 4), the core needs (8,157 + 5,800) / 0.53 = 26,334 um2. At 3:2 that is 198.7 x 132.5 um, taken as 199 x 133 um (26,467 um2, 52.7%). The cell area is an estimate until the first synthesis, and the outline is recomputed from that synthesis and fixed at RTL freeze.
+
+Every macro has its pins on one long edge. The corner-turn macros therefore stand 84 um tall, each mirrored pair with its pins facing its channel, and the bank is 4 x 16.72 + 2 x 14 = 94.9 um wide. That leaves a band of about 49 um above the bank for the broadcast stage and the lanes. The clutter register file, the bank and the Doppler store take at most 150 um of the 199 um south edge (8.36 + 94.9 + 46.8), which leaves the east end for the map macro and the logic beside the east pins.
+
+Cube length and throughput
+--------------------------
+
+The Cube length formula gives the issue cycles of each pass. The writes ``w`` depend on the source. For one that offers a beat every 7 cycles, the first new snapshot trails the Doppler passes and its 16 words are written during the cube. After D(15), snapshots follow every 896 cycles until B(15) starts, and the one in progress then still commits during B(15), because a snapshot is shorter than a beam pass at every lane count from 4 to 6. That gives an estimated ``w`` of 64 at L = 4 and 5 and 48 at L = 6. The workload run measures the real interval.
+
+=== ============= ========== ============ ===== ===== ========== ============== ====================
+L   Doppler pass  beam pass  issue steps  waits w     interval   interval x L   margin to 290,000
+=== ============= ========== ============ ===== ===== ========== ============== ====================
+4   2,048         2,304      69,632       240   64    69,936     279,744        10,256 (3.5%)
+5   1,664         1,920      57,344       240   64    57,648     288,240        1,760 (0.6%)
+6   1,376         1,536      46,592       240   48    46,880     281,280        8,720 (3.0%)
+=== ============= ========== ============ ===== ===== ========== ============== ====================
+
+L = 5 keeps the least margin, because neither 256 nor 48 is a multiple of 5 and the last group of every pass leaves lanes idle.
+
+At larger ``cube_hop`` the next cube waits for the last snapshot it needs. At L = 4 the first new snapshot commits about 65,260 cycles after the cube start, just after D(15), and the others follow every 896 cycles. The interval therefore stays near 69,940 cycles up to ``cube_hop`` = 6 and is about 73,300 cycles at ``cube_hop`` = 10 and 93,000 cycles at ``cube_hop`` = 32 (estimates).
+
+Broadcast path and ports at SS
+------------------------------
+
+Each ``clk`` cycle gives 892.9 - 27 = 865.9 ps at SS, and a 5% derate applies to every cell and net delay. The delays below are estimates made before placement.
+
+================ ================================================================================== ============ ========= =========
+cycle            path                                                                               estimate     derated   margin
+================ ================================================================================== ============ ========= =========
+stage 0 to 1     address and control registers at the macro pins into the SRAM                      short
+stage 1 to 2     SRAM access (218 ps typical, 240 ps with 10%) and bank select into read staging    330 ps       347 ps    519 ps
+stage 2 to 3     read staging in the channel to the broadcast stage north of the bank               250 ps       263 ps    603 ps
+stage 3 to 4     broadcast stage over M7 to every lane, 8:1 antenna select, operand register        400 ps       420 ps    446 ps
+accumulate       36-bit Han-Carlson add with clear                                                  430 ps       452 ps    414 ps
+================ ================================================================================== ============ ========= =========
+
+The broadcast cycle keeps the least margin of the path, because its routes lose a third of the M7 tracks to the reservation. If placed timing needs more, the reserve fifth cycle adds a second broadcast level. The Doppler-store wait still has six cycles in hand then: the last store write of a Doppler pass moves from 10 to 11 cycles after its last issue, and the first beam read reaches the macro 18 cycles after it.
+
+At the ports, the inside of the block keeps what the outside budget leaves of the 865.9 ps: 505.9 ps from the CSI pins to the port registers, and 420.9 ps from the output registers to the detection pins and from ``det_tready`` through one gate to the output register's load enable and the FIFO pop. The ring keeps 5,473 ps of its 10 ns period.
+
+Reset length
+------------
+
+================================================================================ =====================================================
+need                                                                             length
+================================================================================ =====================================================
+each reset synchronizer samples its input low clear of metastability             2 periods of its own clock (1.8 ns core, 20 ns ring)
+the ring sees core-ready low after a core reset, so that a resend follows        2 ``ring_clk`` periods (20 ns)
+the core's acknowledges fall and reach the ring before a ring reset ends         1 ``ring_clk`` period
+================================================================================ =====================================================
+
+Core-ready is low from the third ``clk`` edge after ``rst_n`` falls to the fifth after it rises, so it is low for about the reset length plus two ``clk`` periods. After a ring reset takes effect on the third ``ring_clk`` edge, the core drops its acknowledges within four ``clk`` cycles and the ring's synchronizers show them low two ``ring_clk`` edges later, well before the ring leaves reset on the fifth edge after the rise. The minimum of four ``ring_clk`` periods (40 ns, 45 ``clk`` periods) is twice the longest need, which covers one edge of synchronizer uncertainty at each end of the reset.
+
+CFAR time
+---------
+
+CFAR reads the map rows in the order 30, 31, 0 to 31, 0, 1 (288 word reads) and tests the 512 cells at one a cycle, which takes about 600 cycles per map (an estimate until CFAR is simulated). It runs while the next cube's D(0) and D(1) take 4,096, 3,328 and 2,752 cycles at L = 4, 5 and 6. With ``det_tready`` high, CFAR therefore reports ``map_free`` long before B(0) could start, and the B(0) hold acts only when the detection stream is held back.
+
+Verification plan
+=================
+
+A bit-exact reference model in Python (``model/``) writes stimulus and expected results into ``tests/cases/``. The self-checking testbench (``tb/``) is written from this specification and checks every detection bit against the model's files, the AXI4-Stream rules on both streams, the ring protocol, and port behaviour during each reset. Assertions in the RTL check the fixed broadcast latency, the one-cycle stall, and that no 1RW macro sees a read and a write together. They are active in every run, and they cover DR-11 together with the runs below. The review rows are listed in the Albion-ADE design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - run
+     - checks
+     - review rows
+   * - ``workload``
+     - A sustained stream at one beat per 7 cycles with ``cube_hop`` = 1 and ``det_tready`` high. It prints FIGURE cube_cycles and FIGURE lanes and records the activity for power.
+     - DR-1, DR-2, DR-8
+   * - ``random``
+     - Random data, random gaps on the CSI stream and random ``det_tready``, with new settings committed between cubes.
+     - DR-1
+   * - ``clutter``
+     - Clutter removal and update for ``clutter_shift`` 0 to 15, ``clutter_clear`` in mid-snapshot, and the prime after a reset.
+     - DR-12
+   * - ``config``
+     - Commits of new shifts and ``cfar_scale`` in mid-cube, checked against one set of settings per cube, ``clutter_shift`` from its load, and the command bits.
+     - DR-3
+   * - ``framing``
+     - Early and missing ``csi_tlast``, ``csi_tlast`` stuck high, and a framing error during B(15) with ``cube_hop`` met. The sticky bit and the count are read over the ring.
+     - DR-7, DR-9, DR-12
+   * - ``saturation``
+     - Full-scale input, so that Doppler and beam outputs saturate at shifts 0 and 31 and powers reach 2^32 - 1.
+     - none
+   * - ``hop32``
+     - ``cube_hop`` = 32 at line rate. No beat may be lost, and the interval is reported.
+     - DR-8
+   * - ``core_reset``
+     - A core reset alone in mid-snapshot, in mid-cube, while detections are being sent, and in each phase of a configuration transfer. The ports are checked during the reset, and a beat is offered in the first cycle after it.
+     - DR-5, DR-6, DR-13, DR-14
+   * - ``ring_reset``
+     - A ring reset alone in mid-cube and during transfers, power-up without a commit, and a frame offered on the first edge that is answered.
+     - DR-10, DR-14
+   * - ``min_reset``
+     - Each reset at its minimum length, alone and together, from a random state, started in each ``ring_clk`` cycle of a configuration transfer and of a status transfer.
+     - DR-5, DR-6, DR-10, DR-13, DR-14
+   * - ``backpressure``
+     - ``det_tready`` always high, random, and low for longer than D(0) and D(1), so that B(0) is held and released at varied times. The CSI stream is held back in turn.
+     - DR-1, DR-4, DR-11
+   * - ``ring``
+     - Frames for other nodes and acknowledged frames passed on unchanged, reads and writes of every register, read-only and unused addresses, a refused commit, and the STATUS bits.
+     - DR-13
