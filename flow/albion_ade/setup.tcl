@@ -1,0 +1,62 @@
+set design(top) albion_ade
+set design(netlist) [flow::env FLOW_NETLIST]
+set design(sdc) [flow::env FLOW_SDC]
+set design(build) [flow::env FLOW_BUILD]
+set design(platform) [flow::env PLATFORM_DIR]
+set design(threads) [flow::env FLOW_THREADS 4]
+
+# views
+set design(site) asap7sc7p5t
+set design(vts) {L R SL}
+set design(macros) {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256 fakeram_256x64}
+
+set design(lefs) [list $design(platform)/lef/asap7_tech_1x_201209.lef]
+foreach vt $design(vts) {
+  lappend design(lefs) $design(platform)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $design(macros) {
+  lappend design(lefs) $design(platform)/lef/$macro.lef
+}
+
+set design(libs) {}
+foreach vt $design(vts) {
+  set lib $design(platform)/lib/NLDM/asap7sc7p5t
+  lappend design(libs) \
+    ${lib}_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    ${lib}_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    ${lib}_OA_${vt}VT_SS_nldm_211120.lib.gz \
+    ${lib}_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+    ${lib}_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro $design(macros) {
+  lappend design(libs) $design(platform)/lib/NLDM/$macro.lib
+}
+
+# floorplan
+set design(utilization) 0.53
+set design(aspect) 1.5
+# The outline is fixed at RTL freeze by writing {width height} of the core
+# in um here. Until then it is sized from the netlist.
+set design(core_size) {}
+set design(core_margin) 2.16
+set design(keepout) 1.08
+set design(channel) 14.04
+set design(tap) TAPCELL_ASAP7_75t_L
+set design(tap_distance) 25
+set design(supplies) {VDD VSS}
+
+# M8 and M9 have no values in the platform's RC file. They get M7's sheet
+# resistance at their 40 nm minimum width, so that grid analysis can run.
+set design(upper_layer_rc) {M8 0.01 M9 0.01}
+
+# scan
+set design(scan_flops) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set design(scan_enable) scan_en
+set design(flops) DFF*
+set design(scan_exempt) {DFFASRHQN* u_core_reset.* DFFASRHQN* u_ring_reset.*}
+
+# placement
+set design(signal_layers) M2-M7
+set design(clock_layers) M4-M7
+set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set design(place_density) 0.62

@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+set row_height 0.27
+flow::init_sites
+
+set b0h0 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b0h0]
+set b1h0 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b1h0]
+set b0h1 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b0h1]
+set b1h1 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b1h1]
+set doppler [flow::find_macro fakeram7_64x256 u_doppler_store.u_doppler]
+
+# corner-turn read staging
+# Bit i of a half sits in its channel, in the row of rd_out[i] of both macros.
+set stages [flow::find_indexed {^u_corner_turn\.rd_stage\[([0-9]+)\](?:\$|$)}]
+if {[dict size $stages] != 256} {
+  flow::fail "found [dict size $stages] read staging flops, expected 256"
+}
+foreach {west east first} [list $b0h0 $b1h0 0 $b0h1 $b1h1 128] {
+  set channel_west [flow::um [[$west getBBox] xMax]]
+  set channel_east [flow::um [[$east getBBox] xMin]]
+  set center [expr {($channel_west + $channel_east) / 2}]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    set inst [dict get $stages [expr {$first + $bit}]]
+    set pin [[$east findITerm "rd_out\[$bit\]"] getBBox]
+    set y [flow::um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set width [flow::um [[$inst getMaster] getWidth]]
+    flow::place_on_site $inst [expr {$center - $width / 2}] $y
+  }
+}
+
+# broadcast stage
+# Column j holds bit j of every antenna (bits j, 32 + j, .. 224 + j), antenna
+# 0 at the bottom, so that each lane's 8:1 operand select reads one column.
+set words [flow::find_indexed {^u_broadcast\.bc_word\[([0-9]+)\](?:\$|$)}]
+if {[dict size $words] != 256} {
+  flow::fail "found [dict size $words] broadcast flops, expected 256"
+}
+set bank_west [flow::um [[$b0h0 getBBox] xMin]]
+set bank_east [flow::um [[$b1h1 getBBox] xMax]]
+set bank_top [flow::um [[$b0h0 getBBox] yMax]]
+set bank_center [expr {($bank_west + $bank_east) / 2}]
+set column_pitch 2.16
+set word_pitch [expr {2 * $row_height}]
+set broadcast_bottom [expr {$bank_top + $design(keepout) + $row_height}]
+for {set bit 0} {$bit < 256} {incr bit} {
+  set column [expr {$bit % 32}]
+  set antenna [expr {$bit / 32}]
+  set x [expr {$bank_center + ($column - 16) * $column_pitch}]
+  set y [expr {$broadcast_bottom + $antenna * $word_pitch}]
+  flow::place_on_site [dict get $words $bit] $x $y
+}
+set broadcast_top [expr {$broadcast_bottom + 8 * $word_pitch}]
+
+# lane accumulators
+# The lanes stand side by side in the north band, from the west edge to the
+# east side of the Doppler store. Each has an I and a Q column, bit 0 at the
+# bottom and two rows per bit.
+set accumulators [flow::find_indexed {^g_lane\[([0-9]+)\]\.u_lane\.acc_([iq])\[([0-9]+)\](?:\$|$)}]
+set lanes [expr {[dict size $accumulators] / 72}]
+if {$lanes == 0 || [dict size $accumulators] != 72 * $lanes} {
+  flow::fail "found [dict size $accumulators] accumulator flops, expected 72 for each lane"
+}
+set lanes_west [flow::um [[$block getCoreArea] xMin]]
+set lane_width [expr {([flow::um [[$doppler getBBox] xMax]] - $lanes_west) / $lanes}]
+set column_offset 3.24
+set bit_pitch [expr {2 * $row_height}]
+set lane_bottom [expr {$broadcast_top + $row_height}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set lane_center [expr {$lanes_west + ($lane + 0.5) * $lane_width}]
+  foreach part {i q} side {-1 1} {
+    set x [expr {$lane_center + $side * $column_offset}]
+    for {set bit 0} {$bit < 36} {incr bit} {
+      set y [expr {$lane_bottom + $bit * $bit_pitch}]
+      flow::place_on_site [dict get $accumulators $lane,$part,$bit] $x $y
+    }
+  }
+}
+puts [format "slices: 256 read staging, 256 broadcast and %d accumulator flops fixed, lanes %.1f um wide" \
+  [dict size $accumulators] $lane_width]

@@ -1,0 +1,429 @@
+# usage: make check-floorplan, or openroad -exit scripts/check_floorplan.tcl with
+# FLOW_FLOORPLAN_DEF, FLOW_PLACED_DEF and the variables that make exports
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/lib.tcl
+source $flow_dir/[flow::env FLOW_BLOCK]/setup.tcl
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "pass  $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL  $name: $detail"
+  }
+}
+
+proc near {a b tolerance} {
+  return [expr {abs($a - $b) <= $tolerance}]
+}
+
+foreach lef $design(lefs) {
+  read_lef $lef
+}
+read_def [flow::env FLOW_PLACED_DEF]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [flow::um [$core dx]]
+set core_height [flow::um [$core dy]]
+
+# outline
+set aspect [expr {$core_width / $core_height}]
+check aspect [near $aspect $design(aspect) 0.05] [format "core %.2f x %.2f um, %.3f against %.2f" \
+  $core_width $core_height $aspect $design(aspect)]
+
+# starting utilization, from the floorplan's own netlist without taps
+set macro_area 0
+set cell_area 0
+set handle [open [flow::env FLOW_FLOORPLAN_DEF]]
+set in_components 0
+while {[gets $handle line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      close $handle
+      flow::fail "floorplan DEF names an unknown master $master_name"
+    }
+    set area [expr {[flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+}
+close $handle
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+check utilization [near $utilization $design(utilization) 0.01] [format \
+  "cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core, target %.0f%%" \
+  $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $design(utilization)}]]
+
+# macros
+proc macro {master name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "*$name*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+proc edges {inst} {
+  set box [$inst getBBox]
+  return [list [flow::um [$box xMin]] [flow::um [$box yMin]] [flow::um [$box xMax]] [flow::um [$box yMax]]]
+}
+set names {
+  clutter fakeregfile_128x64 u_ingest.u_clutter MY
+  b0h0 fakeram_256x128 u_corner_turn.u_ct_b0h0 MY
+  b1h0 fakeram_256x128 u_corner_turn.u_ct_b1h0 R0
+  b0h1 fakeram_256x128 u_corner_turn.u_ct_b0h1 MY
+  b1h1 fakeram_256x128 u_corner_turn.u_ct_b1h1 R0
+  doppler fakeram7_64x256 u_doppler_store.u_doppler MX
+  map fakeram_256x64 u_power.u_map R0
+}
+set found 1
+foreach {key master name orient} $names {
+  set inst [macro $master $name]
+  if {$inst eq ""} {
+    check "macro $key" 0 "no $master named *$name*"
+    set found 0
+    continue
+  }
+  set macros($key) $inst
+  set box($key) [edges $inst]
+  check "orientation $key" [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], expected $orient"
+}
+
+if {$found} {
+  # Macros may sit up to one M4 pitch above their place, to put their pins on tracks.
+  set lift 0.048
+  set west [flow::um [$core xMin]]
+  set south [flow::um [$core yMin]]
+  set east [flow::um [$core xMax]]
+  lassign $box(clutter) x0 y0
+  check "place clutter" [expr {[near $x0 $west 0.001] && [near $y0 $south $lift]}] \
+    "lower left at $x0 $y0, flush with the south-west corner of the core"
+  set bank_ok 1
+  foreach key {b0h0 b1h0 b0h1 b1h1} {
+    if {![near [lindex $box($key) 1] $south $lift]} {
+      set bank_ok 0
+    }
+  }
+  set order [expr {[lindex $box(clutter) 2] < [lindex $box(b0h0) 0] && [lindex $box(b0h0) 2] < [lindex $box(b1h0) 0]
+                   && [lindex $box(b1h0) 2] <= [lindex $box(b0h1) 0] && [lindex $box(b0h1) 2] < [lindex $box(b1h1) 0]}]
+  check "place bank" [expr {$bank_ok && $order}] "four corner-turn macros on the south edge, west to east b0h0 b1h0 b0h1 b1h1"
+  foreach {label west_key east_key} {A b0h0 b1h0 B b0h1 b1h1} {
+    set width [expr {[lindex $box($east_key) 0] - [lindex $box($west_key) 2]}]
+    set level [near [lindex $box($west_key) 1] [lindex $box($east_key) 1] 0.001]
+    check "channel $label" [expr {[near $width $design(channel) 0.001] && $level}] \
+      [format "%.3f um between %s and %s, at one height: %s" $width $west_key $east_key [expr {$level ? "yes" : "no"}]]
+  }
+  set doppler_ok [expr {[lindex $box(doppler) 0] > [lindex $box(b1h1) 2]
+                        && [near [lindex $box(doppler) 3] [lindex $box(b1h1) 3] $lift]}]
+  check "place doppler" $doppler_ok "east of the bank with its top level with the bank's"
+  check "place map" [expr {[near [lindex $box(map) 2] $east 0.001] && [near [lindex $box(map) 1] $south $lift]}] \
+    "flush with the south-east corner of the core"
+
+  # keep-outs
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [$row getBBox]
+  }
+  foreach key [array names macros] {
+    set inst $macros($key)
+    set halo [$inst getHalo]
+    set margin [flow::dbu $design(keepout)]
+    if {$halo eq "NULL"} {
+      check "keep-out $key" 0 "no halo"
+      continue
+    }
+    set wide [expr {[$halo xMin] >= $margin && [$halo yMin] >= $margin && [$halo xMax] >= $margin && [$halo yMax] >= $margin}]
+    set outer [$inst getBBox]
+    set x1 [expr {[$outer xMin] - [$halo xMin]}]
+    set y1 [expr {[$outer yMin] - [$halo yMin]}]
+    set x2 [expr {[$outer xMax] + [$halo xMax]}]
+    set y2 [expr {[$outer yMax] + [$halo yMax]}]
+    set inside 0
+    foreach row $rows {
+      if {[$row xMin] < $x2 && $x1 < [$row xMax] && [$row yMin] < $y2 && $y1 < [$row yMax]} {
+        incr inside
+      }
+    }
+    check "keep-out $key" [expr {$wide && $inside == 0}] "halo of at least $design(keepout) um, $inside rows inside it"
+  }
+}
+
+# pins
+set sides {
+  west {clk ring_clk rst_n csi_*}
+  east {det_* ring_rst_n ring_in_* ring_out_*}
+  south {scan_en test_mode scan_in* scan_out*}
+}
+set wrong {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  foreach {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set pin_box [$bterm getBBox]
+  if {[$pin_box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$pin_box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$pin_box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$pin_box yMax] == [$die yMax]} {
+    set side north
+  } else {
+    set side none
+  }
+  incr counted
+  if {$expected eq "" || $side ne $expected} {
+    lappend wrong "$name on $side, expected [expr {$expected eq {} ? {no side} : $expected}]"
+  }
+}
+check "pin sides" [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : "$counted signal pins on their edges"}]
+
+# supplies and layers
+set supply_layers {}
+foreach net_name $design(supplies) {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    lappend supply_layers none
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lappend supply_layers [[$shape getTechLayer] getName]
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+check "supply pins" [expr {$supply_layers eq "M9"}] "on $supply_layers"
+
+set top_signal [lindex [split $design(signal_layers) -] 1]
+set top_clock [lindex [split $design(clock_layers) -] 1]
+set top_level [[$tech findLayer M7] getRoutingLevel]
+check "routing layers" [expr {[[$tech findLayer $top_signal] getRoutingLevel] <= $top_level
+                              && [[$tech findLayer $top_clock] getRoutingLevel] <= $top_level}] \
+  "signals $design(signal_layers), clocks $design(clock_layers)"
+
+set high_signal 0
+set high_power {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        set layer [$shape getTechLayer]
+        if {![$shape isVia] && [$layer getRoutingLevel] > $top_level && [$net getSigType] ni {POWER GROUND}} {
+          lappend high_power [$net getName]
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    foreach shape [[$net getWire] getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_signal
+      }
+    }
+  }
+}
+check "upper layers" [expr {$high_signal == 0 && [llength $high_power] == 0}] \
+  "$high_signal signal shapes and [llength [lsort -unique $high_power]] non-supply special nets above M7"
+
+# M7 reservation
+set m7 [$tech findLayer M7]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set half [expr {[$m7 getWidth] / 2}]
+set reserved {}
+set index 0
+foreach x $tracks {
+  if {$index % 3 == 0} {
+    lappend reserved $x
+  }
+  incr index
+}
+set blocked [dict create]
+foreach obstruction [$block getObstructions] {
+  set shape [$obstruction getBBox]
+  if {[$shape getTechLayer] ne $m7} {
+    continue
+  }
+  if {[$shape yMin] <= [$die yMin] && [$shape yMax] >= [$die yMax]} {
+    dict set blocked [expr {([$shape xMin] + [$shape xMax]) / 2}] [list [$shape xMin] [$shape xMax]]
+  }
+}
+set missing 0
+foreach x $reserved {
+  if {![dict exists $blocked $x] || [dict get $blocked $x] ne [list [expr {$x - $half}] [expr {$x + $half}]]} {
+    incr missing
+  }
+}
+check "M7 blockages" [expr {$missing == 0 && [llength $reserved] > 0}] \
+  "[llength $reserved] reserved tracks, one in three, $missing without a full-height blockage"
+
+set spacing [$m7 getSpacing]
+set close 0
+foreach net [$block getNets] {
+  set shapes {}
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+          lappend shapes [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    foreach shape [[$net getWire] getShapes] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+        lappend shapes [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  foreach span $shapes {
+    lassign $span left right
+    foreach x $reserved {
+      if {$left < $x + $half + $spacing && $x - $half - $spacing < $right} {
+        incr close
+      }
+    }
+  }
+}
+check "M7 reservation kept" [expr {$close == 0}] "$close M7 shapes on or beside a reserved track"
+
+# scan
+set plain {}
+set stray_async {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match $design(flops) $master]} {
+    set allowed 0
+    foreach {master_pattern name_pattern} $design(scan_exempt) {
+      if {[string match $master_pattern $master] && [string match $name_pattern $name]} {
+        set allowed 1
+      }
+    }
+    if {!$allowed} {
+      lappend plain $name
+    }
+  } elseif {[string match SDF* $master]} {
+    lappend scan_flops $inst
+  }
+}
+check "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops outside the reset synchronizers"
+
+# drivers are traced back through buffers and inverters
+proc source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return $inst
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return none
+    }
+    set net $input
+  }
+  return none
+}
+
+set enables 0
+set self_loops 0
+set next [dict create]
+foreach inst $scan_flops {
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable ne "NULL" && [source_of $enable] eq "port $design(scan_enable)"} {
+    incr enables
+  }
+  set shift [[$inst findITerm SI] getNet]
+  if {$shift eq "NULL"} {
+    continue
+  }
+  set from [source_of $shift]
+  if {$from eq $inst} {
+    incr self_loops
+  } else {
+    dict set next $from $inst
+  }
+}
+check "scan enables" [expr {$enables == [llength $scan_flops]}] \
+  "$enables of [llength $scan_flops] SE pins driven from $design(scan_enable)"
+
+if {$self_loops == [llength $scan_flops]} {
+  puts "note  scan chains: not stitched yet, every SI is on its own QN; chains not checked"
+} else {
+  set chained 0
+  set chains 0
+  set broken {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+      continue
+    }
+    incr chains
+    set current "port [$bterm getName]"
+    set length 0
+    while {[dict exists $next $current]} {
+      set current [dict get $next $current]
+      incr length
+    }
+    set end none
+    if {$current ne "port [$bterm getName]"} {
+      foreach bout [$block getBTerms] {
+        if {[$bout getName] eq "scan_out\[$chain\]" && [source_of [$bout getNet]] eq $current} {
+          set end ok
+        }
+      }
+    }
+    if {$end ne "ok"} {
+      lappend broken $chain
+    }
+    incr chained $length
+  }
+  check "scan chains" [expr {[llength $broken] == 0 && $chained == [llength $scan_flops]}] \
+    "$chains chains hold $chained of [llength $scan_flops] scan flops, broken: [expr {[llength $broken] ? $broken : {none}}]"
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
