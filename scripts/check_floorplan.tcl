@@ -162,8 +162,8 @@ if {$found} {
 
 # pins
 set sides {
-  west {clk ring_clk rst_n csi_*}
-  east {det_* ring_rst_n ring_in_* ring_out_*}
+  west {clk rst_n csi_*}
+  east {det_* ring_clk ring_rst_n ring_in_* ring_out_*}
   south {scan_en test_mode scan_in* scan_out*}
 }
 set wrong {}

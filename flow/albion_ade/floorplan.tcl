@@ -91,7 +91,7 @@ set east_from [expr {$margin + $map_height + $design(keepout) + 2}]
 set south_from [expr {$margin + $bank_east}]
 set south_to [expr {$margin + $core_width - $map_width}]
 
-set_io_pin_constraint -pin_names [get_ports {clk ring_clk rst_n csi_*}] -region left:$west_from-$top
-set_io_pin_constraint -pin_names [get_ports {det_* ring_rst_n ring_in_* ring_out_*}] -region right:$east_from-$top
+set_io_pin_constraint -pin_names [get_ports {clk rst_n csi_*}] -region left:$west_from-$top
+set_io_pin_constraint -pin_names [get_ports {det_* ring_clk ring_rst_n ring_in_* ring_out_*}] -region right:$east_from-$top
 set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}] -region bottom:$south_from-$south_to
 place_pins -hor_layers M4 -ver_layers M5
