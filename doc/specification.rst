@@ -25,7 +25,7 @@ The clutter register file holds one estimate for each antenna and tone at addres
 
 ``>>>`` is an arithmetic right shift (rounding toward minus infinity) and ``sat16`` clamps to -32768 and 32767. I and Q are handled alike and apart. The estimate stays within the range of the samples that formed it, so 24 bits never overflow.
 
-While the clutter prime is armed, a snapshot loads ``c' = 256 * x`` and outputs ``y = 0`` for all 128 beats. The prime is armed by a core reset, by the ``clutter_clear`` command, and by every framing error. Arming takes effect at the first beat of the next snapshot. The prime is disarmed when a primed snapshot ends with ``csi_tlast`` on beat 127, which is the snapshot that then commits. The snapshot after it is not primed, even when its first beats are taken while the primed snapshot's last word still waits for its commit. A framing error re-arms the prime because the beats of a misframed snapshot have already moved estimates of the wrong antennas, and only a full reload removes that residue.
+While the clutter prime is armed, a snapshot loads ``c' = 256 * x`` and outputs ``y = 0`` for all 128 beats. The prime is armed by a core reset, by the ``clutter_clear`` command, and by every framing error. Arming takes effect at the first beat of the next snapshot. The prime is disarmed when a primed snapshot ends with ``csi_tlast`` on beat 127, which is the snapshot that then commits. A ``clutter_clear`` that arrives in the cycle of that disarm leaves the prime armed for the next snapshot. The snapshot after it is not primed, even when its first beats are taken while the primed snapshot's last word still waits for its commit. A framing error re-arms the prime because the beats of a misframed snapshot have already moved estimates of the wrong antennas, and only a full reload removes that residue.
 
 Word format
 -----------
@@ -40,10 +40,10 @@ The sequencer starts a cube when all of the following hold in one cycle:
 * no cube is running, or the running cube's B(15) has issued its last command;
 * the core holds a configuration;
 * all 32 slots are valid;
-* ingest requests no corner-turn write in this cycle;
+* ingest requests no corner-turn write in this cycle, and no snapshot commits in it;
 * at least ``cube_hop`` snapshots have committed since the previous cube start (since the core reset, for the first cube).
 
-``cube_hop`` is a 6-bit setting. The values 0 and 1 both mean 1, and values above 32 mean 32. At the start the sequencer latches the slot of the oldest snapshot (the write pointer), the cube's settings (``doppler_shift``, ``beam_shift``, ``cfar_scale``) and the cube tag. The tag is the number of snapshots committed since the core reset, modulo 256, so the cube holds the committed snapshots ``tag - 32`` to ``tag - 1``. Configuration loaded later takes effect at the next cube start, except ``clutter_shift``, which ingest uses from the cycle after it is loaded.
+``cube_hop`` is a 6-bit setting. The values 0 and 1 both mean 1, and values above 32 mean 32. The sequencer registers the limited value, so a new ``cube_hop`` counts from the cycle after it is loaded. Because no cube starts in a commit cycle, the write pointer, the tag and the count of commits always describe the same snapshots. At the start the sequencer latches the slot of the oldest snapshot (the write pointer), the cube's settings (``doppler_shift``, ``beam_shift``, ``cfar_scale``) and the cube tag. The tag is the number of snapshots committed since the core reset, modulo 256, so the cube holds the committed snapshots ``tag - 32`` to ``tag - 1``. Configuration loaded later takes effect at the next cube start, except ``clutter_shift``, which ingest uses from the cycle after it is loaded.
 
 Pass schedule
 -------------
@@ -184,7 +184,7 @@ The power unit writes the map during beam passes. CFAR reads the finished map wh
 Ingest
 ======
 
-Beats are registered at the port and pass a two-entry skid buffer, so ``csi_tready`` comes from a register. Ingest counts beats from 0 to 127. A snapshot whose ``csi_tlast`` falls on a beat other than 127, or whose beat 127 lacks ``csi_tlast``, has a framing error. Its slot is marked invalid, the write pointer does not advance, the next snapshot rewrites that slot, the sticky error bit is set, the saturating 16-bit error count is incremented and the clutter prime is armed.
+Beats are registered at the port and pass a two-entry skid buffer, so ``csi_tready`` comes from a register. Ingest counts beats from 0 to 127. A snapshot whose ``csi_tlast`` falls on a beat other than 127, or whose beat 127 lacks ``csi_tlast``, has a framing error. Its slot stays invalid (it became invalid with the snapshot's first word), words completed before the error are still written into it, a word completed by a beat 127 without ``csi_tlast`` is dropped, the write pointer does not advance, the next snapshot rewrites that slot, the sticky error bit is set, the saturating 16-bit error count is incremented and the clutter prime is armed.
 
 After a core reset and after a framing error on a beat other than a ``csi_tlast`` beat, ingest discards beats up to and including the next ``csi_tlast``, so that counting restarts on a snapshot boundary. A discarded beat changes no estimate.
 
