@@ -83,3 +83,53 @@ clean-layout:
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
+
+# project checks that sign-off does not make
+include tools/hooks/sim.mk
+
+CHECKS = $(LAYOUT)/checks
+CHECK_DEF ?= $(LAYOUT)/final.def
+CHECK_SPEF ?= $(LAYOUT)/finish/$(BLOCK).spef
+CHECK_SITES ?= $(LAYOUT)/place/slices.tsv
+SCAN_NETLIST ?= $(LAYOUT)/final.v
+SCAN_CHAINS ?= $(LAYOUT)/stitch/chains.tsv
+
+# $(call check_layout,SCRIPT,LOG) runs a check script and shows its verdicts
+check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
+  status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(2); exit $$status
+
+.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan
+checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan
+
+check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
+	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
+	$(call simulate,reset_x_tb,$(CHECKS)/reset_x/rtl.f,$(CHECKS)/reset_x/rtl.log)
+	grep '^reset-x: pass' $(CHECKS)/reset_x/rtl.log
+	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/netlist.f tb/reset_x_tb.sv $(SYNTH_NETLIST)
+	$(call simulate_netlist,reset_x_tb,$(CHECKS)/reset_x/netlist.f,$(CHECKS)/reset_x/netlist.log)
+	grep '^reset-x: pass' $(CHECKS)/reset_x/netlist.log
+
+check-vt: $(CHECK_DEF)
+	python3 scripts/check_vt.py $<
+
+check-slices: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< CHECK_SITES=$(CHECK_SITES) \
+	  $(call check_layout,scripts/check_slices.tcl,$(CHECKS)/slices.log)
+
+check-m7: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< $(call check_layout,scripts/check_m7.tcl,$(CHECKS)/m7.log)
+
+check-clocks: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=ss \
+	  $(call check_layout,scripts/check_clocks.tcl,$(CHECKS)/clocks_ss.log)
+	CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=ff \
+	  $(call check_layout,scripts/check_clocks.tcl,$(CHECKS)/clocks_ff.log)
+
+check-scan: $(SCAN_NETLIST) tb/scan_shift_tb.sv
+	python3 scripts/sim_inputs.py $(CHECKS)/scan/netlist.f tb/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call simulate_netlist,scan_shift_tb,$(CHECKS)/scan/netlist.f,$(CHECKS)/scan/netlist.log)
+	grep '^scan: chain' $(CHECKS)/scan/netlist.log
+	grep '^scan: pass' $(CHECKS)/scan/netlist.log

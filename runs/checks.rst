@@ -1,0 +1,99 @@
+======================
+Checks beside sign-off
+======================
+
+Six checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST`` and ``SCAN_CHAINS`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement.
+
+================= ====================================================== =====================================================================
+target            input                                                  rule
+================= ====================================================== =====================================================================
+check-reset-x     RTL and ``synth/albion_ade.v``, four-state simulation  ``csi_tready``, ``det_tvalid``, ``det_tlast`` and ``ring_out_valid`` never X or Z after each reset has acted
+check-vt          DEF or netlist                                         SLVT cells under 28% of standard cells
+check-slices      DEF and ``place/slices.tsv``                           every sliced register within 1 um of its scripted site
+check-m7          DEF                                                    a full-height blockage on every third M7 track, and no metal within M7 spacing of one
+check-clocks      DEF after the clock tree, at SS and at FF              skew at most 89 ps and insertion delay at most 300 ps on both clocks
+check-scan        routed netlist and ``stitch/chains.tsv``               every chain shifts a pattern through its full length, inverted where its length is odd
+================= ====================================================== =====================================================================
+
+Method
+======
+
+The reset check starts both domains from all X, with no random start state and every input at an idle value (``det_tready`` high, the others low). Both resets fall together at 25 ns, are held for the minimum of 40 ns and released, and the run ends at 300 ns. Each domain's outputs are sampled on every falling edge of its own clock from the third rising edge after its reset falls. The data outputs are not checked, because the specification leaves them undefined in reset.
+
+The netlist runs use the kit's cell models without timing. The kit models the RVT cells only, so the netlist copy points its LVT and SLVT instances at the RVT models, which have the same functions. On a small stitched test block, one chain flop whose clock was delayed by six extra buffers still shifted correctly, so deeper clock branches do not shorten a chain in this zero-delay simulation.
+
+The scan check runs in shift mode (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns in phase, resets inactive). A pseudo-random bit enters every chain each cycle. After the longest chain's length plus 64 cycles, each chain must have put out at least 64 bits, each equal to the bit sent its length earlier, inverted for an odd length because every SDFH flop drives the chain from QN. The chain table must name chains 0 to 8 and exactly as many flops as the netlist has scan flops.
+
+The VT share counts standard cells by their threshold suffix and leaves taps, fillers and decaps out, which can only raise it. The M7 check reads signal wires and vias, special wires and vias, pins, and any cell or macro whose view has M7 shapes (none in this kit), the last by its whole outline. Wires on the tracks beside a reserved one pass, because the track pitch already gives them M7 spacing.
+
+Clock limits
+------------
+
+The specification sets no figure for the clock tree, so the check takes its own. Skew may reach 10% of the core period (89 ps), the spread that sign-off allows among the registers on port paths (5% of the period on either side of the mean). At 300 ps of insertion delay the 5% late and early derates on two branches cost at most 30 ps, about the 27 ps setup uncertainty. Both limits apply to both clocks at both corners. The figures are taken without derates, from the rising-edge arrival at every register clock pin and every SRAM clock pin (which ``all_registers`` misses).
+
+Results
+=======
+
+The repository build reached placement. The routed figures come from a trial run of the stitch, clock-tree, route and finish stages before they were committed, whose netlist is slightly larger (46,245 cells, a die 17 M7 tracks wider).
+
+===================== ===================================================== ==============================================================================
+check                 database                                              result
+===================== ===================================================== ==============================================================================
+check-reset-x         RTL                                                   pass, 306 core and 25 ring samples, the core outputs X before reset
+check-reset-x         synthesized netlist                                   pass, the same samples
+check-vt              synthesized netlist                                   pass, SLVT 8.2% of 38,456 cells
+check-vt              placed DEF                                            pass, SLVT 4.9% of 40,079 cells
+check-vt              trial routed DEF                                      pass, SLVT 8.5% of 46,245 cells
+check-slices          placed DEF                                            pass, 800 sites, worst 0.000 um
+check-slices          trial routed DEF                                      pass, 800 sites, worst 0.000 um
+check-m7              placed DEF                                            pass, 1,052 blocked tracks, 2,849 M7 shapes clear
+check-m7              trial routed DEF                                      pass, 1,058 blocked tracks, 8,271 M7 shapes clear
+check-clocks          trial routed DEF with extracted parasitics            pass, figures below
+check-scan            trial routed netlist                                  pass, 9,449 flops in chains of 1,155 or 1,156 (0 to 7) and 207 (8)
+===================== ===================================================== ==============================================================================
+
+Clock figures of the trial run, in ps:
+
+======== ====== ============================== =============================== ==============================
+clock    corner parasitics                     insertion                       skew
+======== ====== ============================== =============================== ==============================
+clk      SS     extracted, routed              240.0 to 292.2                  52.2
+clk      FF     extracted, routed              140.1 to 172.8                  32.7
+ring_clk SS     extracted, routed              79.4 to 82.1                    2.7
+ring_clk FF     extracted, routed              46.5 to 49.2                    2.7
+clk      SS     placement estimate, tree stage 287.9 to 357.8                  69.9
+clk      FF     placement estimate, tree stage 180.1 to 234.1                  54.1
+======== ====== ============================== =============================== ==============================
+
+The latest pin of ``clk`` at both corners is ``u_ingest.u_clutter.u_macro/wclk``::
+
+   pass  clk skew ss: 52.2 ps over 9259 pins, limit 89 ps (earliest u_cfar.s4_threshold[24]$_DFFE_PP_/CLK, latest u_ingest.u_clutter.u_macro/wclk)
+   pass  clk insertion ss: 240.0 to 292.2 ps, limit 300 ps
+
+The routed tree keeps only 7.8 ps of the insertion limit at SS. The placement estimate at the tree stage puts it 57.8 ps over, so the check is meant for the routed database.
+
+Bad inputs
+==========
+
+Each check was seen to fail once on a bad input, made by editing a copy of the named file.
+
+============= ================================================================================ ==================================================================
+check         bad input                                                                        result
+============= ================================================================================ ==================================================================
+check-reset-x ``ade_ingest.sv`` with ``csi_tready`` keeping its own value in reset              ``csi_tready is x at 27.652 ns, core domain``, ``reset-x: FAIL, 47 unknown samples``
+check-reset-x synthesized netlist with D of ``u_ingest.csi_tready`` tied to its own QN           ``reset-x: FAIL, 306 unknown samples``
+check-vt      placed DEF with every RVT cell renamed to its SLVT twin                          ``FAIL  vt: SLVT 82.5% of 40079 cells, limit under 28%``
+check-slices  placed DEF with ``u_corner_turn.rd_stage[0]`` moved 1.108 um east                ``FAIL  sliced registers on site: 1 beyond 1.0 um, worst 1.108 um``
+check-m7      placed and trial routed DEF, an M7 segment added on the track at x = 0.400 um    ``FAIL  M7 reservation kept: signal wire 1 on or beside 1052 reserved tracks``
+check-m7      trial routed DEF without the blockage of that track                              ``FAIL  M7 blockages: 1057 of 1058 reserved tracks``
+check-clocks  placed DEF, which has no clock tree                                              ``FAIL  clk skew ss: 14970.4 ps over 9119 pins, limit 89 ps``
+check-scan    trial routed netlist with SI of chain 3, position 500 tied to its own QN         ``scan: chain 3, 1156 flops, 65 bits compared, 65 wrong``
+check-scan    chain table with the last flop of chain 0 listed in chain 1                      chains 0 and 1 fail with 40 and 31 of their bits wrong
+============= ================================================================================ ==================================================================
+
+The same register moved 0.882 um passed. An M7 segment 40 nm beside the reserved track, within spacing, failed, and one on the next track (x = 0.464 um) passed.
+
+Open
+====
+
+``check-clocks`` and ``check-scan`` have not run on the repository's own build, which stops at placement, and every routed figure above is from the trial run. The reset check applies both resets together from all X and does not repeat each reset alone, which the testbench's reset runs cover with known values. The scan check proves shift only, not capture. The clock limits are this check's own until the specification carries a figure.
