@@ -25,6 +25,7 @@ module ade_cfar
   localparam int ROW_WORDS = BEAMS / 2;
   localparam int TRAINING = 16;
   localparam int SUM_W = POWER_W + 4;
+  localparam int PARTIAL_W = POWER_W + 2;
   localparam int PRODUCT_W = SUM_W + 8;
 
   typedef logic [BEAMS-1:0][POWER_W-1:0] row_t;
@@ -260,6 +261,8 @@ module ade_cfar
   end
 
   // carry-save tree, 16 to 2 through three levels of 4:2 compressors
+  // the tree is registered after its second level, because all three levels (six full adders
+  // deep) do not fit one cycle at the slow corner. the extra stage costs one cycle per map.
   logic [SUM_W-1:0] level1 [8];
   logic [SUM_W-1:0] level2 [4];
   logic [SUM_W-1:0] level3 [2];
@@ -285,46 +288,57 @@ module ade_cfar
     for (int i = 0; i < 2; i++) begin
       {level2[2*i+1], level2[2*i]} = compress4(level1[4*i], level1[4*i+1], level1[4*i+2], level1[4*i+3]);
     end
-    {level3[1], level3[0]} = compress4(level2[0], level2[1], level2[2], level2[3]);
   end
 
-  // stage 1, carry-save sum
-  logic                 s1_valid;
-  logic                 s1_end;
-  logic [SUM_W-1:0]     s1_sum;
-  logic [SUM_W-1:2]     s1_carry;
-  logic [POWER_W-1:0]   s1_power;
-  logic [4:0]           s1_bin;
-  logic [3:0]           s1_beam;
+  // stage 1, partial sums
+  // the second-level vectors fit in 34 bits, and their carries have two low zero bits
+  logic                      s1_valid;
+  logic                      s1_end;
+  logic [1:0][PARTIAL_W-1:0] s1_sum;
+  logic [1:0][PARTIAL_W-1:2] s1_carry;
+  logic [POWER_W-1:0]        s1_power;
+  logic [4:0]                s1_bin;
+  logic [3:0]                s1_beam;
 
-  // stage 2, training sum
+  assign {level3[1], level3[0]} = compress4(SUM_W'(s1_sum[0]), SUM_W'({s1_carry[0], 2'b00}), SUM_W'(s1_sum[1]), SUM_W'({s1_carry[1], 2'b00}));
+
+  // stage 2, carry-save sum
   logic                 s2_valid;
   logic                 s2_end;
-  logic [SUM_W-1:0]     s2_training;
+  logic [SUM_W-1:0]     s2_sum;
+  logic [SUM_W-1:2]     s2_carry;
   logic [POWER_W-1:0]   s2_power;
   logic [4:0]           s2_bin;
   logic [3:0]           s2_beam;
 
-  // stage 3, products of the two scale nibbles
+  // stage 3, training sum
   logic                 s3_valid;
   logic                 s3_end;
-  logic [SUM_W-1:0]     s3_low;
-  logic [SUM_W+3:0]     s3_high;
+  logic [SUM_W-1:0]     s3_training;
   logic [POWER_W-1:0]   s3_power;
-  logic [14:0]          s3_noise;
   logic [4:0]           s3_bin;
   logic [3:0]           s3_beam;
 
-  // stage 4, threshold
+  // stage 4, products of the two scale nibbles
   logic                 s4_valid;
   logic                 s4_end;
-  logic [PRODUCT_W-7:0] s4_threshold;
-  logic [63:0]          s4_word;
+  logic [SUM_W-1:0]     s4_low;
+  logic [SUM_W+3:0]     s4_high;
+  logic [POWER_W-1:0]   s4_power;
+  logic [14:0]          s4_noise;
+  logic [4:0]           s4_bin;
+  logic [3:0]           s4_beam;
 
-  // stage 5, compare
-  logic                 s5_detect;
+  // stage 5, threshold
+  logic                 s5_valid;
   logic                 s5_end;
+  logic [PRODUCT_W-7:0] s5_threshold;
   logic [63:0]          s5_word;
+
+  // stage 6, compare
+  logic                 s6_detect;
+  logic                 s6_end;
+  logic [63:0]          s6_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,8 +350,10 @@ module ade_cfar
       s3_end <= 1'b0;
       s4_valid <= 1'b0;
       s4_end <= 1'b0;
-      s5_detect <= 1'b0;
+      s5_valid <= 1'b0;
       s5_end <= 1'b0;
+      s6_detect <= 1'b0;
+      s6_end <= 1'b0;
     end else if (enable) begin
       s1_valid <= cell_valid;
       s1_end <= end_valid;
@@ -347,37 +363,53 @@ module ade_cfar
       s3_end <= s2_end;
       s4_valid <= s3_valid;
       s4_end <= s3_end;
+      s5_valid <= s4_valid;
+      s5_end <= s4_end;
       // 64 * M > scale * S is tested as M > (scale * S) >> 6, which is exact
       // because 64 * M has no low bits
-      s5_detect <= s4_valid && ((PRODUCT_W-6)'(s4_word[63:32]) > s4_threshold);
-      s5_end <= s4_end;
+      s6_detect <= s5_valid && ((PRODUCT_W-6)'(s5_word[63:32]) > s5_threshold);
+      s6_end <= s5_end;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      // the two low carry bits of the tree are always 0
-      s1_sum <= level3[0];
-      s1_carry <= level3[1][SUM_W-1:2];
-      s1_power <= window[2][0];
-      // the centre row of window 5 is bin 0
-      s1_bin <= row_count[4:0] - 5'(WINDOW);
-      s1_beam <= beam;
-      s2_training <= s1_sum + {s1_carry, 2'b00};
-      s2_power <= s1_power;
-      s2_bin <= s1_bin;
-      s2_beam <= s1_beam;
-      // the low four bits of this product never carry into the threshold
-      s3_low <= SUM_W'(((SUM_W+4)'(scale[3:0]) * (SUM_W+4)'(s2_training)) >> 4);
-      s3_high <= scale[7:4] * s2_training;
-      s3_power <= s2_power;
-      s3_noise <= s2_training[SUM_W-1:SUM_W-15];
-      s3_bin <= s2_bin;
-      s3_beam <= s2_beam;
-      s4_threshold <= (PRODUCT_W-6)'((s3_high + (SUM_W+4)'(s3_low)) >> 2);
-      s4_word <= {s3_power, tag, s3_noise, s3_beam, s3_bin};
-      s5_word <= s4_word;
-    end
+  // the data stages stall on a clock gate rather than a load enable, which keeps the enable
+  // multiplexer out of the adder paths
+  logic stage_clk;
+
+  ade_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (enable),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    s1_sum <= {level2[2][PARTIAL_W-1:0], level2[0][PARTIAL_W-1:0]};
+    s1_carry <= {level2[3][PARTIAL_W-1:2], level2[1][PARTIAL_W-1:2]};
+    s1_power <= window[2][0];
+    // the centre row of window 5 is bin 0
+    s1_bin <= row_count[4:0] - 5'(WINDOW);
+    s1_beam <= beam;
+    // the two low carry bits of the tree are always 0
+    s2_sum <= level3[0];
+    s2_carry <= level3[1][SUM_W-1:2];
+    s2_power <= s1_power;
+    s2_bin <= s1_bin;
+    s2_beam <= s1_beam;
+    s3_training <= s2_sum + {s2_carry, 2'b00};
+    s3_power <= s2_power;
+    s3_bin <= s2_bin;
+    s3_beam <= s2_beam;
+    // the low four bits of this product never carry into the threshold
+    s4_low <= SUM_W'(((SUM_W+4)'(scale[3:0]) * (SUM_W+4)'(s3_training)) >> 4);
+    s4_high <= scale[7:4] * s3_training;
+    s4_power <= s3_power;
+    s4_noise <= s3_training[SUM_W-1:SUM_W-15];
+    s4_bin <= s3_bin;
+    s4_beam <= s3_beam;
+    s5_threshold <= (PRODUCT_W-6)'((s4_high + (SUM_W+4)'(s4_low)) >> 2);
+    s5_word <= {s4_power, tag, s4_noise, s4_beam, s4_bin};
+    s6_word <= s5_word;
   end
 
   // each detection is held until the next one, or the end of the cube,
@@ -387,20 +419,20 @@ module ade_cfar
   logic [63:0] held_word;
   logic        push;
 
-  assign push = s5_end || (s5_detect && held_valid);
+  assign push = s6_end || (s6_detect && held_valid);
   assign enable = !push || det_ready;
   assign det_push = push && det_ready;
   assign det_word = held_word;
-  assign det_last = s5_end;
-  assign finish = s5_end && det_ready;
+  assign det_last = s6_end;
+  assign finish = s6_end && det_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else if (enable) begin
-      if (s5_detect) begin
+      if (s6_detect) begin
         held_valid <= 1'b1;
-      end else if (s5_end) begin
+      end else if (s6_end) begin
         held_valid <= 1'b0;
       end
     end
@@ -409,8 +441,8 @@ module ade_cfar
   always_ff @(posedge clk) begin
     if (start) begin
       held_word <= {32'd0, pending_tag, 24'd0};
-    end else if (enable && s5_detect) begin
-      held_word <= s5_word;
+    end else if (enable && s6_detect) begin
+      held_word <= s6_word;
     end
   end
 

@@ -235,6 +235,22 @@ module ade_ingest
   end
 
   // estimate staging
+  // the difference is taken from the register file's read data ahead of this register, because
+  // the read data arrives early and the next stage must still saturate and drive the word packing
+  function automatic logic [SAMPLE_W:0] remove_clutter(
+    input logic signed [SAMPLE_W-1:0]  sample,
+    input logic signed [CLUTTER_W-1:0] estimate
+  );
+    return (SAMPLE_W + 1)'(sample) - (SAMPLE_W + 1)'(estimate >>> 8);
+  endfunction
+
+  function automatic logic [SAMPLE_W-1:0] saturate(input logic [SAMPLE_W:0] difference);
+    if (difference[SAMPLE_W] != difference[SAMPLE_W-1]) begin
+      return difference[SAMPLE_W] ? {1'b1, {(SAMPLE_W-1){1'b0}}} : {1'b0, {(SAMPLE_W-1){1'b1}}};
+    end
+    return difference[SAMPLE_W-1:0];
+  endfunction
+
   logic                        estimate_valid;
   logic [ADDRESS_W-1:0]        estimate_address;
   logic [BEAT_W-1:0]           estimate_data;
@@ -242,6 +258,8 @@ module ade_ingest
   logic                        estimate_word_end;
   logic signed [CLUTTER_W-1:0] estimate_i;
   logic signed [CLUTTER_W-1:0] estimate_q;
+  logic [SAMPLE_W:0]           difference_i;
+  logic [SAMPLE_W:0]           difference_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,23 +276,13 @@ module ade_ingest
     estimate_word_end <= lookup_word_end;
     estimate_i <= clutter_rdata[CLUTTER_W-1:0];
     estimate_q <= clutter_rdata[2*CLUTTER_W-1:CLUTTER_W];
+    difference_i <= remove_clutter(lookup_data[SAMPLE_W-1:0], clutter_rdata[CLUTTER_W-1:0]);
+    difference_q <= remove_clutter(lookup_data[BEAT_W-1:SAMPLE_W], clutter_rdata[2*CLUTTER_W-1:CLUTTER_W]);
   end
 
-  // subtraction and estimate difference
+  // saturation and estimate difference
   // A primed beat reads nothing, so its estimate is forced to zero here and the update stage
   // then stores 256 * x unshifted.
-  function automatic logic [SAMPLE_W-1:0] remove_clutter(
-    input logic signed [SAMPLE_W-1:0]  sample,
-    input logic signed [CLUTTER_W-1:0] estimate
-  );
-    logic signed [SAMPLE_W:0] difference;
-    difference = (SAMPLE_W + 1)'(sample) - (SAMPLE_W + 1)'(estimate >>> 8);
-    if (difference[SAMPLE_W] != difference[SAMPLE_W-1]) begin
-      return difference[SAMPLE_W] ? {1'b1, {(SAMPLE_W-1){1'b0}}} : {1'b0, {(SAMPLE_W-1){1'b1}}};
-    end
-    return difference[SAMPLE_W-1:0];
-  endfunction
-
   logic signed [SAMPLE_W-1:0]  sample_i;
   logic signed [SAMPLE_W-1:0]  sample_q;
   logic signed [CLUTTER_W-1:0] base_i;
@@ -286,8 +294,8 @@ module ade_ingest
   assign sample_q = estimate_data[BEAT_W-1:SAMPLE_W];
   assign base_i = estimate_primed ? '0 : estimate_i;
   assign base_q = estimate_primed ? '0 : estimate_q;
-  assign output_i = estimate_primed ? '0 : remove_clutter(sample_i, estimate_i);
-  assign output_q = estimate_primed ? '0 : remove_clutter(sample_q, estimate_q);
+  assign output_i = estimate_primed ? '0 : saturate(difference_i);
+  assign output_q = estimate_primed ? '0 : saturate(difference_q);
 
   logic                        update_valid;
   logic [ADDRESS_W-1:0]        update_address;
