@@ -260,6 +260,8 @@ Signals use M1 to M7. One M7 track in three is kept clear of all metal across th
 
 ``clk`` enters on the west edge with ``rst_n``, and ``ring_clk`` on the east edge with the other ring pins, beside the ring node. The SRAMs' clock pins hang on the register tree of ``clk``, not on a tree of their own, so the macros and the flops that they talk to are clocked together.
 
+Each clock tree must keep its skew within 89 ps (10% of the core period) and its insertion delay within 300 ps, at SS and at FF, measured on the routed database with extracted parasitics and without derates. The skew bound leaves the tree less than the hold margin that repair can add at every SRAM input, and the insertion bound keeps the port budgets, which count from the mean clock arrival, close to the values that the top level sees at its own registers.
+
 Budgets
 =======
 
