@@ -1,7 +1,7 @@
 package ade_pkg;
 
   // array size
-  localparam int LANES = 4;
+  localparam int LANES = 5;
 
   // snapshot geometry
   localparam int ANTENNAS = 8;

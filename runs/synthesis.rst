@@ -43,7 +43,23 @@ The worst paths at ``LANES`` = 4, by the estimate, are the lane multipliers (``g
 Choice
 ======
 
-``LANES`` stays at 4. Placement adds typically 15 to 30% of cells, and the two smaller counts reach 50,000 equally at 23.6%, so the range alone does not decide between 4 and 5. This design sits at the upper end of the range. About 1,000 SRAM input bits need some 50 ps of hold at every corner, a few buffers each, and scan on 9,300 flip-flops brings its own hold buffers, so placement is expected near +25 to 30%. That gives about 47,000 to 49,000 placed cells at 4 lanes and 54,000 to 56,000 at 5. Four lanes also keep five times the throughput margin of five, with the same lane timing.
+``LANES`` was first kept at 4, on the expectation that placement would add 25 to 30% of cells. The first layout runs measured the growth instead, and the choice was made again from them.
+
+=============================================== ================== ==================================
+figure                                          LANES = 4          LANES = 5
+=============================================== ================== ==================================
+synthesized cells (commit)                      38,456 (0b2dd25)   42,652 (ace0871, ``LANES`` = 5)
+standard cells after placement, without taps    40,720             45,213
+placed cells at sign-off, without fill or taps  45,813             about 50,900 at the same growth
+growth from synthesis to sign-off               19.1%              not yet measured
+worst setup slack after placement (ps)          +19.6              +16.0
+cube cycles (testbench workload)                69,920             57,632
+cube cycles times lanes (bound 290,000)         279,680            288,160
+=============================================== ================== ==================================
+
+The four-lane figures at sign-off come from a whole sign-off run on the routed design of commit 0b2dd25 (``placed_cells`` 45,813). The five-lane figures come from ``make place`` and ``signoff run --only design,bench,goals`` on a copy of commit ace0871 with ``LANES`` = 5. At the measured growth of 19%, four lanes end about 4,300 cells short of 50,000 and five lanes about 900 over it, so ``LANES`` is set to 5, which is nearest. Six lanes would give about 54,000.
+
+Five lanes meet the throughput bound by 1,840 cycles (0.6%). The testbench measures the interval exactly on every run, and the goal in the sign-off limits holds it, so a change that costs cycles per cube is seen at once.
 
 Registers
 =========
