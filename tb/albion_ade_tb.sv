@@ -85,6 +85,13 @@ module albion_ade_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_PERCENT = 60;
 
+  // the sink is held when nine, eight and seven detections of a cube remain, taking one beat
+  // between holds. each hold fills the output register and the four-entry FIFO, so CFAR stalls
+  // on each of the last three detections in turn with the end of the cube a few stages behind.
+  localparam int TAIL_BEATS = 9;
+  localparam int TAIL_HOLDS = 3;
+  localparam int TAIL_HOLD_CYCLES = 1000;
+
   // reset sweeps stay short of two snapshots, so no cube can start
   localparam int TRAFFIC_BEATS = 130;
 
@@ -169,13 +176,20 @@ module albion_ade_tb;
   always @(negedge ring_rst_n) ring_fall_edge = ring_edges;
   always @(posedge ring_rst_n) ring_rise_edge = ring_edges;
 
-  // in reset from the third edge after the fall to the fourth edge after the rise
+  // in reset from the third edge after the fall to the fourth edge after the rise,
+  // or from the first edge to the rise when test_mode bypasses the synchronizers
+  bit reset_bypassed = 1'b0;
+
   function automatic bit core_in_reset(longint edge_number);
-    return edge_number >= core_fall_edge + 3 && (core_rise_edge < core_fall_edge || edge_number <= core_rise_edge + 4);
+    int entry = reset_bypassed ? 1 : 3;
+    int hold = reset_bypassed ? 0 : 4;
+    return edge_number >= core_fall_edge + entry && (core_rise_edge < core_fall_edge || edge_number <= core_rise_edge + hold);
   endfunction
 
   function automatic bit ring_in_reset(longint edge_number);
-    return edge_number >= ring_fall_edge + 3 && (ring_rise_edge < ring_fall_edge || edge_number <= ring_rise_edge + 4);
+    int entry = reset_bypassed ? 1 : 3;
+    int hold = reset_bypassed ? 0 : 4;
+    return edge_number >= ring_fall_edge + entry && (ring_rise_edge < ring_fall_edge || edge_number <= ring_rise_edge + hold);
   endfunction
 
   // configuration fields
@@ -217,6 +231,10 @@ module albion_ade_tb;
 
   // detection sink
   int      ready_mode = READY_LOW;
+  int      tail_point = -1;
+  int      tail_left = 0;
+  int      tail_hold = 0;
+  int      long_holds = 0;
   bit      det_stalled = 1'b0;
   logic [63:0] det_held_data = '0;
   logic    det_held_last = 1'b0;
@@ -311,6 +329,20 @@ module albion_ade_tb;
     return 3;
   endfunction
 
+  // beats of a cube after which the sink is held, or -1 where the configuration is still open
+  function automatic int tail_start(int tag);
+    int mask = allowed_configurations(cube_index + 1);
+    int base;
+    int detections = 0;
+    if (mask == 3)
+      return -1;
+    base = ((current_segment * 2 + (mask == 2 ? 1 : 0)) * 256 + tag) * WINDOW_CELLS;
+    for (int cell_index = 0; cell_index < WINDOW_CELLS; cell_index++)
+      if (expected[base + cell_index][65] && expected[base + cell_index][64])
+        detections++;
+    return detections > TAIL_BEATS ? detections - TAIL_BEATS : -1;
+  endfunction
+
   function automatic void finish_cube();
     int tag = cube_beats[0].data[31:24];
     int matched = 0;
@@ -355,6 +387,7 @@ module albion_ade_tb;
     end
     cube_beats.delete();
     cube_beat_edges.delete();
+    tail_left = 0;
   endfunction
 
   // cube cut by a core reset
@@ -373,6 +406,7 @@ module albion_ade_tb;
     note($sformatf("cube with tag %0d cut by core reset after %0d beats", tag, cube_beats.size()));
     cube_beats.delete();
     cube_beat_edges.delete();
+    tail_left = 0;
   endfunction
 
   function automatic int next_gap();
@@ -439,11 +473,23 @@ module albion_ade_tb;
     end
 
     // detection sink
+    if (ready_mode == READY_RANDOM && tail_hold == 0 && tail_left > 0 && cube_beats.size() == tail_point) begin
+      tail_point++;
+      tail_left--;
+      tail_hold = TAIL_HOLD_CYCLES;
+
+      // the last hold of the first long_holds cubes outlasts a cube, so the next map is
+      // finished while CFAR still holds the last detection of this one
+      if (tail_left == 0 && cube_index < long_holds)
+        tail_hold += cube_cycles();
+    end
     case (ready_mode)
       READY_HIGH: det_tready = 1'b1;
-      READY_RANDOM: det_tready = $urandom_range(0, 99) < READY_PERCENT;
+      READY_RANDOM: det_tready = tail_hold == 0 && $urandom_range(0, 99) < READY_PERCENT;
       default: det_tready = 1'b0;
     endcase
+    if (tail_hold > 0)
+      tail_hold--;
     if (core_judged) begin
       if ($isunknown(det_tvalid)) begin
         fail("det_tvalid unknown");
@@ -456,6 +502,10 @@ module albion_ade_tb;
         if (det_stalled && (!det_tvalid || det_tdata !== det_held_data || det_tlast !== det_held_last))
           fail($sformatf("detection %016h changed before its transfer", det_held_data));
         if (det_tvalid && det_tready) begin
+          if (cube_beats.size() == 0) begin
+            tail_point = tail_start(det_tdata[31:24]);
+            tail_left = tail_point < 0 ? 0 : TAIL_HOLDS;
+          end
           cube_beats.push_back({det_tdata, det_tlast});
           cube_beat_edges.push_back(core_edges);
           if (det_tlast === 1'b1)
@@ -1015,6 +1065,22 @@ module albion_ade_tb;
     note($sformatf("configuration 1 committed; cubes up to %0d use configuration 0, from %0d on configuration 1", switch_first, switch_last + 1));
   endtask
 
+  // a code 1 commit can wait for a cube count, with the stream paused at a later snapshot
+  int switch_after_cubes = 0;
+  int switch_snapshot = 0;
+
+  // first line of a snapshot, counting the tail as snapshot 0
+  function automatic int snapshot_line(int segment, int snapshot);
+    int seen = 0;
+    for (int line = 0; line < stream_length[segment]; line++) begin
+      if (seen == snapshot)
+        return line;
+      if (stream[segment * SEGMENT_BEATS + line][32])
+        seen++;
+    end
+    return stream_length[segment];
+  endfunction
+
   // segment with actions
   task automatic run_with_actions(int segment, int mode, int max_cubes);
     int position = 0;
@@ -1031,7 +1097,16 @@ module albion_ade_tb;
       wait_taken(longint'(stop - position) * 8 + 4 * cube_cycles(), "before an action");
       position = stop;
       case (action_code(index))
-        ACTION_CONFIGURATION_1: switch_configuration();
+        ACTION_CONFIGURATION_1: begin
+          if (switch_after_cubes > 0) begin
+            stop = snapshot_line(segment, switch_snapshot);
+            stream_from(segment, position, stop, mode);
+            wait_taken(longint'(stop - position) * 8 + 4 * cube_cycles(), "before a late switch");
+            position = stop;
+            wait_register(REG_CUBES, switch_after_cubes, 20000, "the cubes before the switch");
+          end
+          switch_configuration();
+        end
         ACTION_CLUTTER_CLEAR: begin
           commit(2'b01, 100);
           wait_status(32'h8, 32'h0, 200, "clutter_clear to arrive");
@@ -1079,11 +1154,19 @@ module albion_ade_tb;
       fail($sformatf("cube interval %0d times %0d lanes exceeds 290000", interval, lanes));
   endtask
 
+  // the switch waits for the second cube, with the stream paused before snapshot 39, so that
+  // cube has a tag from 34 to 38. those windows detect cell 510 as well as 511, and the holds
+  // at its end stop CFAR with the end of the cube at several stages.
   task automatic test_random();
     configure(0, 2'b00);
     ready_mode = READY_RANDOM;
+    switch_after_cubes = 2;
+    switch_snapshot = 39;
+    long_holds = 2;
     begin_segment(0);
     run_with_actions(0, SOURCE_RANDOM, 3);
+    if (!switched)
+      fail("no cube of configuration 1 was seen");
   endtask
 
   task automatic test_clutter();
@@ -1103,10 +1186,18 @@ module albion_ade_tb;
   task automatic test_hop32();
     longint from_edge;
     longint to_edge;
+    bit accepted;
     configure(0, 2'b00);
     ready_mode = READY_HIGH;
     begin_segment(0);
     stream_from(0, 0, stream_length[0], SOURCE_LINE);
+
+    // cube_hop 63 must act as 32 from the second cube on
+    wait_register(REG_CUBES, 1, 20000, "the first cube");
+    ring_write(REG_CUBE_HOP, 32'd63, accepted);
+    commit(2'b00, 100);
+    wait_status(32'h8, 32'h0, 200, "cube_hop 63 to arrive");
+
     wait_cubes(2, 32 * 128 * 8 + 2 * cube_cycles() + 32 * 128 * 8);
     // at one beat in seven only a few snapshots fit into a cube, so every start waits for exactly 32 commits
     if (cube_tag[cube_key(0, 2)] != (cube_tag[cube_key(0, 1)] + 32) % 256)
@@ -1193,6 +1284,8 @@ module albion_ade_tb;
     note($sformatf("det_tready held low for %0d cycles", hold));
     #(hold * period_ns);
     ready_mode = READY_HIGH;
+    wait_cubes(1, 2 * cube_cycles());
+    ready_mode = READY_RANDOM;
     wait_cubes(2, 2 * cube_cycles());
     finish_segment(0, 2);
   endtask
@@ -1354,6 +1447,7 @@ module albion_ade_tb;
     int transfer;
     int span;
     int ticket;
+    int taken;
     int reads [$];
     realtime drive_time;
 
@@ -1484,6 +1578,32 @@ module albion_ade_tb;
       wait_status(32'hF, 32'h1, 100, "the status after a core reset");
     end
     note($sformatf("core reset swept over %0d clk cycles of status transfers", span));
+
+    // both resets in test mode, which bypasses the synchronizers, under traffic on both ports
+    wait_status(32'h8, 32'h0, 100, "an idle handshake");
+    test_mode = 1'b1;
+    reset_bypassed = 1'b1;
+    ring_traffic = 1'b1;
+    stream_from(0, 0, 300, SOURCE_FULL);
+    repeat ($urandom_range(20, 60)) @(negedge clk);
+    both_reset(MIN_RESET_NS);
+    #0.01;
+    wait (core_edges >= core_rise_edge + 1);
+    @(negedge clk);
+    if (csi_tready !== 1'b1 || csi_tvalid !== 1'b1)
+      fail("csi_tready not high on the first edge after a core reset in test mode, with a beat waiting");
+    taken = source_index;
+    @(negedge clk);
+    #0.1;
+    if (source_index == taken)
+      fail("no beat transferred on the second edge after a core reset in test mode");
+    ring_wait(10);
+    ring_traffic = 1'b0;
+    test_mode = 1'b0;
+    reset_bypassed = 1'b0;
+    wait_taken(2000, "traffic in test mode");
+    configure(0, 2'b00);
+    note("both resets applied in test mode");
 
     // final segment
     core_reset(MIN_RESET_NS);
