@@ -4,6 +4,7 @@ include tools/hooks/layout.mk
 BLOCK = albion_ade
 LAYOUT = build/$(BLOCK)
 OPENROAD ?= openroad
+ROUTE_THREADS ?= 8
 SIGNOFF ?= signoff
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -12,12 +13,13 @@ export FLOW_BUILD = $(LAYOUT)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC = $(SYNTH_SDC)
 export FLOW_THREADS = $(TOOL_THREADS)
+export FLOW_ROUTE_THREADS = $(ROUTE_THREADS)
 export FLOW_HOOKS
 export PLATFORM_DIR
 
-.PHONY: all layout floorplan scan place check-floorplan pictures early signoff-ci equiv-place ci clean-layout FORCE
+.PHONY: all layout floorplan scan place stitch cts route finish gds check-floorplan pictures early signoff-ci equiv-place ci clean-layout FORCE
 all: layout
-layout: place
+layout: gds
 
 # layout stages
 # Each stage keeps the checksums of its inputs and runs again only when one of
@@ -27,6 +29,12 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) flow/floorplan.t
   flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl
 SCAN_INPUTS = $(LAYOUT)/floorplan/$(BLOCK).odb $(FLOW_COMMON) flow/scan.tcl
 PLACE_INPUTS = $(LAYOUT)/scan/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/place.tcl flow/$(BLOCK)/slices.tcl
+STITCH_INPUTS = $(LAYOUT)/place/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/stitch.tcl
+CTS_INPUTS = $(LAYOUT)/stitch/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
+  flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
+ROUTE_INPUTS = $(LAYOUT)/cts/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
+  flow/$(BLOCK)/eco.tcl
+FINISH_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl
 
 define stage
 $(LAYOUT)/$(1)/inputs.md5: $$($(2)_INPUTS) FORCE
@@ -45,10 +53,44 @@ endef
 $(eval $(call stage,floorplan,FLOORPLAN))
 $(eval $(call stage,scan,SCAN))
 $(eval $(call stage,place,PLACE))
+$(eval $(call stage,stitch,STITCH))
+$(eval $(call stage,cts,CTS))
+$(eval $(call stage,route,ROUTE))
+$(eval $(call stage,finish,FINISH))
 
 floorplan: $(LAYOUT)/floorplan/$(BLOCK).odb
 scan: $(LAYOUT)/scan/$(BLOCK).odb
 place: $(LAYOUT)/place/$(BLOCK).odb
+stitch: $(LAYOUT)/stitch/$(BLOCK).odb
+cts: $(LAYOUT)/cts/$(BLOCK).odb
+route: $(LAYOUT)/route/$(BLOCK).odb
+finish: $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v
+
+$(LAYOUT)/final.%: $(LAYOUT)/finish/$(BLOCK).%
+	cp $< $@
+
+# GDS merge
+# The SRAM views have no layout in the kit, so their cells stay empty. The
+# technology file names the LEFs relative to the DEF's folder.
+KLAYOUT ?= klayout
+ASAP7_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SRAM_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+ASAP7_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(LAYOUT)/final.gds
+
+$(LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ASAP7_LEFS) --reference-dir $(LAYOUT)
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def $(LAYOUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(BLOCK) -rd in_def=$< \
+	  -rd in_files="$(ASAP7_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(LAYOUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/finish/gds.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/finish/gds.log; exit 1; }
+	grep 'ERROR\|WARNING' $(LAYOUT)/finish/gds.log || true
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT)/floorplan/$(BLOCK).def $(LAYOUT)/place/$(BLOCK).def
@@ -57,7 +99,7 @@ check-floorplan: $(LAYOUT)/floorplan/$(BLOCK).def $(LAYOUT)/place/$(BLOCK).def
 	  status=$$?; grep '^pass\|^FAIL\|^note\|passed,\|error' $(LAYOUT)/place/check_floorplan.log; exit $$status
 
 # pictures
-pictures: $(LAYOUT)/floorplan/$(BLOCK).png $(LAYOUT)/place/$(BLOCK).png
+pictures: $(LAYOUT)/floorplan/$(BLOCK).png $(LAYOUT)/place/$(BLOCK).png $(LAYOUT)/route/$(BLOCK).png
 
 $(LAYOUT)/%/$(BLOCK).png: $(LAYOUT)/%/$(BLOCK).def scripts/layout_picture.tcl
 	FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -77,7 +119,8 @@ equiv-place: $(LAYOUT)/place/$(BLOCK).v
 ci: model-test signoff-ci place check-floorplan early equiv-place
 
 clean-layout:
-	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place
+	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \
+	  $(LAYOUT)/finish $(LAYOUT)/final.* $(LAYOUT)/klayout.lyt
 
 # reference model self-test
 .PHONY: model-test

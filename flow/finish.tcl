@@ -1,0 +1,46 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/lib.tcl
+source $flow_dir/corners.tcl
+set block_dir $flow_dir/[flow::env FLOW_BLOCK]
+source $block_dir/setup.tcl
+set_thread_count $design(threads)
+set reports [flow::stage_dir finish]
+file mkdir $reports
+
+flow::load_corners route
+set ::clock_tree_built 1
+flow::read_constraints
+set_propagated_clock [all_clocks]
+
+# hand-off views
+# They are written before extraction, which drops the router's patches from
+# the database.
+write_db $reports/$design(top).odb
+write_def $reports/$design(top).def
+write_verilog -remove_cells [list $design(tap) FILLER* DECAP*] $reports/$design(top).v
+
+# timing on extracted parasitics
+flow::extract $reports/$design(top).spef
+report_clock_skew -digits 1 > $reports/skew.rpt
+report_clock_latency -digits 1 > $reports/latency.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/endpoints.rpt
+flow::report_corners "finish: extracted," $reports
+
+# cells without fill, taps counted
+set cells 0
+set cell_area 0
+set macro_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+puts [format "finish: %d cells, %.0f um2 without fill, utilization %.1f%%" $cells $cell_area \
+  [expr {100 * ($cell_area + $macro_area) / ([flow::um [$core dx]] * [flow::um [$core dy]])}]]
+flow::hook finish_done
