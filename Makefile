@@ -111,7 +111,12 @@ early: $(LAYOUT)/place/$(BLOCK).def
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $<
 
 signoff-ci:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# whole sign-off: every stage to GDS, the sign-off command and the project's checks
+.PHONY: signoff
+signoff: gds pictures
+	$(SIGNOFF) run signoff/$(BLOCK).toml; status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 equiv-place: $(LAYOUT)/place/$(BLOCK).v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_DIR=$(LAYOUT)/place/equiv

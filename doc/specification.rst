@@ -262,6 +262,20 @@ Signals use M1 to M7. One M7 track in three is kept clear of all metal across th
 
 Each clock tree must keep its skew within 89 ps (10% of the core period) and its insertion delay within 300 ps, at SS and at FF, measured on the routed database with extracted parasitics and without derates. The skew bound leaves the tree less than the hold margin that repair can add at every SRAM input, and the insertion bound keeps the port budgets, which count from the mean clock arrival, close to the values that the top level sees at its own registers.
 
+RTL freeze
+----------
+
+The RTL is frozen at five lanes. The outline comes from the frozen netlist's 6,359 um2 of synthesized cells and the 8,157 um2 of the seven macros at 53% starting utilization and 3:2, snapped up to the 1.08 um placement grid, and the floorplan script holds it fixed.
+
+============ ================ ================ ============
+outline      width (um)       height (um)      area (um2)
+============ ================ ================ ============
+core         203.04           136.08           27,630
+die          207.36           140.40           29,113
+============ ================ ================ ============
+
+The starting utilization is 52.5% and the aspect ratio 1.49. After the freeze an RTL change needs a reason from a report, a review or a failing test, and a new run through the whole flow and sign-off.
+
 Budgets
 =======
 

@@ -35,9 +35,9 @@ foreach macro $design(macros) {
 # floorplan
 set design(utilization) 0.53
 set design(aspect) 1.5
-# The outline is fixed at RTL freeze by writing {width height} of the core
-# in um here. Until then it is sized from the netlist.
-set design(core_size) {}
+# outline fixed at RTL freeze: 6,359 um2 of cells and 8,157 um2 of macros
+# at 52.5%, 3:2 snapped to the 1.08 um grid
+set design(core_size) {203.04 136.08}
 set design(core_margin) 2.16
 set design(keepout) 1.08
 set design(channel) 14.04
