@@ -181,3 +181,44 @@ check-scan: $(SCAN_NETLIST) tb/scan_shift_tb.sv
 	$(call simulate_netlist,scan_shift_tb,$(CHECKS)/scan/netlist.f,$(CHECKS)/scan/netlist.log)
 	grep '^scan: chain' $(CHECKS)/scan/netlist.log
 	grep '^scan: pass' $(CHECKS)/scan/netlist.log
+
+# hand-off views
+# The abstract, the reservation and the constraints come from one session, and
+# each corner's timing model from a session of its own.
+VIEWS = $(LAYOUT)/views
+VIEW_INPUTS = $(LAYOUT)/final.odb $(LAYOUT)/finish/$(BLOCK).spef $(SYNTH_SDC) $(FLOW_COMMON) flow/views.tcl
+VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.gds .lef .v .spef .sdc _ss.lib _ff.lib _m7_reservation.def)
+
+.PHONY: views check-views
+views: $(VIEW_FILES)
+
+$(LAYOUT)/finish/$(BLOCK).spef: $(LAYOUT)/finish/$(BLOCK).odb ;
+
+$(VIEWS)/$(BLOCK).gds: $(LAYOUT)/final.gds
+$(VIEWS)/$(BLOCK).v: $(LAYOUT)/final.v
+$(VIEWS)/$(BLOCK).spef: $(LAYOUT)/finish/$(BLOCK).spef
+$(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).spef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).sdc $(VIEWS)/$(BLOCK)_m7_reservation.def &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)/work
+	FLOW_VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS)/work/abstract.log 2>&1 \
+	  || { rm -f $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).sdc $(VIEWS)/$(BLOCK)_m7_reservation.def; \
+	    tail -n 30 $(VIEWS)/work/abstract.log; exit 1; }
+	grep -h '^views:' $(VIEWS)/work/abstract.log
+
+$(VIEWS)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)/work
+	FLOW_VIEW=$* $(PNR) flow/views.tcl > $(VIEWS)/work/$*.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(VIEWS)/work/$*.log; exit 1; }
+	grep -h '^views:' $(VIEWS)/work/$*.log
+
+# each view read back in a session without the design database
+# The netlist, constraints and parasitics are timed by the router, whose timer
+# gave the finish stage's figures that they are compared with.
+check-views: $(VIEW_FILES)
+	CHECK_VIEWS=$(VIEWS) CHECK_PART=layout $(call check_layout,scripts/check_views.tcl,$(VIEWS)/work/check_layout.log)
+	CHECK_VIEWS=$(VIEWS) CHECK_PART=models $(call check_layout,scripts/check_views.tcl,$(VIEWS)/work/check_models.log)
+	CHECK_VIEWS=$(VIEWS) CHECK_PART=netlist $(PNR) scripts/check_views.tcl > $(VIEWS)/work/check_netlist.log 2>&1; \
+	  status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(VIEWS)/work/check_netlist.log; exit $$status
