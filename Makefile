@@ -115,7 +115,7 @@ signoff-ci:
 
 # whole sign-off: every stage to GDS, the sign-off command and the project's checks
 .PHONY: signoff
-signoff: gds pictures
+signoff: gds pictures views
 	$(SIGNOFF) run signoff/$(BLOCK).toml; status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 equiv-place: $(LAYOUT)/place/$(BLOCK).v
@@ -147,7 +147,7 @@ check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
   status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(2); exit $$status
 
 .PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan
-checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan
+checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-views
 
 check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
 	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
