@@ -1,6 +1,6 @@
-=====================================
+======================================
 Scan stitching, clock tree and routing
-=====================================
+======================================
 
 The back end of the layout flow takes the placed database to the hand-off views in four stages, each with its own database under ``build/albion_ade``:
 

@@ -1,0 +1,19 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at SS for setup and at FF for hold, with 5% OCV and the specification's uncertainties. Placement runs use ideal clocks and placement parasitics, and routed runs extracted parasitics at sign-off. The cell area is that of the standard cells without fill. Figures that touch the SRAMs rest on typical-only views and are estimates.
+
+============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
+run                           commit         stage reached          WNS SS (ps) TNS (ps) hold FF (ps) overflow DRC     cell area (um2) record
+============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
+first netlist, four lanes     before 0b2dd25 place                  -39.5       -76.7    not run      not run  not run 6,603           floorplan.rst
+complete RTL, four lanes      0b2dd25        place                  -91.1       -336.2   not run      not run  not run 6,710           timing.rst
+CFAR and ingest paths         ace0871        place                  +19.6       0        not run      not run  not run 6,689           timing.rst
+first routed, four lanes      0b2dd25        sign-off               +58.9       0        +2.1         none     0       not kept        route.rst
+five lanes                    53df577        place                  +16.0       0        not run      not run  not run 7,416           synthesis.rst
+five lanes, 10 ps hold margin 53df577        sign-off               +54.4       0        +6.3         none     0       7,841           route.rst
+frozen outline                d28da77        sign-off, SIGNOFF PASS +54.4       0        +6.3         none     0       7,841           signoff.rst
+============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
+
+Other records: ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants and testbench changes), ``synthesis.rst`` (cell counts and the lane count).
