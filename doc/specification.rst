@@ -374,7 +374,7 @@ CFAR reads the map rows in the order 30, 31, 0 to 31, 0, 1 (288 word reads) and 
 Verification plan
 =================
 
-A bit-exact reference model in Python (``model/``) writes stimulus and expected results into ``tests/cases/``. The self-checking testbench (``tb/``) is written from this specification and checks every detection bit against the model's files, the AXI4-Stream rules on both streams, the ring protocol, and port behaviour during each reset. Assertions in the RTL check the fixed broadcast latency, the one-cycle stall, and that no 1RW macro sees a read and a write together. They are active in every run, and they cover DR-11 together with the runs below. The review rows are listed in the Albion-ADE design review.
+A bit-exact reference model in Python (``model/``) writes stimulus and expected results into ``tests/cases/``. The self-checking testbench (``tb/``) is written from this specification and checks every detection bit against the model's files, the AXI4-Stream rules on both streams, the ring protocol, and port behaviour during each reset. Assertions in the RTL check the fixed broadcast latency, the one-cycle stall, and that no 1RW macro sees a read and a write together. They are active in every run, and they cover DR-11 together with the runs below. The block is one flat level, so flat timing across a hierarchy does not apply to it. The review rows are listed in the Albion-ADE design review.
 
 .. list-table::
    :header-rows: 1

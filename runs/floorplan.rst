@@ -4,6 +4,11 @@ Floorplan and placement, first netlist
 
 The layout flow was taken through global placement on the first full synthesized netlist (37,734 cells, 9,309 flops after the scan swap, four lanes). The run is ``make place check-floorplan pictures early equiv-place``, with four threads. All timing is at SS, 0.63 V, 100 C with ideal clocks and placement parasitics, and every figure that involves an SRAM rests on the kit's typical-only views, so it is an estimate.
 
+.. image:: place.png
+   :alt: placed five-lane layout
+
+The picture beside this record is the placed design of the frozen five-lane netlist (commit d28da77, ``build/albion_ade/place/albion_ade.def``), drawn with the same floorplan scripts. The figures of this record are from the first four-lane netlist.
+
 Outline
 =======
 

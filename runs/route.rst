@@ -15,7 +15,10 @@ finish    ``final.odb``, ``final.def`` and ``final.v``, extraction to ``finish/a
 
 ``make gds`` then merges the GDS with KLayout, leaving the four SRAM cells empty because the kit has no layout for them. Every stage ran with four threads, and the detailed route with eight. Timing is at SS (0.63 V, 100 C) and FF. Both corners take the same extracted parasitics, because the kit's extraction rules have one corner. Every path that touches an SRAM rests on the typical-only views, so its slack is an estimate.
 
-The run recorded here is ``make finish gds pictures checks`` on the RTL and constraints of commit 53df577, with five lanes. Synthesis gave 42,652 cells and 10,154 registers, and the core is 203.04 x 136.08 um. After routing the design has 51,262 cells, fill and taps not counted. The picture of the routed design is ``build/albion_ade/route/albion_ade.png``.
+The run recorded here is ``make finish gds pictures checks`` on the RTL and constraints of commit 53df577, with five lanes. Synthesis gave 42,652 cells and 10,154 registers, and the core is 203.04 x 136.08 um. After routing the design has 51,262 cells, fill and taps not counted. The picture of the routed design, drawn from ``build/albion_ade/route/albion_ade.def`` of the same five-lane layout rebuilt at commit d28da77, is kept beside this record.
+
+.. image:: ../doc/layout.png
+   :alt: routed five-lane layout
 
 Scan chains
 ===========
