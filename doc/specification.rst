@@ -113,7 +113,7 @@ Detections leave in cell order, bin 0 to 31 and within a bin beam 0 to 15. The l
 Units
 =====
 
-Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``.
+Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``, set to five after the first layout runs (nearest 50,000 placed cells, as the synthesis record in runs/ explains).
 
 ================== ================= =================================================================================================================
 unit               module            function
