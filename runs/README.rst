@@ -14,6 +14,7 @@ first routed, four lanes      0b2dd25        sign-off               +58.9       
 five lanes                    53df577        place                  +16.0       0        not run      not run  not run 7,416           synthesis.rst
 five lanes, 10 ps hold margin 53df577        sign-off               +54.4       0        +6.3         none     0       7,841           route.rst
 frozen outline                d28da77        sign-off, SIGNOFF PASS +54.4       0        +6.3         none     0       7,841           signoff.rst
+make signoff, clean checkout  2e4c3b0        sign-off, SIGNOFF PASS +54.4       0        +6.3         none     0       7,841           signoff.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 Other records: ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants and testbench changes), ``synthesis.rst`` (cell counts and the lane count).

@@ -4,7 +4,9 @@ Sign-off of the frozen RTL
 
 The frozen five-lane RTL was taken through the whole flow with ``make gds pictures`` at commit d28da77 (outline fixed at 203.04 x 136.08 um of core, every stage rebuilt from synthesis), and sign-off was run on the result with ``signoff run signoff/albion_ade.toml --record``. It wrote ``runs/signoff.csv``, against which later runs are held within 2% by the record check. The run ended in SIGNOFF PASS. ``make checks`` on the same build passed every one of the project's own checks (reset X, SLVT share, sliced register sites, M7 reservation, clocks, scan shift).
 
-The verdict lines of the run::
+``make signoff`` was then run on a clean checkout of commit 2e4c3b0, which rebuilt every stage from the RTL to the GDS and the hand-off views in about 15 minutes, ran the sign-off command and then every project check, including the read-back of the views. It gave SIGNOFF PASS with 29 checks passed, the record check among them (21 of 21 figures within 2% of ``runs/signoff.csv``, every figure equal), and every project check passed.
+
+The verdict lines of the recording run::
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
