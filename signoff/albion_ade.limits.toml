@@ -74,3 +74,8 @@ top_supply_layer = "M9"
 figure = "cube_lane_cycles"
 value = "bench_cube_cycles * bench_lanes"
 max = 290000
+
+[[goal]]
+figure = "die_area_um2"
+min = 29113.0
+max = 29114.0
