@@ -4,21 +4,23 @@ Albion-ADE specification
 
 Albion-ADE estimates angle and Doppler for Wi-Fi sensing in the access point SoC. It takes channel state information (CSI) from the channel estimator, removes static clutter, keeps the last 32 snapshots in a corner-turn buffer, forms a 32-bin Doppler DFT per antenna and tone, forms 16 angle beams over three six-element subarrays, sums beam power over subarrays and tones into a Doppler-by-beam map, and streams cell-averaging CFAR detections. It is one flat block, ``albion_ade``, implemented in ASAP7 at 1.12 GHz. Ports, registers and the outcome wherever requests meet are specified in the Albion-ADE interface document.
 
-The figures in this document follow from the block owner's requirements and the architecture plan. Figures that rest on the kit's fake SRAM views, which exist only as typical-corner models, are estimates.
+Every figure in this document is either set by the block owner, and then cited from the Albion-ADE requirements by section, or derived here from such figures, from the kit's views or from a named run. The figures that the requirements set are collected under Targets. Figures that rest on the kit's fake SRAM views, which exist only as typical-corner models, are estimates.
 
 Data flow
 =========
 
-A snapshot is 128 beats on the CSI stream, one 16-bit I/Q sample of one antenna per beat, in tone-major order: beat ``n = 8 * tone + antenna``, with tone 0 to 15 and antenna 0 to 7. A beat carries I in ``csi_tdata[15:0]`` and Q in ``csi_tdata[31:16]``, both two's complement, and ``csi_tlast`` marks beat 127.
+The sizes of the data path are those of the Albion-ADE requirements, section Requirements: a 32-bit CSI stream carrying one 16-bit I/Q sample per beat, snapshots of 8 antennas by 16 tone groups, a buffer of the last 32 snapshots, a 32-bin Doppler DFT, 16 beams over three six-element subarrays, 16-bit I/Q outputs, 32-bit powers and a 64-bit detection stream.
 
-Ingest subtracts a clutter estimate from every sample, packs the eight antennas of one tone into a 256-bit word, and writes the word into the corner-turn buffer. The buffer holds 32 snapshot slots of 16 words. A new snapshot overwrites the oldest slot.
+A snapshot is therefore 8 x 16 = 128 beats on the CSI stream, one sample of one antenna per beat, in tone-major order: beat ``n = 8 * tone + antenna``, with tone 0 to 15 and antenna 0 to 7. A beat carries I in ``csi_tdata[15:0]`` and Q in ``csi_tdata[31:16]``, both two's complement, and ``csi_tlast`` marks beat 127.
 
-A cube is the set of 32 complete snapshots present when the cube starts, taken in age order ``s = 0`` (oldest) to 31. For each tone ``t`` the lane array runs a Doppler pass D(t), which reads the buffer along slow time and writes 256 Doppler outputs into the Doppler store, and a beam pass B(t), which reads the Doppler store and sends 48 beam outputs to the power unit. The power unit sums beam power over subarrays and tones into the map. When the map of a cube is complete, CFAR reads it and sends detections on the detection stream.
+Ingest subtracts a clutter estimate from every sample, packs the eight antennas of one tone into a word of 8 x 2 x 16 = 256 bits, and writes the word into the corner-turn buffer. The buffer holds 32 snapshot slots of 16 words. A new snapshot overwrites the oldest slot.
+
+A cube is the set of 32 complete snapshots present when the cube starts, taken in age order ``s = 0`` (oldest) to 31. For each tone ``t`` the lane array runs a Doppler pass D(t), which reads the buffer along slow time and writes 8 x 32 = 256 Doppler outputs into the Doppler store, and a beam pass B(t), which reads the Doppler store and sends 16 x 3 = 48 beam outputs to the power unit. The power unit sums beam power over subarrays and tones into the map. When the map of a cube is complete, CFAR reads it and sends detections on the detection stream.
 
 Clutter removal
 ---------------
 
-The clutter register file holds one estimate for each antenna and tone at address ``8 * tone + antenna``. An estimate ``c`` is 24-bit two's complement I and Q with 8 fractional bits, so ``c = 256 * x`` for a steady sample ``x``. For each beat, with sample ``x`` and the stored estimate ``c`` of its antenna and tone:
+The clutter register file holds one estimate for each antenna and tone at address ``8 * tone + antenna``. An estimate ``c`` is 24-bit two's complement I and Q, as the Albion-ADE requirements set it, which gives 16 integer bits for the sample range and 8 fractional bits, so ``c = 256 * x`` for a steady sample ``x``. For each beat, with sample ``x`` and the stored estimate ``c`` of its antenna and tone:
 
 * the output is ``y = sat16(x - (c >>> 8))``;
 * the new estimate is ``c' = c + ((256 * x - c) >>> k)``, with ``k = clutter_shift`` (0 to 15).
@@ -67,9 +69,11 @@ With ``L`` lanes, a cube takes
 
     ``ceil(256 / L) * 32 * 16 + ceil(48 / L) * 6 * 32 * 16 + 15 * 16 + w``
 
-cycles from its first issue up to and including the last issue of B(15). The term ``15 * 16`` is the 16 empty cycles before each of B(0) to B(14) (see Doppler store), and ``w`` is the number of corner-turn writes during the cube, each of which takes one issue cycle. At ``L = 4`` this is 69,872 + ``w``. The next cube's D(0) follows B(15) directly when ``cube_hop`` is 1 and a snapshot has committed during the cube. At ``cube_hop`` = 1 and one beat every 7 cycles on the CSI stream, the interval between cube starts times ``L`` must not exceed 290,000.
+cycles from its first issue up to and including the last issue of B(15). The first two terms are the issue steps of 16 Doppler and 16 beam passes. Without the rounding up to whole groups they are ``16 * (256 * 32 + 48 * 6 * 32) / L = 278,528 / L``, the estimate of about 278,500/L in the Albion-ADE requirements (section Requirements). The term ``15 * 16`` is the 16 empty cycles before each of B(0) to B(14) (see Doppler store), and ``w`` is the number of corner-turn writes that fall in issue cycles, each of which takes one. At ``L = 5`` this is 57,584 + ``w``. The next cube's D(0) follows B(15) directly when ``cube_hop`` is 1 and a snapshot has committed during the cube.
 
-Larger values of ``cube_hop`` lengthen the interval once the snapshots asked for no longer fit between the end of D(15) and the end of B(15). Each further snapshot then adds about one snapshot time (896 cycles at one beat per 7 cycles), because the first new snapshot can be written only behind the Doppler passes of the running cube. The estimates are in Sizes and margins.
+The core clock is seven times the 160 Msps baseband rate (Albion-ADE requirements, Targets), so a source at line rate offers one beat every 7 cycles and a snapshot every 128 x 7 = 896 cycles. At ``cube_hop`` = 1 and that rate, the interval between cube starts times ``L`` must not exceed 290,000 cycles. This bound is the throughput goal ``cube_lane_cycles`` of the locked sign-off limits, which hold the block owner's targets (Albion-ADE requirements, Verification and sign-off). It leaves about 4% over 278,528, the least that the interval times ``L`` can be at any lane count.
+
+Larger values of ``cube_hop`` lengthen the interval once the snapshots asked for no longer fit between the end of D(15) and the end of B(15). Each further snapshot then adds about one snapshot time (896 cycles), because the first new snapshot can be written only behind the Doppler passes of the running cube. The estimates are in Sizes and margins.
 
 Arithmetic
 ==========
@@ -77,7 +81,7 @@ Arithmetic
 Coefficients
 ------------
 
-``W(m) = exp(-j * 2 * pi * m / 32)`` for ``m = 0 .. 31``, as 12-bit two's complement I and Q at a scale of 2048:
+``W(m) = exp(-j * 2 * pi * m / 32)`` for ``m = 0 .. 31``, as 12-bit two's complement I and Q (the coefficient width of the Albion-ADE requirements, section Requirements). The scale is 2048, the largest power of two that a 12-bit signed value reaches, and +1.0 is held at 2047:
 
     ``W_I(m) = min(2047, round(2048 * cos(2 * pi * m / 32)))``
     ``W_Q(m) = min(2047, round(-2048 * sin(2 * pi * m / 32)))``
@@ -87,7 +91,11 @@ No entry falls on a half, so the rounding rule does not matter. The table is the
 Multiply and accumulate
 -----------------------
 
-A lane multiplies a 16-bit complex sample ``x`` by ``W``: ``p_I = x_I * W_I - x_Q * W_Q`` and ``p_Q = x_I * W_Q + x_Q * W_I``, exactly. It adds ``p`` into two 36-bit accumulators, cleared by the first step of a group. No sum of a group can overflow 36 bits (a Doppler sum is below 2^33).
+A lane multiplies a 16-bit complex sample ``x`` by ``W``: ``p_I = x_I * W_I - x_Q * W_Q`` and ``p_Q = x_I * W_Q + x_Q * W_I``, exactly. It adds ``p`` into two 36-bit accumulators, one single-cycle add with clear each, as the Albion-ADE requirements set under Known risks. The first step of a group loads the accumulator with the rounding term ``2^(n-1)`` of the pass's shift ``n`` (0 for ``n = 0``) in place of zero, so the result stage only shifts and saturates.
+
+The adder is a Han-Carlson parallel-prefix adder (``ade_hc_adder``), which the Albion-ADE requirements (section Requirements, on the reference documents) choose for an accumulator laid out in bit slices. A first row combines bit pairs, sparse Kogge-Stone rows of span 2 to 32 work on the odd bits, and a last row gives the even carries, seven prefix levels at 36 bits. Speculative, variable-latency forms are not used, because the lanes run in lockstep. Background on these adders is in "Area Efficient Speculative Han-Carlson Adder" (A. Dhanunjaya Reddy) and in "Design of a Parallel-Prefix Adder Architecture with Efficient Timing-Area Tradeoff Characteristic" (S. Das and S. P. Khatri).
+
+No sum of a group can overflow 36 bits. Each term is below 2^27 in magnitude (two products of at most 2^15 by 2^11), so a Doppler sum of 32 terms is below 2^32, a beam sum of 6 terms below 2^30, and the rounding term adds at most 2^30, so every accumulator value stays below 2^33 in magnitude, well inside the signed 36-bit range.
 
 Rounding
 --------
@@ -102,7 +110,7 @@ For each bin and beam of tone ``t``, the beam power is ``Y_I^2 + Y_Q^2`` of each
 CFAR
 ----
 
-CFAR reads the complete map of a cube. For the cell under test ``(k, b)`` the training cells are ``((k + i) mod 32, (b + j) mod 16)`` with ``|i| <= 2`` and ``|j| <= 2``, leaving out ``|i| <= 1`` and ``|j| <= 1``, which gives 16 cells in every position. Both axes wrap, because Doppler bins and the beams of a uniform array are both circular. With ``S`` the exact sum of the training cells (36 bits) and ``scale = cfar_scale`` (8-bit unsigned), the cell is a detection when
+CFAR reads the complete map of a cube. For the cell under test ``(k, b)`` the training cells are ``((k + i) mod 32, (b + j) mod 16)`` with ``|i| <= 2`` and ``|j| <= 2``, leaving out ``|i| <= 1`` and ``|j| <= 1``, which gives 16 cells in every position. Both axes wrap, because Doppler bins and the beams of a uniform array are both circular. With ``S`` the exact sum of the training cells (36 bits, since 16 powers below 2^32 sum below 2^36) and ``scale = cfar_scale`` (8-bit unsigned), the cell is a detection when
 
     ``64 * M[k][b] > scale * S``
 
@@ -113,7 +121,7 @@ Detections leave in cell order, bin 0 to 31 and within a bin beam 0 to 15. The l
 Units
 =====
 
-Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``, set to five after the first layout runs (nearest 50,000 placed cells, as the synthesis record in runs/ explains).
+Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``. The Albion-ADE requirements (section Requirements) accept 4 to 6 lanes and about 50,000 placed cells. ``LANES`` is 5, the count whose layout comes nearest 50,000 placed cells, as measured in the run record First full synthesis and lane count (section Choice). The routed design has 51,262 placed cells (run record Sign-off of the frozen RTL).
 
 ================== ================= =================================================================================================================
 unit               module            function
@@ -139,6 +147,13 @@ reset synchronizer ade_reset_sync    two asynchronously cleared flops and two pl
 Memories
 ========
 
+The Albion-ADE requirements (section Requirements) set seven macros: the clutter register file (128x64, 1R1W), four 256x128 corner-turn macros, the 64x256 Doppler store and the 256x64 map. Their contents fit them as follows:
+
+* clutter: 8 x 16 = 128 estimates of 2 x 24 = 48 bits, in 64-bit words
+* corner-turn: 32 slots x 16 tones = 512 words of 256 bits, as two banks of 256 words, each split into two 128-bit halves
+* Doppler store: two halves of 32 bins, one 256-bit word per bin
+* map: 32 bins x 16 beams = 512 powers of 32 bits, two to a 64-bit word
+
 The kit's fake SRAM views have their pins on one edge, on M4. Their Liberty views are typical only. The project supplies its own simulation models, because the kit's models OR new data into the old word on a write, and the register file's model does not have the pins of its LEF view.
 
 ============================================== ====================== ========================================================================
@@ -158,14 +173,14 @@ Pipeline and hazards
 Broadcast latency
 -----------------
 
-The corner-turn address register, at the macro pins, is stage 0. The SRAM read is stage 1, the read staging register beside the macro pins stage 2, the broadcast stage stage 3, and the lane operand register, after the 8:1 antenna select, stage 4. The path is four cycles from the read address register to every lane's operand register. The requirements allow five, and the fifth is kept in reserve for a second broadcast level if placed timing needs it. A Doppler-store read reaches the broadcast stage with the same latency.
+The corner-turn address register, at the macro pins, is stage 0. The SRAM read is stage 1, the read staging register beside the macro pins stage 2, the broadcast stage stage 3, and the lane operand register, after the 8:1 antenna select, stage 4. The path is four cycles from the read address register to every lane's operand register (``BROADCAST_CYCLES`` in ``ade_pkg``). The Albion-ADE requirements (Known risks) allow five, and the fifth is kept in reserve for a second broadcast level. The routed design met timing without it. A Doppler-store read reaches the broadcast stage with the same latency.
 
 Each read is issued with a lane command, which travels beside the data: stage 0 to 3 in the broadcast unit and stage 4 to 8 in the lane. In the lane, stage 5 holds the four products, stage 6 the real and imaginary sums, stage 7 the accumulators and stage 8 the rounded result.
 
 Snapshot write stall
 --------------------
 
-A corner-turn write has priority over a read. Ingest raises a write request one cycle before the write, and the sequencer issues nothing in that cycle. The empty step (command valid low) moves down the pipeline, so every lane holds its accumulators in the same cycle. No stall signal runs to the lanes. The stall applies to both kinds of pass, so it also stands between snapshot writes and beam passes, whose reads never touch the corner-turn.
+A corner-turn write has priority over a read. Ingest raises a write request one cycle before the write, and the sequencer issues nothing in that cycle, which stalls the whole array within one cycle as the Albion-ADE requirements (Known risks) ask. The empty step (command valid low) moves down the pipeline, so every lane holds its accumulators in the same cycle. No stall signal runs to the lanes. The stall applies to both kinds of pass, so it also stands between snapshot writes and beam passes, whose reads never touch the corner-turn.
 
 While a cube runs, a word of tone ``t`` of a new snapshot is written only after the cube's D(t) has issued its last read, because every slot belongs to the running cube. Until then ingest holds the word and stops accepting beats.
 
@@ -174,7 +189,7 @@ Doppler store
 
 The store is one 1RW macro. Doppler passes write it and beam passes read it. The ping-pong halves let D(t+1) write its results into half ``(t+1) mod 2`` while half ``t mod 2`` keeps the results of D(t) for B(t), which comes after D(t+1).
 
-The last store write of a Doppler pass happens 10 cycles after its last issue. When a beam pass follows a Doppler pass, the sequencer leaves the 16 cycles after the Doppler pass's last step empty and issues the first step of the beam pass in the cycle after them, so no read can meet a write. The wait runs alongside any B(0) hold for CFAR, and a held B(0) also starts no earlier, whenever ``map_free`` arrives. A beam pass issues its last read before the next Doppler pass issues its first step, and that pass writes nothing for 32 issue steps, so a beam read never meets the next pass's writes either.
+The last result of a Doppler pass leaves lane stage 8 nine cycles after its last issue (stages 0 to 3 in the broadcast unit, then 4 to 8 in the lane), and the store's pin registers take the word one cycle later, 10 cycles after the issue. When a beam pass follows a Doppler pass, the sequencer leaves the 16 cycles after the Doppler pass's last step empty (``DS_DRAIN_CYCLES``) and issues the first step of the beam pass in the cycle after them. Its read reaches the store's pin registers 18 cycles after the last Doppler issue, so no read can meet a write, and six cycles stay in hand for a fifth broadcast cycle. The wait runs alongside any B(0) hold for CFAR, and a held B(0) also starts no earlier, whenever ``map_free`` arrives. A beam pass issues its last read before the next Doppler pass issues its first step, and that pass writes nothing for 32 issue steps, so a beam read never meets the next pass's writes either.
 
 Map and CFAR
 ------------
@@ -184,7 +199,7 @@ The power unit writes the map during beam passes. CFAR reads the finished map wh
 Ingest
 ======
 
-Beats are registered at the port and pass a two-entry skid buffer, so ``csi_tready`` comes from a register. Ingest counts beats from 0 to 127. A snapshot whose ``csi_tlast`` falls on a beat other than 127, or whose beat 127 lacks ``csi_tlast``, has a framing error. Its slot stays invalid (it became invalid with the snapshot's first word), words completed before the error are still written into it, a word completed by a beat 127 without ``csi_tlast`` is dropped, the write pointer does not advance, the next snapshot rewrites that slot, the sticky error bit is set, the saturating 16-bit error count is incremented and the clutter prime is armed.
+Beats are registered at the port and pass a two-entry skid buffer, so ``csi_tready`` comes from a register. Two entries are enough, because when ingest stops taking beats the registered ready falls one cycle later, which leaves the beat in the port register and one more beat to hold. Ingest counts beats from 0 to 127. A snapshot whose ``csi_tlast`` falls on a beat other than 127, or whose beat 127 lacks ``csi_tlast``, has a framing error. Its slot stays invalid (it became invalid with the snapshot's first word), words completed before the error are still written into it, a word completed by a beat 127 without ``csi_tlast`` is dropped, the write pointer does not advance, the next snapshot rewrites that slot, the sticky error bit is set, the saturating 16-bit error count is incremented and the clutter prime is armed.
 
 After a core reset and after a framing error on a beat other than a ``csi_tlast`` beat, ingest discards beats up to and including the next ``csi_tlast``, so that counting restarts on a snapshot boundary. A discarded beat changes no estimate.
 
@@ -211,7 +226,7 @@ A commit that arrives while a configuration transfer is active, or while a resen
 
 The committed set has no reset, like the status holding register. A ring reset drops the request at once, but the core can still be taking the set in the two ``clk`` cycles that its synchronizer lags, so the data must not change under it. This matters only when a transfer is pending while the core is in reset and the ring reset takes effect as the core leaves reset. The core then takes the complete committed set if the ring reset takes effect three or more ``clk`` cycles after the core leaves reset, and takes nothing if it takes effect three or more cycles before. Between those the order is free, and either outcome can occur. The core never takes reset values or a mixture of two sets.
 
-The ring side requests a status transfer whenever the status handshake is idle. The core copies its status into a holding register without reset when the request arrives, and the ring takes that copy into the status it shows when the acknowledge arrives. Status counts and sticky bits are kept in the core and cleared by a core reset or by the ``status_clear`` command. Status transfers follow one another while both sides are out of reset, and a status value that the ring shows is at most 16 ``ring_clk`` cycles old.
+The ring side requests a status transfer whenever the status handshake is idle. The core copies its status into a holding register without reset when the request arrives, and the ring takes that copy into the status it shows when the acknowledge arrives. Status counts and sticky bits are kept in the core and cleared by a core reset or by the ``status_clear`` command. Status transfers follow one another while both sides are out of reset. Each transfer passes the request and the acknowledge through two-flop synchronizers as they rise and as they fall, which takes at most eight ``ring_clk`` cycles. The value that the ring shows was copied during the transfer before the current one at the earliest, so it is at most 16 ``ring_clk`` cycles old.
 
 A four-phase handshake returns to idle when either side is reset. A side starts a new request only after it has seen the other side's acknowledge low.
 
@@ -225,7 +240,9 @@ core     clk        0.892857 ns (1.12 GHz)        datapath, control, SRAMs, core
 ring     ring_clk   10 ns, asynchronous to clk    ring node, shadow and committed registers, ring side of the handshakes
 ======== ========== ============================= ==================================================
 
-There are two modes. In ``func`` the clocks run at the periods above. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is opened by its test enable.
+``clk`` runs at 1.12 GHz, seven times the 160 Msps baseband rate, which gives the period of 892.857 ps. ``ring_clk`` runs at 100 MHz. The Albion-ADE requirements (Targets) set both clocks, the two modes, scan shift at 100 MHz, full scan and clock gating.
+
+In ``func`` the clocks run at the periods above. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is opened by its test enable.
 
 Resets
 ------
@@ -247,25 +264,25 @@ both                      both of the above; the core holds no configuration unt
 Test
 ----
 
-Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. Each chain has one clock, is stitched by location, and ends on no synchronizer's first stage. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
+Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The eight chains on ``clk`` share its 9,943 scan flops, 1,242 or 1,243 each, which shift in about 12.4 us at 100 MHz (run record Scan stitching, clock tree and routing). Each chain has one clock, is stitched by location, and ends on no synchronizer's first stage. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
 
 Floorplan and clocking
 ======================
 
-Data flows west to east. The CSI pins and ingest are on the west edge, with the clutter register file flush with the south edge near them. The four corner-turn macros stand along the south edge as two mirrored pairs, each pair facing a 14 um channel. Channel A holds bits 127:0 of both banks and channel B bits 255:128, so the two read pins of a bit lie in one row, and its staging flop and bank select sit between them in bit order. The broadcast stage sits north of the bank, and the lanes stand side by side in the north band as bit-sliced columns, accumulator bit 0 nearest the broadcast stage. The Doppler store macro is east of the bank with its pins facing the lanes. The power unit, map macro, CFAR, detection output and ring node occupy the east end beside their pins. The detection stream and the ring are on the east edge, the scan and test pins on the south edge.
+Data flows west to east. The CSI pins and ingest are on the west edge, with the clutter register file flush with the south edge near them. The four corner-turn macros stand along the south edge as two mirrored pairs, each pair facing a channel 14.04 um wide, which is 11.88 um of tapped rows between the 1.08 um keep-outs of its two macros, all multiples of the 1.08 um placement grid. Channel A holds bits 127:0 of both banks and channel B bits 255:128, so the two read pins of a bit lie in one row, and its staging flop and bank select sit between them in bit order. The broadcast stage sits north of the bank, and the lanes stand side by side in the north band as bit-sliced columns, accumulator bit 0 nearest the broadcast stage. The Doppler store macro is east of the bank with its pins facing the lanes. The power unit, map macro, CFAR, detection output and ring node occupy the east end beside their pins. The detection stream and the ring are on the east edge, the scan and test pins on the south edge.
 
 A script places the sliced registers (corner-turn read staging, broadcast stage, lane accumulators) at computed sites in bit order before global placement and fixes them. Each must lie within 1 um of its site on the routed database.
 
-Signals use M1 to M7. One M7 track in three is kept clear of all metal across the block for the top level's radio-control routes. It is modeled as routing blockages on those tracks, written with the hand-off views, and the power grid's M7 shapes avoid them. M8 and M9 carry power only, with the block's supply pins on M9. Static IR drop is held within 2% per rail, with 4 mW for each 256x128 or 64x256 macro and 2 mW for each smaller one.
+Signals use M1 to M7. One M7 track in three is kept clear of all metal across the block for the top level's radio-control routes. It is modeled as routing blockages on those tracks, written with the hand-off views, and the power grid's M7 shapes avoid them. M8 and M9 carry power only, with the block's supply pins on M9. The limits on layers, on the reservation and on static IR drop are given under Targets.
 
 ``clk`` enters on the west edge with ``rst_n``, and ``ring_clk`` on the east edge with the other ring pins, beside the ring node. The SRAMs' clock pins hang on the register tree of ``clk``, not on a tree of their own, so the macros and the flops that they talk to are clocked together.
 
-Each clock tree must keep its skew within 89 ps (10% of the core period) and its insertion delay within 300 ps, at SS and at FF, measured on the routed database with extracted parasitics and without derates. The skew bound leaves the tree less than the hold margin that repair can add at every SRAM input, and the insertion bound keeps the port budgets, which count from the mean clock arrival, close to the values that the top level sees at its own registers.
+Each clock tree must keep its skew within 89 ps, 10% of the core period, and its insertion delay within 300 ps, at SS and at FF, measured on the routed database with extracted parasitics and without derates. The insertion bound keeps the cost of on-chip variation on the tree small. With the 5% derate on both the launch and the capture branch, 300 ps of insertion costs at most 2 x 0.05 x 300 = 30 ps, about the 27 ps of setup uncertainty. The same bounds apply to ``ring_clk``, whose tree is much smaller.
 
 RTL freeze
 ----------
 
-The RTL is frozen at five lanes. The outline comes from the frozen netlist's 6,359 um2 of synthesized cells and the 8,157 um2 of the seven macros at 53% starting utilization and 3:2, snapped up to the 1.08 um placement grid, and the floorplan script holds it fixed.
+The RTL is frozen at five lanes. The Albion-ADE requirements (Targets) ask for a rectangle of about 3:2 at 53% starting utilization, fixed at RTL freeze. Starting utilization counts synthesized cell area and macro area over core area, before scan, buffering and taps. Synthesis of the frozen RTL gives 42,652 cells, the seven macros included, and 14,343.4 um2, of which 7,984.3 um2 is the macros' Liberty area, so the cells take 6,359 um2 (``make synth`` at commit 402fa0e, whose RTL is that of d28da77). The macros take 8,157 um2 of their LEF outlines (see Sizes and margins). The core therefore needs (6,359 + 8,157) / 0.53 = 27,389 um2, which at 3:2 is 202.7 x 135.1 um. Both sides are rounded up to the 1.08 um placement grid (four cell rows of 0.27 um). The die adds 2.16 um on each side, a common multiple of the 0.27 um rows and the 48 nm M4 pitch, so that macros flush with the core edge have their pins on M4 tracks. The floorplan script holds the outline fixed.
 
 ============ ================ ================ ============
 outline      width (um)       height (um)      area (um2)
@@ -274,84 +291,143 @@ core         203.04           136.08           27,630
 die          207.36           140.40           29,113
 ============ ================ ================ ============
 
-The starting utilization is 52.5% and the aspect ratio 1.49. After the freeze an RTL change needs a reason from a report, a review or a failing test, and a new run through the whole flow and sign-off.
+The starting utilization is (6,359 + 8,157) / 27,630 = 52.5% and the aspect ratio 1.49. After the freeze an RTL change needs a reason from a report, a review or a failing test, and a new run through the whole flow and sign-off.
 
-Budgets
+Targets
 =======
 
-======================================== ===============================================================================
-item                                     budget
-======================================== ===============================================================================
-setup at SS, 0.63 V, 100 C               892.9 ps less 27 ps uncertainty, with 5% derate on cells and nets
-hold at FF and SS                        8 ps uncertainty, 5% derate, 50 ps at every SRAM input
-SRAM access                              typical view, derated 10%
-CSI stream                               360 ps of the period outside the block, each way
-detection stream                         445 ps of the period outside the block, each way
-ring                                     4.5 ns each way
-threshold voltage                        LVT main library, SLVT under 28% of cells, RVT allowed
-throughput                               cube interval times ``L`` at most 290,000 cycles at ``cube_hop`` = 1
-======================================== ===============================================================================
+The targets below are set by the block owner. The source column gives the part of the Albion-ADE requirements that sets each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - target
+     - figure
+     - source
+   * - core clock
+     - 1.12 GHz (892.857 ps), seven times the 160 Msps baseband rate
+     - Targets
+   * - ring clock and scan shift
+     - 100 MHz, the ring asynchronous to the core
+     - Targets
+   * - corners
+     - setup at SS, 0.63 V, 100 C, and hold at SS and FF, with 5% on-chip variation on cells and nets
+     - Targets
+   * - clock uncertainty
+     - 27 ps for setup, 8 ps for hold
+     - Targets
+   * - CSI stream
+     - 360 ps of the period outside the block, each way
+     - Targets
+   * - detection stream
+     - 445 ps of the period outside the block, each way
+     - Targets
+   * - ring
+     - 4.5 ns each way
+     - Targets
+   * - outline
+     - a rectangle of about 3:2 at 53% starting utilization, fixed at RTL freeze
+     - Targets
+   * - pin sides
+     - CSI on the west edge, detections and the ring on the east edge
+     - Targets
+   * - routing layers
+     - signals on M1 to M7, power on M8 and M9
+     - Targets
+   * - M7 reservation
+     - one M7 track in three clear across the whole block
+     - Targets
+   * - threshold voltage
+     - SLVT under 28% of cells, LVT unrestricted
+     - Targets
+   * - static IR drop
+     - within 2% per rail, taking 4 mW for each 256x128 or 64x256 macro and 2 mW for each smaller one
+     - Targets
+   * - sliced registers
+     - corner-turn read staging, broadcast stage and lane accumulators, each bit within 1 um of its scripted site on the routed database
+     - Targets and the paragraph after them
+   * - size
+     - about 50,000 placed cells, 4 to 6 lanes, seven SRAMs
+     - section Requirements
+   * - broadcast path
+     - at most five cycles from the read address to every lane's operand register, SRAM read included
+     - Known risks
+   * - lane accumulate
+     - one 36-bit add with clear per cycle
+     - Known risks
+   * - write stall
+     - a snapshot write stalls the whole array within one cycle
+     - Known risks
+   * - throughput
+     - cube interval times ``L`` at most 290,000 cycles at ``cube_hop`` = 1 and line rate
+     - Verification and sign-off (the goal ``cube_lane_cycles`` of the sign-off limits)
+
+The requirements give the CSI stream as an input budget and the detection stream as an output budget. Each stream's ready signal, which runs the other way, takes the budget of its stream, as the sign-off limits set it. RVT cells are allowed beside LVT.
+
+The SRAMs have typical views only. Their Liberty views give 218 ps from clock to read data and 50 ps of setup and of hold at every input, and sign-off derates a cell with only a typical view by 10%, so the access counts as 240 ps.
 
 Sizes and margins
 =================
 
-The figures below follow from the rules above. Cell area, stage delays and the CFAR time are estimates until synthesis and placement replace them, and every figure that rests on SRAM timing stays an estimate, because the kit's views are typical only.
+The figures below follow from the rules above, from the kit's views, or from the runs that they name. Every figure that rests on SRAM timing, power or area is an estimate, because the kit's views are typical only.
 
-Memories
---------
+Macro outlines
+--------------
 
-============== ======================================== ==================== ============== =================
-instance       contents                                 macro                size (um)      area (um2)
-============== ======================================== ==================== ============== =================
-u_clutter      128 estimates of 2 x 24 bits             fakeregfile_128x64   8.36 x 33.6    280.9
-u_ct_* (four)  32 slots x 16 tones of 256 bits          fakeram_256x128      16.72 x 84     4 x 1,404.5
-u_doppler      2 halves x 32 bins of 256 bits           fakeram7_64x256      33.25 x 46.8   1,556.1
-u_map          32 bins x 16 beams of 32 bits            fakeram_256x64       16.72 x 42     702.2
-total                                                                                       8,157.2
-============== ======================================== ==================== ============== =================
+============== ======================================== ==================== ================ =================
+instance       contents                                 macro                LEF outline (um) area (um2)
+============== ======================================== ==================== ================ =================
+u_clutter      128 estimates of 2 x 24 bits             fakeregfile_128x64   8.36 x 33.6      280.9
+u_ct_* (four)  32 slots x 16 tones of 256 bits          fakeram_256x128      16.72 x 84       4 x 1,404.5
+u_doppler      2 halves x 32 bins of 256 bits           fakeram7_64x256      33.25 x 46.8     1,556.1
+u_map          32 bins x 16 beams of 32 bits            fakeram_256x64       16.72 x 42       702.2
+total                                                                                         8,157.2
+============== ======================================== ==================== ================ =================
+
+The outline uses the LEF area. The macros' Liberty views give a smaller area, 7,984.3 um2 for the seven, which synthesis reports.
 
 Outline
 -------
 
-Starting utilization counts synthesized cell area and macro area over core area, before scan, buffering and taps. With an estimated 5,800 um2 of cells (about 50,000 cells at L = 4), the core needs (8,157 + 5,800) / 0.53 = 26,334 um2. At 3:2 that is 198.7 x 132.5 um, taken as 199 x 133 um (26,467 um2, 52.7%). The cell area is an estimate until the first synthesis, and the outline is recomputed from that synthesis and fixed at RTL freeze.
-
-Every macro has its pins on one long edge. The corner-turn macros therefore stand 84 um tall, each mirrored pair with its pins facing its channel, and the bank is 4 x 16.72 + 2 x 14 = 94.9 um wide. That leaves a band of about 49 um above the bank for the broadcast stage and the lanes. The clutter register file, the bank and the Doppler store take at most 150 um of the 199 um south edge (8.36 + 94.9 + 46.8), which leaves the east end for the map macro and the logic beside the east pins.
+The core of 203.04 x 136.08 um is derived under RTL freeze. Every macro has its pins on one long edge. The corner-turn macros therefore stand 84 um tall, each mirrored pair with its pins facing its channel, and the bank is 4 x 16.72 + 2 x 14.04 = 94.96 um wide. That leaves a band of 136.08 - 84 = 52.08 um above the bank for the broadcast stage and the lanes. The Doppler store stands east of the bank with its 46.8 um pin edge facing west, so it takes 33.25 um of the width. The register file, the bank, the Doppler store and the map take 8.36 + 94.96 + 33.25 + 16.72 = 153.29 um of the 203.04 um width, which leaves 49.75 um for the logic in front of the register file, the Doppler store and the map.
 
 Cube length and throughput
 --------------------------
 
-The Cube length formula gives the issue cycles of each pass. The writes ``w`` depend on the source. For one that offers a beat every 7 cycles, the first new snapshot trails the Doppler passes and its 16 words are written during the cube. After D(15), snapshots follow every 896 cycles until B(15) starts, and the one in progress then still commits during B(15), because a snapshot is shorter than a beam pass at every lane count from 4 to 6. That gives an estimated ``w`` of 64 at L = 4 and 5 and 48 at L = 6. The workload run measures the real interval.
+The Cube length formula gives the issue cycles of each pass. The writes ``w`` that take an issue cycle depend on the source. For one at line rate, the first new snapshot trails the Doppler passes. Its word of tone ``t`` is written just after D(t), and for ``t`` = 1 to 15 that falls in the 16 empty cycles before a beam pass, so those words cost nothing. After D(15), snapshots follow every 896 cycles. The one in progress when B(15) starts still commits during B(15), and the ingest hold keeps back the next. Three snapshots commit in that time at L = 4 and 5 and two at L = 6, which gives an estimated ``w`` of 48, 48 and 32.
 
-=== ============= ========== ============ ===== ===== ========== ============== ====================
-L   Doppler pass  beam pass  issue steps  waits w     interval   interval x L   margin to 290,000
-=== ============= ========== ============ ===== ===== ========== ============== ====================
-4   2,048         2,304      69,632       240   64    69,936     279,744        10,256 (3.5%)
-5   1,664         1,920      57,344       240   64    57,648     288,240        1,760 (0.6%)
-6   1,376         1,536      46,592       240   48    46,880     281,280        8,720 (3.0%)
-=== ============= ========== ============ ===== ===== ========== ============== ====================
+=== ============= ========== ============ ===== ===== ========== ============== ==================== ===========
+L   Doppler pass  beam pass  issue steps  waits w     interval   interval x L   margin to 290,000    measured
+=== ============= ========== ============ ===== ===== ========== ============== ==================== ===========
+4   2,048         2,304      69,632       240   48    69,920     279,680        10,320 (3.6%)        69,920
+5   1,664         1,920      57,344       240   48    57,632     288,160        1,840 (0.6%)         57,632
+6   1,376         1,536      46,592       240   32    46,864     281,184        8,816 (3.0%)         not run
+=== ============= ========== ============ ===== ===== ========== ============== ==================== ===========
 
-L = 5 keeps the least margin, because neither 256 nor 48 is a multiple of 5 and the last group of every pass leaves lanes idle.
+The measured intervals are FIGURE cube_cycles of the ``workload`` run. The four-lane figure is from commit 0b2dd25 (run record First full synthesis and lane count, section Choice) and the five-lane figure from the run record Sign-off of the frozen RTL. L = 5 keeps the least margin, because neither 256 nor 48 is a multiple of 5 and the last group of every pass leaves lanes idle.
 
-At larger ``cube_hop`` the next cube waits for the last snapshot it needs. At L = 4 the first new snapshot commits about 65,260 cycles after the cube start, just after D(15), and the others follow every 896 cycles. The interval therefore stays near 69,940 cycles up to ``cube_hop`` = 6 and is about 73,300 cycles at ``cube_hop`` = 10 and 93,000 cycles at ``cube_hop`` = 32 (estimates).
+At larger ``cube_hop`` the next cube waits for the last snapshot it needs. At L = 5 the first new snapshot commits just after D(15), which ends 16 x 1,664 + 14 x 1,920 + 14 x 16 = 53,728 cycles after the cube's first issue, and the others follow every 896 cycles. The interval therefore stays at 57,632 cycles up to ``cube_hop`` = 5, and is about 53,728 + 9 x 896 = 61,792 cycles at ``cube_hop`` = 10 and 53,728 + 31 x 896 = 81,504 cycles at ``cube_hop`` = 32 (estimates). The ``hop32`` run measured 81,444 cycles at ``cube_hop`` = 32 (figure ``bench_hop32_cube_cycles`` of the run record Sign-off of the frozen RTL).
 
 Broadcast path and ports at SS
 ------------------------------
 
-Each ``clk`` cycle gives 892.9 - 27 = 865.9 ps at SS, and a 5% derate applies to every cell and net delay. The delays below are estimates made before placement.
+Each ``clk`` cycle gives 892.9 - 27 = 865.9 ps at SS, and a 5% derate applies to every cell and net delay. The placed figures come from the first four-lane netlist with ideal clocks and placement parasitics (run record Floorplan and placement, first netlist). The routed design of the frozen RTL met setup on every path, with +54.4 ps of worst slack (run record Sign-off of the frozen RTL).
 
-================ ================================================================================== ============ ========= =========
-cycle            path                                                                               estimate     derated   margin
-================ ================================================================================== ============ ========= =========
-stage 0 to 1     address and control registers at the macro pins into the SRAM                      short
-stage 1 to 2     SRAM access (218 ps typical, 240 ps with 10%) and bank select into read staging    330 ps       347 ps    519 ps
-stage 2 to 3     read staging in the channel to the broadcast stage north of the bank               250 ps       263 ps    603 ps
-stage 3 to 4     broadcast stage over M7 to every lane, 8:1 antenna select, operand register        400 ps       420 ps    446 ps
-accumulate       36-bit Han-Carlson add with clear                                                  430 ps       452 ps    414 ps
-================ ================================================================================== ============ ========= =========
+================ ================================================================================== =======================================================
+cycle            path                                                                               figure
+================ ================================================================================== =======================================================
+stage 0 to 1     address and control registers at the macro pins into the SRAM                      registers beside the pins
+stage 1 to 2     SRAM access and bank select into read staging                                      240 ps access with the derate, 626 ps left (estimate)
+stage 2 to 3     read staging in the channel to the broadcast stage north of the bank               +319.7 ps placed slack
+stage 2 to 3     Doppler store read staging to the broadcast stage                                  +331.0 ps placed slack
+stage 3 to 4     broadcast stage over M7 to every lane, 8:1 antenna select, operand register        +432.1 ps placed slack
+accumulate       36-bit Han-Carlson add with clear                                                  +128.9 ps placed slack
+================ ================================================================================== =======================================================
 
-The broadcast cycle keeps the least margin of the path, because its routes lose a third of the M7 tracks to the reservation. If placed timing needs more, the reserve fifth cycle adds a second broadcast level. The Doppler-store wait still has six cycles in hand then: the last store write of a Doppler pass moves from 10 to 11 cycles after its last issue, and the first beam read reaches the macro 18 cycles after it.
+The broadcast routes lose a third of the M7 tracks to the reservation, as the Albion-ADE requirements (Known risks) foresee, and still kept the most slack of the path, so the reserve fifth cycle was not needed.
 
-At the ports, the inside of the block keeps what the outside budget leaves of the 865.9 ps: 505.9 ps from the CSI pins to the port registers, and 420.9 ps from the output registers to the detection pins and from ``det_tready`` through one gate to the output register's load enable and the FIFO pop. The ring keeps 5,473 ps of its 10 ns period.
+At the ports, the inside of the block keeps what the outside budget leaves of the 865.9 ps: 865.9 - 360 = 505.9 ps from the CSI pins to the port registers, and 865.9 - 445 = 420.9 ps from the output registers to the detection pins and from ``det_tready`` through one gate to the output register's load enable and the FIFO pop. The ring keeps 10,000 - 27 - 4,500 = 5,473 ps of its period.
 
 Reset length
 ------------
@@ -369,7 +445,7 @@ Core-ready is low from the third ``clk`` edge after ``rst_n`` falls to the fifth
 CFAR time
 ---------
 
-CFAR reads the map rows in the order 30, 31, 0 to 31, 0, 1 (288 word reads) and tests the 512 cells at one a cycle, which takes about 600 cycles per map (an estimate until CFAR is simulated). It runs while the next cube's D(0) and D(1) take 4,096, 3,328 and 2,752 cycles at L = 4, 5 and 6. With ``det_tready`` high, CFAR therefore reports ``map_free`` long before B(0) could start, and the B(0) hold acts only when the detection stream is held back.
+CFAR reads the map rows in the order 30, 31, 0 to 31, 0, 1 (288 word reads) and steps through 36 rows of 16 cells at one a cycle, testing the 512 cells of rows 0 to 31. With the first reads and the six pipeline stages that is about 600 cycles per map (an estimate, which no run has measured). It runs while the next cube's D(0) and D(1) take 4,096, 3,328 and 2,752 cycles at L = 4, 5 and 6. With ``det_tready`` high, CFAR therefore reports ``map_free`` long before B(0) could start, and the B(0) hold acts only when the detection stream is held back.
 
 Verification plan
 =================
