@@ -2,9 +2,9 @@
 Albion-ADE design review
 ========================
 
-The architecture plan was reviewed before design work by reviewers who had only the block owner's requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. Rows DR-1 to DR-8 come from that review. A second review of the corrected plan found the cases in rows DR-9 to DR-14, and all six held for the plan as it then stood. Every case was then worked through the specification as it now stands, and the fix given below is the rule that the specification states.
+The block's architecture, as first written down from the block owner's requirements, was reviewed before design work by reviewers who had only the requirements and that description. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. Rows DR-1 to DR-8 come from that review. A second review of the corrected description found the cases in rows DR-9 to DR-14, and all six held for the description as it then stood. Every case was then worked through the specification as it now stands, and the fix given below is the rule that the specification states.
 
-The first review also recomputed the floorplan, the four-cycle broadcast path at SS, the 36-bit accumulate with clear and the port budgets, and found them within budget. It did not check IR drop or scan chain lengths, because the plan gave no strap widths or flop counts.
+The first review also recomputed the floorplan, the four-cycle broadcast path at SS, the 36-bit accumulate with clear and the port budgets, and found them within budget. It did not check IR drop or scan chain lengths, because the description gave no strap widths or flop counts.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The first review also recomputed the floorplan, the four-cycle broadcast path at
      - Every framing error arms the clutter prime, so the next snapshot reloads all 128 estimates and enters the buffer as zeros.
      - ``framing``, ``clutter``
    * - DR-13
-     - Software commits twice in quick succession, and the second commit arrives while the first is still crossing to the core. The plan kept the committed set stable during the transfer but gave no outcome for the second commit. Taking it changes data under capture, and dropping it loses a setting that the ring has acknowledged.
+     - Software commits twice in quick succession, and the second commit arrives while the first is still crossing to the core. The description kept the committed set stable during the transfer but gave no outcome for the second commit. Taking it changes data under capture, and dropping it loses a setting that the ring has acknowledged.
      - moderate
      - A commit during a configuration transfer, or while a resend waits, is refused. Both register sets stay as they were and the frame is sent on with the acknowledge flag clear, so software retries. A transfer stays active while the core is in reset, so a commit is refused then as well.
      - ``ring`` (refused commit), ``core_reset`` (commit during the reset), ``min_reset``

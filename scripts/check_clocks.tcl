@@ -4,9 +4,9 @@
 source [file join [file dirname [info script]] check_lib.tcl]
 
 # limits in ps, the same at both corners
-# Skew may reach 10% of the core period, the spread that sign-off allows
-# among port registers. At 300 ps of insertion the 5% derates on both
-# branches cost at most 30 ps, about the setup uncertainty.
+# Skew may reach 10% of the core period, as the specification sets it. At
+# 300 ps of insertion the 5% derates on both branches cost at most 30 ps,
+# about the setup uncertainty.
 set limits {
   clk {skew 89 insertion 300}
   ring_clk {skew 89 insertion 300}
