@@ -92,11 +92,17 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def $(LAYOUT)/klayout.lyt
 	  || { tail -n 20 $(LAYOUT)/finish/gds.log; exit 1; }
 	grep 'ERROR\|WARNING' $(LAYOUT)/finish/gds.log || true
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets
+# The M7 reservation is check_m7.tcl's, run here on the placed design and by
+# check-m7 on the final DEF.
+# $(call check_floorplan,DEF,LOG)
+check_floorplan = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(LAYOUT)/floorplan/$(BLOCK).def \
+  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
+  status=$$?; grep '^pass\|^FAIL\|^note\|passed,\|rror' $(2); exit $$status
+
 check-floorplan: $(LAYOUT)/floorplan/$(BLOCK).def $(LAYOUT)/place/$(BLOCK).def
-	FLOW_FLOORPLAN_DEF=$(LAYOUT)/floorplan/$(BLOCK).def FLOW_PLACED_DEF=$(LAYOUT)/place/$(BLOCK).def \
-	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT)/place/check_floorplan.log 2>&1; \
-	  status=$$?; grep '^pass\|^FAIL\|^note\|passed,\|error' $(LAYOUT)/place/check_floorplan.log; exit $$status
+	$(call check_floorplan,$(LAYOUT)/place/$(BLOCK).def,$(LAYOUT)/place/check_floorplan.log)
+	CHECK_DEF=$(LAYOUT)/place/$(BLOCK).def $(call check_layout,scripts/check_m7.tcl,$(LAYOUT)/place/check_m7.log)
 
 # pictures
 pictures: $(LAYOUT)/floorplan/$(BLOCK).png $(LAYOUT)/place/$(BLOCK).png $(LAYOUT)/route/$(BLOCK).png

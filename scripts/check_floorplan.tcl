@@ -1,30 +1,12 @@
-# usage: make check-floorplan, or openroad -exit scripts/check_floorplan.tcl with
-# FLOW_FLOORPLAN_DEF, FLOW_PLACED_DEF and the variables that make exports
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow_dir/lib.tcl
-source $flow_dir/[flow::env FLOW_BLOCK]/setup.tcl
-
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "pass  $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL  $name: $detail"
-  }
-}
+# usage: make check-floorplan or check-floorplan-final, or openroad -exit with
+# CHECK_DEF, CHECK_FLOORPLAN_DEF and the variables that make exports
+source [file join [file dirname [info script]] check_lib.tcl]
 
 proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
 
-foreach lef $design(lefs) {
-  read_lef $lef
-}
-read_def [flow::env FLOW_PLACED_DEF]
-set block [ord::get_db_block]
+set block [read_layout [flow::env CHECK_DEF]]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -39,7 +21,12 @@ check aspect [near $aspect $design(aspect) 0.05] [format "core %.2f x %.2f um, %
 # starting utilization, from the floorplan's own netlist without taps
 set macro_area 0
 set cell_area 0
-set handle [open [flow::env FLOW_FLOORPLAN_DEF]]
+set floorplan_def [flow::env CHECK_FLOORPLAN_DEF]
+if {![file exists $floorplan_def]} {
+  check "read $floorplan_def" 0 "no such file"
+  finish
+}
+set handle [open $floorplan_def]
 set in_components 0
 while {[gets $handle line] >= 0} {
   if {[string match "COMPONENTS *" $line]} {
@@ -225,93 +212,85 @@ check "routing layers" [expr {[[$tech findLayer $top_signal] getRoutingLevel] <=
                               && [[$tech findLayer $top_clock] getRoutingLevel] <= $top_level}] \
   "signals $design(signal_layers), clocks $design(clock_layers)"
 
-set high_signal 0
-set high_power {}
+# wiring above M7
+# The supply nets' special wiring on M8 and M9 is the grid. Any other net,
+# routed or special, and any signal pin above M7 is a fault. Vias count by
+# their top layer.
+set high [dict create]
+set supply_shapes 0
+set signal_shapes 0
+set iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    foreach swire [$net getSWires] {
-      foreach shape [$swire getWires] {
-        set layer [$shape getTechLayer]
-        if {![$shape isVia] && [$layer getRoutingLevel] > $top_level && [$net getSigType] ni {POWER GROUND}} {
-          lappend high_power [$net getName]
+  set levels {}
+  foreach swire [$net getSWires] {
+    foreach special [$swire getWires] {
+      if {[$special isVia]} {
+        set via [$special getTechVia]
+        if {$via eq "NULL"} {
+          set via [$special getBlockVia]
+        }
+        lappend levels [[$via getTopLayer] getRoutingLevel]
+      } else {
+        lappend levels [[$special getTechLayer] getRoutingLevel]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend levels [[$via getTopLayer] getRoutingLevel]
+        } else {
+          lappend levels [[$shape getTechLayer] getRoutingLevel]
         }
       }
     }
-  } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_signal
+  }
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach level $levels {
+    if {$supply} {
+      if {$level > $top_level} {
+        incr supply_shapes
+      }
+    } else {
+      incr signal_shapes
+      if {$level > $top_level} {
+        dict incr high "net [$net getName]"
       }
     }
   }
 }
-check "upper layers" [expr {$high_signal == 0 && [llength $high_power] == 0}] \
-  "$high_signal signal shapes and [llength [lsort -unique $high_power]] non-supply special nets above M7"
-
-# M7 reservation
-set m7 [$tech findLayer M7]
-set tracks [[$block findTrackGrid $m7] getGridX]
-set half [expr {[$m7 getWidth] / 2}]
-set reserved {}
-set index 0
-foreach x $tracks {
-  if {$index % 3 == 0} {
-    lappend reserved $x
-  }
-  incr index
-}
-set blocked [dict create]
-foreach obstruction [$block getObstructions] {
-  set shape [$obstruction getBBox]
-  if {[$shape getTechLayer] ne $m7} {
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$shape yMin] <= [$die yMin] && [$shape yMax] >= [$die yMax]} {
-    dict set blocked [expr {([$shape xMin] + [$shape xMax]) / 2}] [list [$shape xMin] [$shape xMax]]
-  }
-}
-set missing 0
-foreach x $reserved {
-  if {![dict exists $blocked $x] || [dict get $blocked $x] ne [list [expr {$x - $half}] [expr {$x + $half}]]} {
-    incr missing
-  }
-}
-check "M7 blockages" [expr {$missing == 0 && [llength $reserved] > 0}] \
-  "[llength $reserved] reserved tracks, one in three, $missing without a full-height blockage"
-
-set spacing [$m7 getSpacing]
-set close 0
-foreach net [$block getNets] {
-  set shapes {}
-  if {[$net isSpecial]} {
-    foreach swire [$net getSWires] {
-      foreach shape [$swire getWires] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
-          lappend shapes [list [$shape xMin] [$shape xMax]]
-        }
-      }
-    }
-  } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
-        lappend shapes [list [$shape xMin] [$shape xMax]]
-      }
-    }
-  }
-  foreach span $shapes {
-    lassign $span left right
-    foreach x $reserved {
-      if {$left < $x + $half + $spacing && $x - $half - $spacing < $right} {
-        incr close
+  foreach bpin [$bterm getBPins] {
+    foreach pin_shape [$bpin getBoxes] {
+      if {[[$pin_shape getTechLayer] getRoutingLevel] > $top_level} {
+        dict incr high "pin [$bterm getName]"
       }
     }
   }
 }
-check "M7 reservation kept" [expr {$close == 0}] "$close M7 shapes on or beside a reserved track"
+set listed {}
+dict for {owner number} $high {
+  lappend listed "$owner $number"
+}
+check "upper layers" [expr {[dict size $high] == 0}] [expr {[dict size $high] == 0
+  ? "$signal_shapes signal shapes on M7 and below, $supply_shapes supply shapes above it"
+  : "signal metal above M7: [join [lrange $listed 0 9] {, }]"}]
 
 # scan
 set plain {}
-set stray_async {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -425,5 +404,4 @@ if {$self_loops == [llength $scan_flops]} {
     "$chains chains hold $chained of [llength $scan_flops] scan flops, broken: [expr {[llength $broken] ? $broken : {none}}]"
 }
 
-puts "$passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish
