@@ -93,7 +93,8 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def $(LAYOUT)/klayout.lyt
 	grep 'ERROR\|WARNING' $(LAYOUT)/finish/gds.log || true
 
 # floorplan and scan targets
-# The M7 reservation is check_m7.tcl's, run here on the placed design and by
+# CI holds the placed design to them, and the checks hold the final DEF. The
+# M7 reservation is check_m7.tcl's, run here on the placed design and by
 # check-m7 on the final DEF.
 # $(call check_floorplan,DEF,LOG)
 check_floorplan = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(LAYOUT)/floorplan/$(BLOCK).def \
@@ -152,8 +153,8 @@ SCAN_CHAINS ?= $(LAYOUT)/stitch/chains.tsv
 check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
   status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(2); exit $$status
 
-.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan
-checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-views
+.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final
+checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final check-views
 
 check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
 	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
@@ -174,6 +175,10 @@ check-slices: $(CHECK_DEF)
 check-m7: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
 	CHECK_DEF=$< $(call check_layout,scripts/check_m7.tcl,$(CHECKS)/m7.log)
+
+check-floorplan-final: $(CHECK_DEF) $(LAYOUT)/floorplan/$(BLOCK).def
+	@mkdir -p $(CHECKS)
+	$(call check_floorplan,$<,$(CHECKS)/floorplan.log)
 
 check-clocks: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
