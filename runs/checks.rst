@@ -2,18 +2,19 @@
 Checks beside sign-off
 ======================
 
-Six checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST`` and ``SCAN_CHAINS`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement.
+Seven checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST`` and ``SCAN_CHAINS`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement.
 
-================= ====================================================== =====================================================================
-target            input                                                  rule
-================= ====================================================== =====================================================================
-check-reset-x     RTL and ``synth/albion_ade.v``, four-state simulation  ``csi_tready``, ``det_tvalid``, ``det_tlast`` and ``ring_out_valid`` never X or Z after each reset has acted
-check-vt          DEF or netlist                                         SLVT cells under 28% of standard cells
-check-slices      DEF and ``place/slices.tsv``                           every sliced register within 1 um of its scripted site
-check-m7          DEF                                                    a full-height blockage on every third M7 track, and no metal within M7 spacing of one
-check-clocks      DEF after the clock tree, at SS and at FF              skew at most 89 ps and insertion delay at most 300 ps on both clocks
-check-scan        routed netlist and ``stitch/chains.tsv``               every chain shifts a pattern through its full length, inverted where its length is odd
-================= ====================================================== =====================================================================
+===================== ====================================================== =====================================================================
+target                input                                                  rule
+===================== ====================================================== =====================================================================
+check-reset-x         RTL and ``synth/albion_ade.v``, four-state simulation  ``csi_tready``, ``det_tvalid``, ``det_tlast`` and ``ring_out_valid`` never X or Z after each reset has acted
+check-vt              DEF or netlist                                         SLVT cells under 28% of standard cells
+check-slices          DEF and ``place/slices.tsv``                           every sliced register within 1 um of its scripted site
+check-m7              DEF                                                    a full-height blockage on every third M7 track, and no metal within M7 spacing of one
+check-floorplan-final DEF and ``floorplan/albion_ade.def``                   the floorplan and scan targets that CI holds the placed design to, and no signal metal above M7
+check-clocks          DEF after the clock tree, at SS and at FF              skew at most 89 ps and insertion delay at most 300 ps on both clocks
+check-scan            routed netlist and ``stitch/chains.tsv``               every chain shifts a pattern through its full length, inverted where its length is odd
+===================== ====================================================== =====================================================================
 
 Method
 ======
@@ -92,6 +93,53 @@ check-scan    chain table with the last flop of chain 0 listed in chain 1       
 ============= ================================================================================ ==================================================================
 
 The same register moved 0.882 um passed. An M7 segment 40 nm beside the reserved track, within spacing, failed, and one on the next track (x = 0.464 um) passed.
+
+Floorplan check on the routed layout
+====================================
+
+The floorplan and scan check (``scripts/check_floorplan.tcl``) was written for the placed design, which CI holds to it with ``check-floorplan``. On a routed DEF it passed its first 25 checks and then stopped in the check of wiring above M7, which asked each net's wire for a list of shapes that the database does not give in Tcl::
+
+   Error: check_floorplan.tcl, 247 Invalid method. Must be one of: ... getShape getSegment ...
+
+A placed DEF has no routed nets, so CI never reached that call, and the layout that is handed over was not held to the pin sides, macro places and orientations, keep-outs, utilization and routing layers. The make target's filter also looked for ``error`` in lower case and would not have shown the message.
+
+The check now walks every wire with the database's path iterator, as ``check_m7.tcl`` does, and takes a via by its top layer. Shapes of the supply nets above M7 are the grid on M8 and M9 and pass. Any shape of another net above M7, routed or special, fails, and so does a signal pin above M7. The two M7 reservation checks were taken out of the script, because ``check_m7.tcl`` makes them more fully (vias, pins and cell views included). ``check-floorplan`` now runs both scripts on the placed design. ``check-floorplan-final`` runs the floorplan script on ``CHECK_DEF``, the final DEF by default, as part of ``make checks``, where ``check-m7`` already holds the final DEF to the reservation. The utilization is still the floorplan DEF's cell and macro area over the checked DEF's core, so on the final DEF it holds the routed core to the starting utilization.
+
+The runs below are on the layout of a clean ``make signoff`` of commit 402fa0e, which gave SIGNOFF PASS, each in under 15 seconds.
+
+==================================== ================================================ ================================================
+check                                before                                           after
+==================================== ================================================ ================================================
+floorplan check, placed DEF          30 passed, chains not stitched                   28 passed, chains not stitched
+M7 reservation, placed DEF           in the floorplan check                           ``check_m7.tcl``, 2 passed, 3,040 M7 shapes
+floorplan check, final DEF           25 passed, then the error above                  29 passed, 0 failed
+M7 reservation, final DEF            ``check-m7``, 2 passed                           unchanged, 9,551 M7 shapes
+==================================== ================================================ ================================================
+
+On the final DEF::
+
+   pass  pin sides: 224 signal pins on their edges
+   pass  upper layers: 891407 signal shapes on M7 and below, 1546 supply shapes above it
+   pass  scan chains: 9 chains hold 10150 of 10150 scan flops, broken: none
+   29 passed, 0 failed
+
+Each bad input below is a copy of ``final.def`` in the build folder, checked with ``make check-floorplan-final CHECK_DEF=COPY``. Each gave 28 passed, 1 failed and a failing make.
+
+======================================================================== ================================================================
+bad input                                                                result
+======================================================================== ================================================================
+first M7 segment of the ``NETS`` section (net ``_00633_``) put on M8      ``FAIL  upper layers: signal metal above M7: net _00633_ 1``
+``det_tvalid`` placed at x = 0.042 um on the west edge, not 207.318 um   ``FAIL  pin sides: det_tvalid on west, expected east``
+pin shape of ``det_tvalid`` on M8 instead of M4                           ``FAIL  upper layers: signal metal above M7: pin det_tvalid 1``
+======================================================================== ================================================================
+
+The copies were made with::
+
+   awk '/^NETS /{n=1} /^END NETS/{n=0} n && !done && /NEW M7 \(/ {sub(/NEW M7/, "NEW M8"); done=1} {print}' final.def > m8_wire.def
+   sed '/^    - det_tvalid + NET/,/PLACED/ s/PLACED ( 207318 94956 ) N/PLACED ( 42 94956 ) N/' final.def > west_pin.def
+   sed '/^    - det_tvalid + NET/,/PLACED/ s/LAYER M4 /LAYER M8 /' final.def > m8_pin.def
+
+A missing DEF gives ``FAIL  read ...: no such file``. Signal wiring on M1 is not judged, because the target allows M1 to M7. ``check-floorplan-final`` has run alone on a copy of that build, not yet inside a whole ``make signoff``.
 
 Open
 ====
