@@ -181,4 +181,4 @@ placed cells                    51,262, utilization 58.4%
 Not checked
 ===========
 
-The fast corner uses the same parasitics as the slow one. The SRAM timing is from typical views, and the 50 ps hold at their inputs rests on those views. Power and IR drop take the SRAM power from those views and the limits file, so both are estimates. The antenna check cannot find anything in this kit. Sign-off's DRC ran on 63 of the die's 315 windows and did not judge 41,939 markers in the 14 rules that stock blocks also break. The SRAM cells are empty in the GDS, so DRC and LVS see only their LEF pins and obstructions. The floorplan check of the placed design (``check-floorplan``) stops with an error on a routed DEF, in its check of wires above M7, so the routed design was held to the M7 reservation and the scan chains by the project checks instead.
+The fast corner uses the same parasitics as the slow one. The SRAM timing is from typical views, and the 50 ps hold at their inputs rests on those views. Power and IR drop take the SRAM power from those views and the limits file, so both are estimates. The antenna check cannot find anything in this kit. Sign-off's DRC ran on 63 of the die's 315 windows and did not judge 41,939 markers in the 14 rules that stock blocks also break. The SRAM cells are empty in the GDS, so DRC and LVS see only their LEF pins and obstructions. At this run the floorplan check of the placed design (``check-floorplan``) stopped with an error on a routed DEF, in its check of wires above M7, so the routed design was held to the M7 reservation and the scan chains by the other project checks. The check has since been mended and judges the final DEF too (``check-floorplan-final``, see the record of checks beside sign-off).
