@@ -9,24 +9,37 @@ set views [flow::stage_dir views]
 set work [file join $views work]
 file mkdir $work
 set view [flow::env FLOW_VIEW]
-if {$view ni {abstract ss ff}} {
-  flow::fail "unknown view $view, expected abstract, ss or ff"
+if {$view ni {abstract shift ss ff}} {
+  flow::fail "unknown view $view, expected abstract, shift, ss or ff"
 }
 
-if {$view eq "abstract"} {
+if {$view in {abstract shift}} {
   source $flow_dir/corners.tcl
   flow::read_corner_views
   read_db [file join $design(build) final.odb]
   set block [ord::get_db_block]
 
-  # constraints as closed
+  # constraints of one mode
   # They are read as the finish stage reads them, with both corners loaded and
   # before the parasitics, so that the port budgets count from the same
   # register. The file names that register and needs no helper to be read.
+  # SIGNOFF_MODE is set as sign-off sets it, so that the functional view
+  # holds the test controls at 0, which the stages leave free.
+  if {$view eq "shift"} {
+    set ::env(SIGNOFF_MODE) shift
+    set sdc [file join $views ${top}_shift.sdc]
+  } else {
+    set ::env(SIGNOFF_MODE) func
+    set sdc [file join $views $top.sdc]
+  }
   set ::clock_tree_built 1
   flow::read_constraints
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp [file join $views $top.sdc]
+  write_sdc -no_timestamp $sdc
+  puts "views: $::env(SIGNOFF_MODE) constraints from [file tail $design(sdc)], [llength [all_clocks]] clocks"
+  if {$view eq "shift"} {
+    exit
+  }
 
   # M7 reservation
   set m7 [[ord::get_db_tech] findLayer M7]
