@@ -1,6 +1,6 @@
-# usage: make check-views, which runs the layout and models parts in openroad
-# and the netlist part in the router, with CHECK_VIEWS, CHECK_PART and the
-# variables that make exports
+# usage: make check-views, which runs the layout, constraints and models parts
+# in openroad and the netlist and shift parts in the router, with CHECK_VIEWS,
+# CHECK_PART and the variables that make exports
 source [file join [file dirname [info script]] check_lib.tcl]
 
 set views [flow::env CHECK_VIEWS]
@@ -9,12 +9,27 @@ set part [flow::env CHECK_PART]
 set top $design(top)
 
 # every view present
-foreach name [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_ss.lib ${top}_ff.lib ${top}_m7_reservation.def] {
-  if {![file exists [file join $views $name]] || [file size [file join $views $name]] == 0} {
-    check "view $name" 0 "missing or empty"
-    finish
+set absent {}
+set names [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_ff.lib \
+  ${top}_m7_reservation.def]
+foreach name $names {
+  set file [file join $views $name]
+  if {![file exists $file]} {
+    lappend absent "$name missing"
+  } elseif {[file size $file] == 0} {
+    lappend absent "$name empty"
   }
 }
+check "views present" [expr {[llength $absent] == 0}] \
+  [string trim "[expr {[llength $names] - [llength $absent]}] of [llength $names] files with content [join $absent {, }]"]
+if {[llength $absent] > 0} {
+  finish
+}
+
+# outline of the block, from the frozen core and its margin
+lassign $design(core_size) core_width core_height
+set die_width [expr {$core_width + 2 * $design(core_margin)}]
+set die_height [expr {$core_height + 2 * $design(core_margin)}]
 
 # ports of the netlist, one bit each, with their direction
 set ports [dict create]
@@ -61,6 +76,94 @@ proc compare_ports {label found} {
   check "$label ports" [expr {[llength $missing] + [llength $extra] == 0}] $detail
 }
 
+# GDS reals are excess-64 base-16 with a 56-bit mantissa
+proc gds_real {bytes} {
+  binary scan $bytes cu8 octets
+  set mantissa 0
+  foreach octet [lrange $octets 1 end] {
+    set mantissa [expr {$mantissa * 256 + $octet}]
+  }
+  set first [lindex $octets 0]
+  set value [expr {$mantissa / pow(2, 56) * pow(16, ($first & 0x7f) - 64)}]
+  return [expr {$first & 0x80 ? -$value : $value}]
+}
+
+# the top cell's texts and its boundaries on the given layers, with the
+# size of the database unit in um
+proc read_gds {file top boundary_layers} {
+  set handle [open $file rb]
+  set data [read $handle]
+  close $handle
+  set size [string length $data]
+  set position 0
+  set scale 0.0
+  set found 0
+  set inside 0
+  set kind ""
+  set elements {}
+  set ended 0
+  while {!$ended && $position + 4 <= $size} {
+    binary scan $data @${position}Sucu length type
+    if {$length < 4} {
+      error "record of $length bytes at byte $position"
+    }
+    set body [expr {$position + 4}]
+    set count [expr {$length - 4}]
+    switch -- $type {
+      4 {
+        set ended 1
+      }
+      3 {
+        binary scan $data @[expr {$body + 8}]a8 bytes
+        set scale [expr {[gds_real $bytes] * 1e6}]
+      }
+      6 {
+        binary scan $data @${body}a$count name
+        set inside [expr {[string trimright $name \0] eq $top}]
+        set found [expr {$found || $inside}]
+      }
+      7 {
+        set inside 0
+      }
+      8 - 12 {
+        if {$inside} {
+          set kind [expr {$type == 8 ? "boundary" : "text"}]
+          set layer ""
+          set datatype 0
+          set xy {}
+          set string ""
+        }
+      }
+      13 {
+        binary scan $data @${body}S layer
+      }
+      14 - 22 {
+        binary scan $data @${body}S datatype
+      }
+      16 {
+        if {$kind eq "text" || ($kind eq "boundary" && "$layer/$datatype" in $boundary_layers)} {
+          binary scan $data @${body}I[expr {$count / 4}] xy
+        }
+      }
+      25 {
+        binary scan $data @${body}a$count string
+        set string [string trimright $string \0]
+      }
+      17 {
+        if {$kind ne "" && [llength $xy] > 0} {
+          lappend elements [list $kind $layer/$datatype $xy $string]
+        }
+        set kind ""
+      }
+    }
+    incr position $length
+  }
+  if {!$ended || $scale == 0.0} {
+    error "no end of library in $size bytes"
+  }
+  return [list $found $scale $elements]
+}
+
 if {$part eq "layout"} {
   read_lef [lindex $design(lefs) 0]
   read_lef [file join $views $top.lef]
@@ -72,6 +175,13 @@ if {$part eq "layout"} {
   set tech [ord::get_db_tech]
   set width [$master getWidth]
   set height [$master getHeight]
+  set units [$tech getDbUnitsPerMicron]
+
+  # outline
+  set outline [list [expr {round($die_width * $units)}] [expr {round($die_height * $units)}]]
+  check "abstract outline" [expr {[list $width $height] eq $outline}] \
+    [format "LEF SIZE %.3f x %.3f um, block %.2f x %.2f um" [expr {$width / double($units)}] \
+      [expr {$height / double($units)}] $die_width $die_height]
 
   # pins and sides
   # The CSI stream, clk and rst_n are on the west edge, the detection stream
@@ -83,6 +193,7 @@ if {$part eq "layout"} {
     scan_* south test_mode south
   }
   set found [dict create]
+  set shapes [dict create]
   set misplaced {}
   set supplies {}
   foreach mterm [$master getMTerms] {
@@ -93,6 +204,7 @@ if {$part eq "layout"} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         lappend layers [[$box getTechLayer] getName]
+        dict lappend shapes $name [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         if {[$box xMin] == 0} {
           lappend edges west
         }
@@ -147,6 +259,13 @@ if {$part eq "layout"} {
     check "M7 reservation units" 0 "the DEF's units differ from the technology's"
     finish
   }
+  if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> left bottom right top_edge]} {
+    check "M7 reservation outline" 0 "no DIEAREA in ${top}_m7_reservation.def"
+    finish
+  }
+  check "M7 reservation outline" [expr {[list $left $bottom $right $top_edge] eq [list 0 0 $width $height]}] \
+    [format "DIEAREA %.3f %.3f to %.3f %.3f um against the LEF's SIZE" [expr {$left / double($units)}] \
+      [expr {$bottom / double($units)}] [expr {$right / double($units)}] [expr {$top_edge / double($units)}]]
   if {![regexp {TRACKS X (\d+) DO (\d+) STEP (\d+) LAYER M7 ;} $text -> origin count step]} {
     check "M7 tracks" 0 "no M7 track grid in ${top}_m7_reservation.def"
     finish
@@ -218,6 +337,83 @@ if {$part eq "layout"} {
     }
   }
   check "other layers" [expr {[llength $full] == 8}] "obstructed over the whole block: $full"
+
+  # GDS outline and pin labels
+  # The layer numbers are those of the kit's layer map for the GDS merge.
+  set handle [open [file join $design(platform) KLayout asap7.lyt]]
+  set text [read $handle]
+  close $handle
+  set layer_names [dict create]
+  foreach {-> name number} [regexp -all -inline {'([\w.]+) : (\d+/\d+)'} $text] {
+    dict set layer_names $number $name
+  }
+  if {[catch {read_gds [file join $views $top.gds] $top [dict keys [dict filter $layer_names value DIEAREA]]} gds]} {
+    check "GDS" 0 "unreadable: $gds"
+    finish
+  }
+  lassign $gds found scale elements
+  if {!$found} {
+    check "GDS top cell" 0 "no cell $top in $top.gds"
+    finish
+  }
+
+  set outlines {}
+  set labels {}
+  foreach element $elements {
+    lassign $element kind number xy string
+    set points [lmap value $xy {expr {round($value * $scale * $units)}}]
+    if {$kind eq "boundary"} {
+      set xs [lmap {x y} $points {set x}]
+      set ys [lmap {x y} $points {set y}]
+      lappend outlines [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    } elseif {[dict exists $layer_names $number] && [string match *.LABEL [dict get $layer_names $number]]} {
+      lappend labels [list $string [string range [dict get $layer_names $number] 0 end-6] {*}[lrange $points 0 1]]
+    }
+  }
+  set detail "[llength $outlines] DIEAREA shapes"
+  if {[llength $outlines] == 1} {
+    lassign [lindex $outlines 0] left bottom right top_edge
+    set detail [format "DIEAREA %.3f %.3f to %.3f %.3f um against the LEF's SIZE" [expr {$left / double($units)}] \
+      [expr {$bottom / double($units)}] [expr {$right / double($units)}] [expr {$top_edge / double($units)}]]
+  }
+  check "GDS outline" [expr {$outlines eq [list [list 0 0 $width $height]]}] $detail
+
+  # Every port and supply needs a label on its own LEF pin shape, and no
+  # label may name anything else.
+  set labelled [dict create]
+  set astray {}
+  foreach label $labels {
+    lassign $label name layer x y
+    if {![dict exists $shapes $name]} {
+      lappend astray "$name (no pin)"
+      continue
+    }
+    set on 0
+    foreach shape [dict get $shapes $name] {
+      lassign $shape shape_layer low_x low_y high_x high_y
+      if {$shape_layer eq $layer && $x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+        set on 1
+      }
+    }
+    if {$on} {
+      dict set labelled $name 1
+    } else {
+      lappend astray "$name (off its pin on $layer)"
+    }
+  }
+  set unlabelled [lmap name [dict keys $shapes] {
+    if {[dict exists $labelled $name]} continue
+    set name
+  }]
+  set detail "[dict size $labelled] of [dict size $shapes] LEF pins labelled on their shapes"
+  if {[llength $unlabelled] > 0} {
+    append detail ", no label for [join [lrange $unlabelled 0 4] {, }]"
+  }
+  if {[llength $astray] > 0} {
+    append detail ", astray [join [lrange $astray 0 4] {, }]"
+  }
+  check "GDS pin labels" [expr {[llength $unlabelled] + [llength $astray] == 0}] $detail
   finish
 }
 
@@ -240,6 +436,17 @@ if {$part eq "models"} {
       dict set found $name [get_property $pin direction]
     }
     compare_ports "$corner model" $found
+  }
+
+  # clock pins of each model
+  foreach corner {ss ff} {
+    set handle [open [file join $views ${top}_$corner.lib]]
+    set text [read $handle]
+    close $handle
+    set clocks [lsort [lmap {-> name} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*clock : true;} $text] {
+      set name
+    }]]
+    check "$corner model clocks" [expr {$clocks eq {clk ring_clk}}] "clock pins [join $clocks {, }]"
   }
 
   # one instance at a top level
@@ -351,7 +558,100 @@ if {$part eq "models"} {
   finish
 }
 
-if {$part eq "netlist"} {
+if {$part eq "constraints"} {
+  # clocks, test controls and ports of each mode
+  # The periods and the test control values are the specification's.
+  foreach {mode file periods controls} [list \
+      func $top.sdc {clk 892.857 ring_clk 10000} {scan_en 0 test_mode 0} \
+      shift ${top}_shift.sdc {clk 10000 ring_clk 10000} {scan_en 1 test_mode 1}] {
+    set handle [open [file join $views $file]]
+    set text [string map [list \\\n ""] [read $handle]]
+    close $handle
+    set clocks [dict create]
+    set cases [dict create]
+    set found [dict create]
+    set budgets [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\w+)} $line -> command]} {
+        continue
+      }
+      set incoming $line
+      set outgoing ""
+      switch -- $command {
+        create_clock {
+          if {[regexp {\-name (\S+) -period ([\d.]+) \[get_ports \{(\S+)\}\]} $line -> name period source]} {
+            dict set clocks $name [list [expr {double($period)}] $source]
+          }
+        }
+        set_case_analysis {
+          if {[regexp {set_case_analysis (\S+) \[get_ports \{(\S+)\}\]} $line -> value port]} {
+            dict set cases $port $value
+          }
+        }
+        set_output_delay - set_load {
+          set incoming ""
+          set outgoing $line
+        }
+        set_max_delay - set_false_path - set_min_delay - set_multicycle_path {
+          regexp {^(.*?) -to (.*)$} $line -> incoming outgoing
+        }
+        set_input_delay - set_driving_cell {
+        }
+        default {
+          set incoming ""
+        }
+      }
+      foreach {direction part_text} [list input $incoming output $outgoing] {
+        foreach {-> names} [regexp -all -inline {get_ports \{([^\}]*)\}} $part_text] {
+          foreach name $names {
+            if {[dict exists $found $name] && [dict get $found $name] ne $direction} {
+              dict set found $name inout
+            } else {
+              dict set found $name $direction
+            }
+            if {$command in {set_input_delay set_output_delay} && [regexp { -(min|max) } $line -> bound]} {
+              dict set budgets $name $bound 1
+            }
+          }
+        }
+      }
+    }
+    compare_ports "$mode constraints" $found
+
+    set free {}
+    dict for {name direction} $::ports {
+      if {[dict exists $clocks $name] || $name in {rst_n ring_rst_n}} {
+        continue
+      }
+      if {![dict exists $budgets $name min] || ![dict exists $budgets $name max]} {
+        lappend free $name
+      }
+    }
+    check "$mode port budgets" [expr {[llength $free] == 0}] \
+      [string trim "[expr {[dict size $::ports] - [llength $free]}] of [dict size $::ports] ports with a minimum and maximum delay or a clock or reset bound [join [lrange $free 0 4] {, }]"]
+
+    set wrong {}
+    dict for {name period} $periods {
+      if {![dict exists $clocks $name]} {
+        lappend wrong "$name missing"
+      } elseif {abs([lindex [dict get $clocks $name] 0] - $period) > 0.001 || [lindex [dict get $clocks $name] 1] ne $name} {
+        lappend wrong "$name [dict get $clocks $name]"
+      }
+    }
+    dict for {name spec} $clocks {
+      if {![dict exists $periods $name]} {
+        lappend wrong "$name extra"
+      }
+    }
+    check "$mode clocks" [expr {[llength $wrong] == 0}] \
+      [string trim "[join [lmap {name spec} $clocks {format "%s %.3f ps" $name [lindex $spec 0]}] {, }] [join $wrong {, }]"]
+    check "$mode test controls" [expr {$cases eq $controls}] \
+      "case analysis [join [lmap {name value} $cases {list $name $value}] {, }]"
+  }
+  finish
+}
+
+if {$part in {netlist shift}} {
   foreach lef $design(lefs) {
     read_lef $lef
   }
@@ -360,10 +660,24 @@ if {$part eq "netlist"} {
   }
   read_verilog [file join $views $top.v]
   link_design $top
-  read_sdc [file join $views $top.sdc]
+  set design(sdc) [file join $views [expr {$part eq "shift" ? "${top}_shift.sdc" : "$top.sdc"}]]
+  flow::read_constraints
   read_spef [file join $views $top.spef]
 
+  # shift mode at SS
+  # No stage times the shift mode, so the view only has to be met.
+  if {$part eq "shift"} {
+    set views_setup [worst_slack -max]
+    set views_hold [worst_slack -min]
+    check "shift timing" [expr {$views_setup >= 0 && $views_hold >= 0}] \
+      [format "SS setup %.1f ps and hold %.1f ps from the netlist, shift constraints and parasitics" \
+        $views_setup $views_hold]
+    finish
+  }
+
   # slack at SS against the finish stage
+  # The stages leave the test controls free, so their case analysis is taken
+  # off before the comparison.
   set log [file join $design(build) finish finish.log]
   set text ""
   if {[file exists $log]} {
@@ -375,13 +689,18 @@ if {$part eq "netlist"} {
     check "finish figures" 0 "no SS slack line in $log"
     finish
   }
+  set mode_setup [worst_slack -max]
+  set mode_hold [worst_slack -min]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set views_setup [worst_slack -max]
   set views_hold [worst_slack -min]
   check "netlist timing" [expr {abs($views_setup - $setup) <= 1.0 && abs($views_hold - $hold) <= 1.0}] \
     [format "SS setup %.1f ps and hold %.1f ps from the netlist, constraints and parasitics, finish stage %.1f and %.1f ps, limit 1 ps" \
       $views_setup $views_hold $setup $hold]
+  check "functional timing" [expr {$mode_setup >= 0 && $mode_hold >= 0}] \
+    [format "SS setup %.1f ps and hold %.1f ps with the test controls at 0" $mode_setup $mode_hold]
   finish
 }
 
-check "part $part" 0 "unknown, expected layout, models or netlist"
+check "part $part" 0 "unknown, expected layout, constraints, models, netlist or shift"
 finish
