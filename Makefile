@@ -194,11 +194,13 @@ check-scan: $(SCAN_NETLIST) tb/scan_shift_tb.sv
 	grep '^scan: pass' $(CHECKS)/scan/netlist.log
 
 # hand-off views
-# The abstract, the reservation and the constraints come from one session, and
-# each corner's timing model from a session of its own.
+# The abstract, the reservation and the functional constraints come from one
+# session, the shift constraints from another, and each corner's timing model
+# from a session of its own.
 VIEWS = $(LAYOUT)/views
-VIEW_INPUTS = $(LAYOUT)/final.odb $(LAYOUT)/finish/$(BLOCK).spef $(SYNTH_SDC) $(FLOW_COMMON) flow/views.tcl
-VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.gds .lef .v .spef .sdc _ss.lib _ff.lib _m7_reservation.def)
+SHIFT_SDC = constraints/$(BLOCK)_shift.sdc
+VIEW_INPUTS = $(LAYOUT)/final.odb $(LAYOUT)/finish/$(BLOCK).spef $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/views.tcl
+VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.gds .lef .v .spef .sdc _shift.sdc _ss.lib _ff.lib _m7_reservation.def)
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
@@ -219,6 +221,12 @@ $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).sdc $(VIEWS)/$(BLOCK)_m7_reservation.def
 	    tail -n 30 $(VIEWS)/work/abstract.log; exit 1; }
 	grep -h '^views:' $(VIEWS)/work/abstract.log
 
+$(VIEWS)/$(BLOCK)_shift.sdc: $(VIEW_INPUTS) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS)/work
+	FLOW_VIEW=shift FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(VIEWS)/work/shift.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(VIEWS)/work/shift.log; exit 1; }
+	grep -h '^views:' $(VIEWS)/work/shift.log
+
 $(VIEWS)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS)/work
 	FLOW_VIEW=$* $(PNR) flow/views.tcl > $(VIEWS)/work/$*.log 2>&1 \
@@ -227,9 +235,17 @@ $(VIEWS)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 
 # each view read back in a session without the design database
 # The netlist, constraints and parasitics are timed by the router, whose timer
-# gave the finish stage's figures that they are compared with.
-check-views: $(VIEW_FILES)
-	CHECK_VIEWS=$(VIEWS) CHECK_PART=layout $(call check_layout,scripts/check_views.tcl,$(VIEWS)/work/check_layout.log)
-	CHECK_VIEWS=$(VIEWS) CHECK_PART=models $(call check_layout,scripts/check_views.tcl,$(VIEWS)/work/check_models.log)
-	CHECK_VIEWS=$(VIEWS) CHECK_PART=netlist $(PNR) scripts/check_views.tcl > $(VIEWS)/work/check_netlist.log 2>&1; \
-	  status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(VIEWS)/work/check_netlist.log; exit $$status
+# gave the finish stage's figures that they are compared with. CHECK_VIEWS may
+# name a copy of the views, which is then checked as it stands, not rebuilt.
+# Every part runs, and the target fails if any part failed.
+CHECK_VIEWS ?= $(VIEWS)
+CHECK_VIEW_PARTS = layout constraints models netlist shift
+
+check-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_FILES))
+	@mkdir -p $(CHECK_VIEWS)/work
+	@status=0; for part in $(CHECK_VIEW_PARTS); do \
+	  log=$(CHECK_VIEWS)/work/check_$$part.log; \
+	  case $$part in netlist|shift) run="$(PNR)";; *) run="$(OPENROAD) -no_splash -exit";; esac; \
+	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_PART=$$part $$run scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	  grep '^pass\|^FAIL\|passed,\|rror' $$log; \
+	done; exit $$status
