@@ -20,8 +20,11 @@ foreach name $names {
     lappend absent "$name empty"
   }
 }
-check "views present" [expr {[llength $absent] == 0}] \
-  [string trim "[expr {[llength $names] - [llength $absent]}] of [llength $names] files with content [join $absent {, }]"]
+set detail "[expr {[llength $names] - [llength $absent]}] of [llength $names] files with content"
+if {[llength $absent] > 0} {
+  append detail ", [join $absent {, }]"
+}
+check "views present" [expr {[llength $absent] == 0}] $detail
 if {[llength $absent] > 0} {
   finish
 }
@@ -627,15 +630,18 @@ if {$part eq "constraints"} {
         lappend free $name
       }
     }
-    check "$mode port budgets" [expr {[llength $free] == 0}] \
-      [string trim "[expr {[dict size $::ports] - [llength $free]}] of [dict size $::ports] ports with a minimum and maximum delay or a clock or reset bound [join [lrange $free 0 4] {, }]"]
+    set detail "[expr {[dict size $::ports] - [llength $free]}] of [dict size $::ports] ports with a minimum and maximum delay or a clock or reset bound"
+    if {[llength $free] > 0} {
+      append detail ", none for [join [lrange $free 0 4] {, }]"
+    }
+    check "$mode port budgets" [expr {[llength $free] == 0}] $detail
 
     set wrong {}
     dict for {name period} $periods {
       if {![dict exists $clocks $name]} {
         lappend wrong "$name missing"
       } elseif {abs([lindex [dict get $clocks $name] 0] - $period) > 0.001 || [lindex [dict get $clocks $name] 1] ne $name} {
-        lappend wrong "$name [dict get $clocks $name]"
+        lappend wrong "$name expected at $period ps on its own port"
       }
     }
     dict for {name spec} $clocks {
@@ -643,8 +649,11 @@ if {$part eq "constraints"} {
         lappend wrong "$name extra"
       }
     }
-    check "$mode clocks" [expr {[llength $wrong] == 0}] \
-      [string trim "[join [lmap {name spec} $clocks {format "%s %.3f ps" $name [lindex $spec 0]}] {, }] [join $wrong {, }]"]
+    set detail [join [lmap {name spec} $clocks {format "%s %.3f ps on %s" $name {*}$spec}] {, }]
+    if {[llength $wrong] > 0} {
+      append detail ", [join $wrong {, }]"
+    }
+    check "$mode clocks" [expr {[llength $wrong] == 0}] $detail
     check "$mode test controls" [expr {$cases eq $controls}] \
       "case analysis [join [lmap {name value} $cases {list $name $value}] {, }]"
   }
