@@ -47,18 +47,33 @@ module ade_broadcast
     bc_word <= stage2_cmd.src ? ds_word : ct_word;
   end
 
+`ifndef SYNTHESIS
+  // The synchronized reset is unknown until its synchronizer has clocked, so the
+  // checks below start on the fourth clk edge from time zero.
+  logic [1:0] check_edges = '0;
+  logic       checks_on;
+
+  always @(posedge clk) begin
+    if (check_edges != 2'd3) begin
+      check_edges <= check_edges + 2'd1;
+    end
+  end
+
+  assign checks_on = check_edges == 2'd3;
+
   // fixed latency, read request to lane operand register
   // The lane loads its operand register from this stage on the next edge, so the stage-3 command
   // of cycle n+4 belongs to the read presented in cycle n.
   a_step_arrives : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     $past(cmd_in.valid, BROADCAST_CYCLES) |-> bc_cmd == $past(cmd_in, BROADCAST_CYCLES)
   );
 
   // an empty step of a stall reaches the lanes as one
   a_stall_arrives : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     !$past(cmd_in.valid, BROADCAST_CYCLES) |-> !bc_cmd.valid
   );
+`endif
 
 endmodule

@@ -109,10 +109,25 @@ module ade_corner_turn
 
   assign rd_word = rd_stage;
 
+`ifndef SYNTHESIS
+  // The synchronized reset is unknown until its synchronizer has clocked, so the
+  // checks below start on the fourth clk edge from time zero.
+  logic [1:0] check_edges = '0;
+  logic       checks_on;
+
+  always @(posedge clk) begin
+    if (check_edges != 2'd3) begin
+      check_edges <= check_edges + 2'd1;
+    end
+  end
+
+  assign checks_on = check_edges == 2'd3;
+
   // the sequencer leaves the cycle of a write empty
   a_write_alone : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     wr_req |-> !rd_req
   );
+`endif
 
 endmodule

@@ -68,8 +68,23 @@ module ade_det_out (
     end
   end
 
+`ifndef SYNTHESIS
+  // The synchronized reset is unknown until its synchronizer has clocked, so the
+  // checks below start on the fourth clk edge from time zero.
+  logic [1:0] check_edges = '0;
+  logic       checks_on;
+
+  always @(posedge clk) begin
+    if (check_edges != 2'd3) begin
+      check_edges <= check_edges + 2'd1;
+    end
+  end
+
+  assign checks_on = check_edges == 2'd3;
+
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> ready);
-  held_until_taken: assert property (@(posedge clk) disable iff (!rst_n) det_tvalid && !det_tready |=> det_tvalid);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) push |-> ready);
+  held_until_taken: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) det_tvalid && !det_tready |=> det_tvalid);
+`endif
 
 endmodule

@@ -104,10 +104,25 @@ module ade_doppler_store
 
   assign rd_word = read_stage;
 
+`ifndef SYNTHESIS
+  // The synchronized reset is unknown until its synchronizer has clocked, so the
+  // checks below start on the fourth clk edge from time zero.
+  logic [1:0] check_edges = '0;
+  logic       checks_on;
+
+  always @(posedge clk) begin
+    if (check_edges != 2'd3) begin
+      check_edges <= check_edges + 2'd1;
+    end
+  end
+
+  assign checks_on = check_edges == 2'd3;
+
   // no read meets a write
   a_read_meets_write : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     word_done |-> !rd_req
   );
+`endif
 
 endmodule

@@ -263,14 +263,29 @@ module ade_power
     end
   end
 
+`ifndef SYNTHESIS
+  // The synchronized reset is unknown until its synchronizer has clocked, so the
+  // checks below start on the fourth clk edge from time zero.
+  logic [1:0] check_edges = '0;
+  logic       checks_on;
+
+  always @(posedge clk) begin
+    if (check_edges != 2'd3) begin
+      check_edges <= check_edges + 2'd1;
+    end
+  end
+
+  assign checks_on = check_edges == 2'd3;
+
   a_map_shared : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     rd_req |-> !map_owned && !rmw_stage && !pair_read
   );
 
   a_queue_drained : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     beam_result |-> (queue_en >> 1) == '0
   );
+`endif
 
 endmodule

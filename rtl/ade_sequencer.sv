@@ -335,10 +335,25 @@ module ade_sequencer
     cmd.coef = lane_coef;
   end
 
+`ifndef SYNTHESIS
+  // The synchronized reset is unknown until its synchronizer has clocked, so the
+  // checks below start on the fourth clk edge from time zero.
+  logic [1:0] check_edges = '0;
+  logic       checks_on;
+
+  always @(posedge clk) begin
+    if (check_edges != 2'd3) begin
+      check_edges <= check_edges + 2'd1;
+    end
+  end
+
+  assign checks_on = check_edges == 2'd3;
+
   // no read while ingest writes the corner-turn
   a_write_stalls : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     ct_wr_req |-> !ct_rd_req && !ds_rd_req && !cmd.valid
   );
+`endif
 
 endmodule
