@@ -92,6 +92,11 @@ module albion_ade_tb;
   localparam int TAIL_HOLDS = 3;
   localparam int TAIL_HOLD_CYCLES = 1000;
 
+  // the sink can stop with six beats of a cube left. the output register and the FIFO take
+  // five, so CFAR stalls on the last one with the end of the cube in its last stage, after it
+  // has read the whole map.
+  localparam int END_BEATS = 6;
+
   // reset sweeps stay short of two snapshots, so no cube can start
   localparam int TRAFFIC_BEATS = 130;
 
@@ -228,6 +233,7 @@ module albion_ade_tb;
   int      request_index = 0;
   int      request_end = 0;
   int      request_mode = SOURCE_FULL;
+  longint  tlast_edge = -1;
 
   // detection sink
   int      ready_mode = READY_LOW;
@@ -236,6 +242,9 @@ module albion_ade_tb;
   int      tail_hold = 0;
   int      long_holds = 0;
   bit      det_stalled = 1'b0;
+  bit      end_hold = 1'b0;
+  int      end_point = -1;
+  longint  release_edge = -1;
   logic [63:0] det_held_data = '0;
   logic    det_held_last = 1'b0;
 
@@ -341,6 +350,20 @@ module albion_ade_tb;
       if (expected[base + cell_index][65] && expected[base + cell_index][64])
         detections++;
     return detections > TAIL_BEATS ? detections - TAIL_BEATS : -1;
+  endfunction
+
+  // beats of a cube, or -1 where the configuration is still open
+  function automatic int window_beats(int tag);
+    int mask = allowed_configurations(cube_index + 1);
+    int base;
+    int detections = 0;
+    if (mask == 3)
+      return -1;
+    base = ((current_segment * 2 + (mask == 2 ? 1 : 0)) * 256 + tag) * WINDOW_CELLS;
+    for (int cell_index = 0; cell_index < WINDOW_CELLS; cell_index++)
+      if (expected[base + cell_index][65] && expected[base + cell_index][64])
+        detections++;
+    return detections == 0 ? 1 : detections;
   endfunction
 
   function automatic void finish_cube();
@@ -470,6 +493,8 @@ module albion_ade_tb;
       else if (core_reset_now && csi_tready)
         fail("csi_tready high during core reset");
       source_pending = csi_tvalid && csi_tready;
+      if (source_pending && csi_tlast)
+        tlast_edge = core_edges + 1;
     end
 
     // detection sink
@@ -482,6 +507,14 @@ module albion_ade_tb;
       // finished while CFAR still holds the last detection of this one
       if (tail_left == 0 && cube_index < long_holds)
         tail_hold += cube_cycles();
+    end
+    if (ready_mode == READY_HIGH && end_point >= 0 && cube_beats.size() == end_point) begin
+      ready_mode = READY_LOW;
+      end_point = -1;
+    end
+    if (ready_mode == READY_LOW && release_edge >= 0 && core_edges + 1 >= release_edge) begin
+      ready_mode = READY_HIGH;
+      release_edge = -1;
     end
     case (ready_mode)
       READY_HIGH: det_tready = 1'b1;
@@ -505,6 +538,11 @@ module albion_ade_tb;
           if (cube_beats.size() == 0) begin
             tail_point = tail_start(det_tdata[31:24]);
             tail_left = tail_point < 0 ? 0 : TAIL_HOLDS;
+            if (end_hold) begin
+              end_point = window_beats(det_tdata[31:24]) - END_BEATS;
+              if (end_point < 1)
+                fail($sformatf("cube with tag %0d has no window of more than %0d beats to stall CFAR at its end", det_tdata[31:24], END_BEATS));
+            end
           end
           cube_beats.push_back({det_tdata, det_tlast});
           cube_beat_edges.push_back(core_edges);
@@ -1270,10 +1308,13 @@ module albion_ade_tb;
 
   task automatic test_backpressure();
     longint hold;
+    int commits = status_expected[0][15:0];
     configure(0, 2'b00);
     ready_mode = READY_LOW;
     begin_segment(0);
-    stream_from(0, 0, stream_length[0], SOURCE_FULL);
+
+    // the last three snapshots are kept for the holds at the end of a cube
+    stream_from(0, 0, snapshot_line(0, commits - 2), SOURCE_FULL);
 
     // first cube held past two Doppler passes
     set_deadline(32 * 128 * 8 + 2 * cube_cycles());
@@ -1287,7 +1328,35 @@ module albion_ade_tb;
     wait_cubes(1, 2 * cube_cycles());
     ready_mode = READY_RANDOM;
     wait_cubes(2, 2 * cube_cycles());
-    finish_segment(0, 2);
+
+    // maps finished while CFAR holds the end of the cube before
+    // Each of the last snapshots starts a cube on an idle engine, and with no write in between,
+    // its map is finished a fixed number of cycles after the snapshot. The sink stops six beats
+    // before the end of every cube and lets go a fixed time after the next snapshot, one cycle
+    // later the second time, so the finished map waits for CFAR an even number of cycles once
+    // and an odd number once.
+    ready_mode = READY_HIGH;
+    end_hold = 1'b1;
+    send_snapshot(commits - 2);
+    for (int round = 0; round < 2; round++) begin
+      set_deadline(2 * cube_cycles());
+      wait (ready_mode == READY_LOW || deadline_hit);
+      if (ready_mode != READY_LOW)
+        fail($sformatf("sink not stopped at the end of cube %0d", cube_index + 1));
+      send_snapshot(commits - 1 + round);
+      release_edge = tlast_edge + cube_cycles() + 4000 + round;
+      note($sformatf("sink held to edge %0d, %0d edges after the snapshot", release_edge, release_edge - tlast_edge));
+      wait_cubes(3 + round, 2 * cube_cycles());
+    end
+    end_hold = 1'b0;
+    wait_cubes(5, 2 * cube_cycles());
+    finish_segment(0, 1 << 30);
+  endtask
+
+  // one snapshot, counting the tail as snapshot 0
+  task automatic send_snapshot(int snapshot);
+    stream_from(current_segment, snapshot_line(current_segment, snapshot), snapshot_line(current_segment, snapshot + 1), SOURCE_FULL);
+    wait_taken(2000, $sformatf("snapshot %0d", snapshot));
   endtask
 
   task automatic test_config();
