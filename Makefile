@@ -249,3 +249,26 @@ check-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_FILES))
 	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_PART=$$part $$run scripts/check_views.tcl > $$log 2>&1 || status=1; \
 	  grep '^pass\|^FAIL\|passed,\|rror' $$log; \
 	done; exit $$status
+
+# testbench from random start states, outside CI
+# Every run of the testbench starts once from each seed of BENCH_STARTS and once from all
+# ones, with every assertion active, and must pass. Use make -j to run several at a time.
+BENCH_RANDOM = build/bench_random
+BENCH_STARTS = 1 2 3 4 ones
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS = $(foreach start,$(BENCH_STARTS),$(BENCH_TESTS:%=$(BENCH_RANDOM)/%.$(start).log))
+
+.PHONY: bench-random
+bench-random: $(BENCH_RUNS)
+	@status=0; for log in $(BENCH_RUNS); do \
+	  if tail -n 2 $$log | head -n 1 | grep -q '^BENCH PASS$$' && tail -n 1 $$log | grep -q '^exit 0$$' \
+	    && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "bench-random: $$verdict $$(basename $$log .log)"; \
+	done; exit $$status
+
+$(BENCH_RANDOM)/rtl.f: $(RTL_FILES) tb/albion_ade_tb.sv $(wildcard tb/macros/*.v) scripts/sim_inputs.py
+	python3 scripts/sim_inputs.py $@ tb/albion_ade_tb.sv
+
+$(BENCH_RANDOM)/%.log: $(BENCH_RANDOM)/rtl.f
+	$(call simulate_start,albion_ade_tb,$<,$@.run,$(subst .,,$(suffix $*)),+test=$(basename $*))
+	mv $@.run $@
