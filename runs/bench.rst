@@ -2,17 +2,17 @@
 Testbench coverage and mutants
 ================================
 
-The top-level testbench met the coverage and mutant bars at commit 0b2dd25, with two coverage points unreached and four mutants alive. Commit 4024102 closed both points and the one real gap among those survivors, because no run had stalled CFAR at the end of a cube. Commit 8d8ccbf keeps the RTL assertions quiet until reset has acted, so that the testbench runs from random start states with every assertion active. Commit 279f293 closed a second gap, found in another draw of mutants, because no finished map had waited for CFAR an odd number of cycles.
+The top-level testbench met the coverage and mutant bars at commit 0b2dd25, with two coverage points unreached and four mutants alive. Commit 4024102 closed both points and the one real gap among those survivors, because no run had stalled CFAR at the end of a cube. Commit 1622f24 keeps the RTL assertions quiet until reset has acted, so that the testbench runs from random start states with every assertion active. Commit 944432e closed a second gap, found in another draw of mutants, because no finished map had waited for CFAR an odd number of cycles.
 
-Every coverage and mutant figure comes from ``signoff run signoff/albion_ade.toml --only design,bench,coverage,mutants -j 4``, with ``--seed 2`` or ``--seed 3`` for the other draws, at the commit named in the column. The RTL changed between the columns. The CFAR pipeline grew from five to six stages (ace0871), ``LANES`` went from 4 to 5 (53df577), and the simulation-only edge count of the assertions (8d8ccbf) adds 36 lines and 18 branches.
+Every coverage and mutant figure comes from ``signoff run signoff/albion_ade.toml --only design,bench,coverage,mutants -j 4``, with ``--seed 2`` or ``--seed 3`` for the other draws, at the commit named in the column. The RTL changed between the columns. The CFAR pipeline grew from five to six stages (ace0871), ``LANES`` went from 4 to 5 (53df577), and the simulation-only edge count of the assertions (1622f24) adds 36 lines and 18 branches.
 
 Results
 =======
 
 ==================================== =================== =================== ===================
-figure                               0b2dd25             4024102             279f293
+figure                               0b2dd25             4024102             944432e
 ==================================== =================== =================== ===================
-RTL                                  0b2dd25             53df577             8d8ccbf
+RTL                                  0b2dd25             53df577             1622f24
 lines                                893 of 895 (99.78%) 904 of 904 (100%)   940 of 940 (100%)
 branches                             358 of 360 (99.44%) 358 of 358 (100%)   376 of 376 (100%)
 mutants, default draw, all modules   29 of 30            30 of 30            30 of 30
@@ -22,7 +22,7 @@ mutants, draw 3, all and control     not run             30 of 30, 17 of 20  30 
 twelve runs (``rtl_simulation_s``)   11.7 s              10.0 s              11.3 s
 ==================================== =================== =================== ===================
 
-``make signoff`` on a clean clone of 402fa0e, whose RTL and testbench are those of 4024102, gave the same coverage and default draw as the 4024102 column. The default draw at 279f293 (``--out build/signoff/bench``)::
+``make signoff`` on a clean clone of 402fa0e, whose RTL and testbench are those of 4024102, gave the same coverage and default draw as the 4024102 column. The default draw at 944432e (``--out build/signoff/bench``)::
 
    pass lines: 100 % (at least 90), 940 of 940 covered
    pass branches: 100 % (at least 90), 376 of 376 covered
@@ -50,13 +50,13 @@ Map finished while CFAR holds the previous cube
 
 Draw 2 at 4024102 left ``pending_tag[6]`` of CFAR inverted in every cycle without ``map_done``. The tag of a finished map is then wrong whenever the map waits an odd number of cycles for CFAR to start it. The wait ends when CFAR has pushed the last beat of the cube before, which ``det_tready`` decides, so a test can choose its length. The record of 4024102 called the mutant untestable, which was wrong. In its ``random`` run the last hold of the first two cubes lasts a whole cube and the case happens twice, but both waits were even.
 
-From 279f293 on, the ``backpressure`` run keeps its last three snapshots back. Once the second cube is out, it sends them one at a time to an idle engine, and with no write in between each map is finished a fixed number of cycles after its snapshot. The sink stops when six beats of a cube are left. The output register and the FIFO take five, so CFAR stalls on the last one with the end of the cube in its last stage, after it has read the whole map. The sink lets go a fixed time after the next snapshot, ``cube_cycles()`` plus 4,000 edges, and one edge later the second time. A print of the edges from ``map_done`` to the start of CFAR, in a copy of the testbench in the build folder, gave 3,976 and 3,977. The run now takes 276 us of simulated time instead of 113 us.
+From 944432e on, the ``backpressure`` run keeps its last three snapshots back. Once the second cube is out, it sends them one at a time to an idle engine, and with no write in between each map is finished a fixed number of cycles after its snapshot. The sink stops when six beats of a cube are left. The output register and the FIFO take five, so CFAR stalls on the last one with the end of the cube in its last stage, after it has read the whole map. The sink lets go a fixed time after the next snapshot, ``cube_cycles()`` plus 4,000 edges, and one edge later the second time. A print of the edges from ``map_done`` to the start of CFAR, in a copy of the testbench in the build folder, gave 3,976 and 3,977. The run now takes 276 us of simulated time instead of 113 us.
 
 The fault was made by hand in a copy of ``ade_cfar.sv`` in the build folder. The ``backpressure`` run fails on it (103 is tag 39 with bit 6 inverted), and passes on the RTL::
 
    BENCH FAIL backpressure: segment 0 cube 4 (tag 103) matches no configuration: configuration 0: window 103 of variant 0 was not computed. ...
 
-Draw 2 at 279f293 (``--seed 2 --out build/signoff/seed2``) now catches it in the ``backpressure`` run. Its one survivor is the adder node listed below::
+Draw 2 at 944432e (``--seed 2 --out build/signoff/seed2``) now catches it in the ``backpressure`` run. Its one survivor is the adder node listed below::
 
    3,all,caught,test=backpressure,"rtl/ade_cfar.sv:66: u_cfar.pending_tag[6] inverted in 'if (map_done) begin', in the logic of u_cfar.pending_tag (Yosys's $mux, pin A, bit 6 of 8)"
    pass all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
@@ -67,21 +67,21 @@ Random start states
 
 Every RTL assertion was disabled by the synchronized reset of its clock, which comes from the last of the four flops of ``ade_reset_sync``. From a random start that flop is random on the first two edges, so assertions fired before reset had acted. With the RTL and testbench of 4024102, built by Verilator with ``--x-initial unique`` and run with ``+verilator+rand+reset+2`` and seeds 1 to 30, and once with ``+verilator+rand+reset+1`` (all ones), all 372 runs passed the testbench's own checks, but ``a_stall_arrives``, ``a_map_shared``, ``a_queue_drained``, ``load_row_free`` and ``map_done_when_free`` fired on the first two ``clk`` edges and ``start_when_idle`` on the first ``ring_clk`` edge. All ones added ``a_pending_overwrite``. The sign-off bench check starts from zeros, and the mutant and gate-level runs have no RTL assertions, so none of them showed this.
 
-Each module with assertions now counts the first edges of its clock in a two-bit register that starts at zero, and every assertion is also disabled until the count reaches three, that is up to the fourth edge from time zero. The synchronized reset is known from the third edge when ``rst_n`` falls before the first edge, as the testbench drives it, and from the fourth when it is low from time zero. The count and the assertions stand under ``ifndef SYNTHESIS``, which synthesis defines. The mutant check reads the RTL without that macro, drops the count because nothing reads it, and draws the same mutants as before. The ``mutants.csv`` of the default draw at 279f293 lists the same changes and verdicts as that of the sign-off run of 402fa0e. The submodules see only the synchronized reset, so a term derived from the reset port was not used.
+Each module with assertions now counts the first edges of its clock in a two-bit register that starts at zero, and every assertion is also disabled until the count reaches three, that is up to the fourth edge from time zero. The synchronized reset is known from the third edge when ``rst_n`` falls before the first edge, as the testbench drives it, and from the fourth when it is low from time zero. The count and the assertions stand under ``ifndef SYNTHESIS``, which synthesis defines. The mutant check reads the RTL without that macro, drops the count because nothing reads it, and draws the same mutants as before. The ``mutants.csv`` of the default draw at 944432e lists the same changes and verdicts as that of the sign-off run of 402fa0e. The submodules see only the synchronized reset, so a term derived from the reset port was not used.
 
-The netlist did not change. Synthesis of 8d8ccbf (``make synth``) wrote a netlist that ``cmp`` finds equal, byte for byte, to the one of the 402fa0e build, and ``make equiv`` with ``EQUIV_NETLIST`` set to a copy of that old netlist proved it equal to the new RTL::
+The netlist did not change. Synthesis of 1622f24 (``make synth``) wrote a netlist that ``cmp`` finds equal, byte for byte, to the one of the 402fa0e build, and ``make equiv`` with ``EQUIV_NETLIST`` set to a copy of that old netlist proved it equal to the new RTL::
 
    Note: [FLOW-040] 42652 cells, 10154 of them registers, area 14343.4; ...
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
-``make bench-random`` runs the twelve runs in the simulator from seeds 1 to 4 and from all ones, with the design's state drawn at time zero and every assertion active, and fails unless each run ends in BENCH PASS with exit status 0. It is not part of CI. At 279f293 (``make -j 4 bench-random``, about 8 minutes) all 60 runs passed and no assertion fired. The Verilator build of 8d8ccbf with the testbench of 4024102, run as above with seeds 1 to 12 and all ones, passed all 156 runs with no assertion either.
+``make bench-random`` runs the twelve runs in the simulator from seeds 1 to 4 and from all ones, with the design's state drawn at time zero and every assertion active, and fails unless each run ends in BENCH PASS with exit status 0. It is not part of CI. At 944432e (``make -j 4 bench-random``, about 8 minutes) all 60 runs passed and no assertion fired. The Verilator build of 1622f24 with the testbench of 4024102, run as above with seeds 1 to 12 and all ones, passed all 156 runs with no assertion either.
 
 ===================================== ================================================== =====================================================
 runs from random start states         before, RTL of 402fa0e                             after
 ===================================== ================================================== =====================================================
-simulator (``make bench-random``)     ``ring_reset`` from seed 1 and all ones, both fail 60 of 60 pass at 279f293
+simulator (``make bench-random``)     ``ring_reset`` from seed 1 and all ones, both fail 60 of 60 pass at 944432e
 Verilator, seeds 1 to 30 and all ones assertions fire from 16 of 31 starts               not repeated
-Verilator, seeds 1 to 12 and all ones not run                                            156 of 156 pass, RTL of 8d8ccbf, testbench of 4024102
+Verilator, seeds 1 to 12 and all ones not run                                            156 of 156 pass, RTL of 1622f24, testbench of 4024102
 ===================================== ================================================== =====================================================
 
 The target was seen to fail on the RTL of 402fa0e, in a copy in the build folder, with ``BENCH_STARTS="1 ones" BENCH_TESTS=ring_reset``. Both runs end in BENCH PASS but exit with status 1::
@@ -96,7 +96,7 @@ Gate-level runs
 
 The record of 4024102 said that the gate-level runs were not repeated with its testbench. That was wrong. The testbench of 4024102 was in place at d28da77, and the ``gatesim`` check of that sign-off (``signoff run signoff/albion_ade.toml --record``) ran all twelve runs on the synthesized and the final netlist, from three random starts and from all ones, and passed 24 of 24 items. ``make signoff`` at 2e4c3b0 and at 402fa0e passed the same check.
 
-After the change of ``backpressure`` the check was run again at 279f293 on the netlists of the 402fa0e build, copied into the build folder (``signoff run signoff/albion_ade.toml --only gatesim -j 4 --out build/signoff/gatesim``). Both netlists are unchanged by 8d8ccbf, as shown above. The new end-of-cube holds ran on both, and every item passed::
+After the change of ``backpressure`` the check was run again at 944432e on the netlists of the 402fa0e build, copied into the build folder (``signoff run signoff/albion_ade.toml --only gatesim -j 4 --out build/signoff/gatesim``). Both netlists are unchanged by 1622f24, as shown above. The new end-of-cube holds ran on both, and every item passed::
 
    PASS  gatesim      24 of 24 items passed, 454 s
 
@@ -113,14 +113,14 @@ fault                                            run                   first fai
 CFAR stage 3 end bit loaded in every cycle       random, 4024102       detection of cell 511 missing, cube 1 matches no configuration
 ``test_mode`` ignored by the reset synchronizer  min_reset, 4024102    ``csi_tready`` high during core reset
 ``cube_hop`` above 32 not limited                hop32, 4024102        cube tags 32 and 95 are not 32 commits apart
-``pending_tag[6]`` inverted without ``map_done`` backpressure, 279f293 cube 4 (tag 103) matches no configuration
+``pending_tag[6]`` inverted without ``map_done`` backpressure, 944432e cube 4 (tag 103) matches no configuration
 assertions without the edge count (402fa0e)      ``make bench-random`` assertions fire, exit status 1
 ================================================ ===================== ==============================================================
 
 Survivors that no input reaches
 ===============================
 
-The survivors of the three draws at 279f293 are those of 4024102 without ``pending_tag``. Each was worked through against the RTL for an input sequence that reaches an output, and none exists. Each was also made by hand in a copy of the RTL of 8d8ccbf in the build folder, in every lane for the lane and adder faults, and all twelve runs of 279f293 still pass on every copy. The two lost resets also pass ``ring_reset``, ``core_reset``, ``min_reset`` and ``workload`` from Verilator's random seeds 1 to 3 and from all ones. Draw 3 at 279f293 (``--seed 3 --out build/signoff/seed3``)::
+The survivors of the three draws at 944432e are those of 4024102 without ``pending_tag``. Each was worked through against the RTL for an input sequence that reaches an output, and none exists. Each was also made by hand in a copy of the RTL of 1622f24 in the build folder, in every lane for the lane and adder faults, and all twelve runs of 944432e still pass on every copy. The two lost resets also pass ``ring_reset``, ``core_reset``, ``min_reset`` and ``workload`` from Verilator's random seeds 1 to 3 and from all ones. Draw 3 at 944432e (``--seed 3 --out build/signoff/seed3``)::
 
    pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
@@ -150,7 +150,7 @@ The survivors of the three draws at 279f293 are those of 4024102 without ``pendi
 Run times
 =========
 
-From the bench check of 279f293 (``--out build/signoff/bench``).
+From the bench check of 944432e (``--out build/signoff/bench``).
 
 ============== ==================== =============================
 run            simulated time (us)  wall time in sign-off (s)

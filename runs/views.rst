@@ -16,7 +16,7 @@ The check of the views stopped at the first missing file and judged neither the 
 Run
 ===
 
-The database is that of the base build, ``make signoff`` on main at commit 402fa0e, which gave ``SIGNOFF PASS albion_ade: 28 passed`` and passed every project check. Its build folder was copied and ``make views`` and ``make check-views`` were run with the scripts of commit 4098f77. Writing the views took 13 s and the check 11 s, each tool run at four threads. The GDS, netlist, parasitics, abstract, reservation and both timing models came out identical to the base build's, and the functional constraints differ from them only by the two lines of case analysis::
+The database is that of the base build, ``make signoff`` on main at commit 402fa0e, which gave ``SIGNOFF PASS albion_ade: 28 passed`` and passed every project check. Its build folder was copied and ``make views`` and ``make check-views`` were run with the scripts of commit 3dca43c. Writing the views took 13 s and the check 11 s, each tool run at four threads. The GDS, netlist, parasitics, abstract, reservation and both timing models came out identical to the base build's, and the functional constraints differ from them only by the two lines of case analysis::
 
    views: func constraints from albion_ade.sdc, 2 clocks
    views: 1080 reserved M7 tracks, 1080 M7 obstructions between them
