@@ -2,7 +2,7 @@
 Checks beside sign-off
 ======================
 
-Seven checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST`` and ``SCAN_CHAINS`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement.
+Eight checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all, together with ``check-views``, which the record Hand-off views of both modes describes. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST`` and ``SCAN_CHAINS`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement.
 
 ===================== ====================================================== =====================================================================
 target                input                                                  rule
@@ -30,48 +30,44 @@ The VT share counts standard cells by their threshold suffix and leaves taps, fi
 Clock limits
 ------------
 
-The specification sets no figure for the clock tree, so the check takes its own. Skew may reach 10% of the core period (89 ps), the spread that sign-off allows among the registers on port paths (5% of the period on either side of the mean). At 300 ps of insertion delay the 5% late and early derates on two branches cost at most 30 ps, about the 27 ps setup uncertainty. Both limits apply to both clocks at both corners. The figures are taken without derates, from the rising-edge arrival at every register clock pin and every SRAM clock pin (which ``all_registers`` misses).
+The specification sets the bounds of the clock trees. Skew may reach 10% of the core period (89 ps). At 300 ps of insertion delay the 5% late and early derates on two branches cost at most 30 ps, about the 27 ps setup uncertainty. Both limits apply to both clocks at both corners. The figures are taken without derates, from the rising-edge arrival at every register clock pin and every SRAM clock pin (which ``all_registers`` misses).
 
 Results
 =======
 
-The repository build reached placement. The routed figures come from a trial run of the stitch, clock-tree, route and finish stages before they were committed, whose netlist is slightly larger (46,245 cells, a die 17 M7 tracks wider).
+The figures below are from ``make signoff`` on a clean checkout of commit ad6b901, the build of release 1.0, in which ``make checks`` ran every target on the final layout. The layout is the same as that of d28da77, 2e4c3b0 and 402fa0e, and each check gave the same figures there.
 
 ===================== ===================================================== ==============================================================================
 check                 database                                              result
 ===================== ===================================================== ==============================================================================
 check-reset-x         RTL                                                   pass, 306 core and 25 ring samples, the core outputs X before reset
 check-reset-x         synthesized netlist                                   pass, the same samples
-check-vt              synthesized netlist                                   pass, SLVT 8.2% of 38,456 cells
-check-vt              placed DEF                                            pass, SLVT 4.9% of 40,079 cells
-check-vt              trial routed DEF                                      pass, SLVT 8.5% of 46,245 cells
-check-slices          placed DEF                                            pass, 800 sites, worst 0.000 um
-check-slices          trial routed DEF                                      pass, 800 sites, worst 0.000 um
-check-m7              placed DEF                                            pass, 1,052 blocked tracks, 2,849 M7 shapes clear
-check-m7              trial routed DEF                                      pass, 1,058 blocked tracks, 8,271 M7 shapes clear
-check-clocks          trial routed DEF with extracted parasitics            pass, figures below
-check-scan            trial routed netlist                                  pass, 9,449 flops in chains of 1,155 or 1,156 (0 to 7) and 207 (8)
+check-vt              final DEF                                             pass, SLVT 9.4% of 51,262 cells (LVT 8,256, RVT 38,198, SLVT 4,808)
+check-slices          final DEF                                             pass, 872 sites, worst 0.000 um
+check-m7              final DEF                                             pass, 1,080 blocked tracks, 9,551 M7 shapes clear
+check-floorplan-final final DEF                                             pass, 29 checks, chains of 10,150 scan flops unbroken
+check-clocks          final DEF with extracted parasitics                   pass, figures below
+check-scan            final netlist                                         pass, chains of 1,242 or 1,243 flops (0 to 7) and 207 (8)
+check-views           views of the final database                           pass, 34 checks in five sessions
 ===================== ===================================================== ==============================================================================
 
-Clock figures of the trial run, in ps:
+Clock figures, in ps, without derates:
 
-======== ====== ============================== =============================== ==============================
-clock    corner parasitics                     insertion                       skew
-======== ====== ============================== =============================== ==============================
-clk      SS     extracted, routed              240.0 to 292.2                  52.2
-clk      FF     extracted, routed              140.1 to 172.8                  32.7
-ring_clk SS     extracted, routed              79.4 to 82.1                    2.7
-ring_clk FF     extracted, routed              46.5 to 49.2                    2.7
-clk      SS     placement estimate, tree stage 287.9 to 357.8                  69.9
-clk      FF     placement estimate, tree stage 180.1 to 234.1                  54.1
-======== ====== ============================== =============================== ==============================
+======== ====== =============================== ==============================
+clock    corner insertion                       skew
+======== ====== =============================== ==============================
+clk      SS     242.1 to 260.6                  18.5
+clk      FF     140.1 to 159.2                  19.1
+ring_clk SS     70.9 to 74.3                    3.4
+ring_clk FF     41.7 to 44.2                    2.5
+======== ====== =============================== ==============================
 
-The latest pin of ``clk`` at both corners is ``u_ingest.u_clutter.u_macro/wclk``::
+::
 
-   pass  clk skew ss: 52.2 ps over 9259 pins, limit 89 ps (earliest u_cfar.s4_threshold[24]$_DFFE_PP_/CLK, latest u_ingest.u_clutter.u_macro/wclk)
-   pass  clk insertion ss: 240.0 to 292.2 ps, limit 300 ps
+   pass  clk skew ss: 18.5 ps over 9960 pins, limit 89 ps (earliest u_cfar.load_row[378]$_DFF_P_/CLK, latest u_broadcast.bc_word[40]$_DFF_P_/CLK)
+   pass  clk insertion ss: 242.1 to 260.6 ps, limit 300 ps
 
-The routed tree keeps only 7.8 ps of the insertion limit at SS. The placement estimate at the tree stage puts it 57.8 ps over, so the check is meant for the routed database.
+The routed tree keeps 39.4 ps of the insertion limit at SS. Before the layout was committed, a trial run of the stitch, clock-tree, route and finish stages on a slightly larger netlist (46,245 cells) had 240.0 to 292.2 ps and 52.2 ps of skew at SS, with an SRAM clock pin latest, and the placement estimate at the tree stage of that trial was 57.8 ps over the insertion limit, so the check is meant for the routed database.
 
 Bad inputs
 ==========

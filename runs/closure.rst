@@ -17,6 +17,31 @@ The locked limits now carry the frozen outline as a goal on ``die_area_um2`` (29
 
 That clone had no copy of the locked limits beside it, so its lock check was not applicable. Every figure equalled the row in ``runs/signoff.csv`` (record check, 21 of 21), so no new row was needed.
 
+Constraints of both modes in the views (R-1)
+============================================
+
+The hand-off views held the functional SDC only. ``make views`` now also writes ``albion_ade_shift.sdc``, read in a session of its own after the tree is built and written by ``write_sdc``, so that every port budget names its reference register and no helper script is needed. Both views hold the test controls at their values in the mode, as sign-off does. ``make check-views`` reads both back for their ports, budgets, clocks and test control values and times the netlist with each (shift setup +290.3 ps at SS on the 402fa0e build). The integration notes list both files. The run and the damaged views that the check was seen to fail on are in the record Hand-off views of both modes.
+
+Floorplan check of the routed layout (R-2)
+==========================================
+
+The floorplan check stopped with an error on a routed DEF, in its check of wiring above M7. It now walks every wire as the M7 check does, passes supply metal on M8 and M9 and fails any other net's metal or pin above M7. ``make checks`` runs it on the final DEF as ``check-floorplan-final`` (29 passed on the 402fa0e build). It was seen to fail on copies of the final DEF with one signal segment moved to M8, with ``det_tvalid`` moved to the west edge, and with the pin of ``det_tvalid`` on M8. The record Checks beside sign-off has the commands and the FAIL lines.
+
+Assertions from a random start (R-3)
+====================================
+
+Each module with assertions now counts the first edges of its clock in a two-bit register that starts at zero, under ``ifndef SYNTHESIS``, and every assertion stays off up to the fourth edge from time zero, when the synchronized reset is known. Synthesis of 1622f24 gave a netlist equal byte for byte to the one of 402fa0e, and the equivalence check proved that old netlist equal to the new RTL. ``make bench-random`` (outside CI) runs the twelve runs in the simulator from seeds 1 to 4 and from all ones. All 60 passed with every assertion active, and on the RTL of 402fa0e the target failed (``ring_reset`` from seed 1 and from all ones). The record Testbench coverage and mutants gives the runs.
+
+Survivors called unreachable (R-4)
+==================================
+
+The ``pending_tag[6]`` survivor of draw 2 was reachable. The ``backpressure`` run now makes a finished map wait for CFAR 3,976 and then 3,977 cycles, and the mutant is caught by hand and in draw 2 (``--seed 2``, 29 of 30 and 20 of 20). The other survivors of the three draws were worked through again and each made by hand in a copy of the RTL, and no input reaches any of them: the idle map reads (two mutants), the beam-pass wait on ``map_free``, the CFAR ``!final_row`` term, the lost resets of lane 4's ``step_enable`` and of the CFAR ``beam`` counter, and the dead carry node of bit 35 in a lane adder. Each reason is in the record Testbench coverage and mutants.
+
+Records brought up to date (R-5)
+================================
+
+The testbench record said that gate-level runs were not repeated with the new testbench. The sign-off of d28da77 had run them with it (``gatesim``, 24 of 24), and the check was run again with the testbench of 944432e on the 402fa0e netlists and passed 24 of 24. The open lists of the testbench, route and checks records were brought in line with the runs that the README cites.
+
 Worst paths at sign-off (R-6)
 =============================
 
