@@ -74,4 +74,4 @@ The synthesized netlist at ``LANES`` = 4 was proved equal to the RTL with ``make
 Not checked
 ===========
 
-The placement growth is an estimate until the first placed database. The throughput figures come from the formula, not from the testbench's workload. At 5 lanes one word-level step of synthesis was only simulated, not proved, which does not matter for the choice. The SLVT share is measured on the synthesized netlist only and must be measured again after repair.
+The placement growth is an estimate until the first placed database. The throughput figures come from the formula, not from the testbench's workload. At 5 lanes one word-level step of synthesis was only simulated, not proved, which does not matter for the choice. The SLVT share is measured on the synthesized netlist only and must be measured again after repair. Both were measured later on the routed design (record Sign-off of the frozen RTL): 51,262 placed cells against 42,645 synthesized, and an SLVT share of 9.4%. The throughput of five lanes was measured by the testbench's workload run at 57,632 cycles a cube.

@@ -99,4 +99,4 @@ The testbench was run once on each of two faulty copies of the changed RTL. With
 Not checked
 ===========
 
-Only placement was run. The clock tree, hold, routing and sign-off timing were not. The margin of about 20 ps on the three worst groups is therefore the margin left for clock skew and insertion delay. The ingest difference path starts at the register file's typical-only timing view, so its slack is an estimate.
+Only placement was run. The clock tree, hold, routing and sign-off timing were not. The margin of about 20 ps on the three worst groups is therefore the margin left for clock skew and insertion delay. The ingest difference path starts at the register file's typical-only timing view, so its slack is an estimate. The routed design has since been timed at sign-off (records Scan stitching, clock tree and routing, and Sign-off of the frozen RTL), with +54.4 ps of setup at SS and +6.3 ps of hold at FF. The worst paths at sign-off are in the closure record.
