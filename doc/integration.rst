@@ -4,7 +4,7 @@ Albion-ADE integration
 
 ``albion_ade`` is delivered to the chip's top level as a hard macro of 207.36 x 140.40 um in ASAP7. It uses M1 to M7 for signals and M8 and M9 for power, and it keeps every third M7 track free across the whole block for the top level's radio-control routes. Its function is given in the Albion-ADE specification and its ports in the Albion-ADE interface document.
 
-Unless a section names another run, every figure below comes from the base build, ``make signoff`` on main at commit 402fa0e, which gave SIGNOFF PASS and passed every project check. The views were then written again and read back by ``make views`` and ``make check-views`` on that build's database, with the shift constraints added (run record Hand-off views of both modes). The layout, netlist, parasitics, abstract, reservation and timing models of that run are identical to the base build's own.
+Unless a section names another run, every figure below comes from the build of release 1.0, ``make signoff`` on a clean checkout of commit ad6b901, which gave SIGNOFF PASS, passed the release bars and passed every project check, the read-back of the views included (run record Release 1.0). The same figures came from ``make signoff`` on a clean clone of commit 402fa0e, on whose database the shift constraints view was first written and read back (run record Hand-off views of both modes). The netlist, parasitics, abstract, reservation and timing models of both builds are equal byte for byte, and their GDS files differ only in the time stamps of the library and cell records.
 
 Views
 =====

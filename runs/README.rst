@@ -15,6 +15,8 @@ five lanes                    53df577        place                  +16.0       
 five lanes, 10 ps hold margin 53df577        sign-off               +54.4       0        +6.3         none     0       7,841           route.rst
 frozen outline                d28da77        sign-off, SIGNOFF PASS +54.4       0        +6.3         none     0       7,841           signoff.rst
 make signoff, clean checkout  2e4c3b0        sign-off, SIGNOFF PASS +54.4       0        +6.3         none     0       7,841           signoff.rst
+die-area goal, clean clone    402fa0e        sign-off, SIGNOFF PASS +54.4       0        +6.3         none     0       7,841           closure.rst
+release 1.0                   ad6b901        release, SIGNOFF PASS  +54.4       0        +6.3         none     0       7,841           release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
-Other records: ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants and testbench changes), ``synthesis.rst`` (cell counts and the lane count).
+Other records: ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants, random start states and testbench changes), ``views.rst`` (the hand-off views and their read-back), ``closure.rst`` (the worst paths at sign-off and the findings of the layout review), ``synthesis.rst`` (cell counts and the lane count).
