@@ -120,6 +120,8 @@ func   +54.4                  +6.3
 shift  +294.3                 +6.3
 ====== ====================== ======================
 
+The least hold slack away from the ports is +7.4 ps at FF, on a scan path between two CFAR row registers (``u_cfar.g_row[3].row_data[378]`` to ``u_cfar.g_row[0].row_data[313]``), and the least at a port is +6.3 ps, on the CSI inputs under their 0 ps minimum budget. A top level that times the block flat, with its own extraction, should check these paths again, since the block keeps little hold margin beyond them.
+
 Port budgets
 ============
 
