@@ -23,17 +23,27 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Sign-off counts the input budgets from the register nearest the mean arrival of the extracted tree, one
+# corner at a time. The layout stages pick it from estimated wires with both corners loaded, which left
+# the CSI inputs 3.3 ps less hold slack at sign-off than in the flow's last timing of release 1.0 (+6.3
+# against +9.6 ps at FF). The inputs on clk get 10 ps of hold margin of their own there.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set core_in_min 0
+} else {
+  set core_in_min -10
+}
+
 # CSI stream
 set csi_in [get_ports {csi_tvalid csi_tdata[*] csi_tlast}]
 set_input_delay {*}$core -max 360 $csi_in
-set_input_delay {*}$core -min 0 $csi_in
+set_input_delay {*}$core -min $core_in_min $csi_in
 set_output_delay {*}$core -max 360 [get_ports csi_tready]
 set_output_delay {*}$core -min 0 [get_ports csi_tready]
 
 # detection stream
 set det_out [get_ports {det_tvalid det_tdata[*] det_tlast}]
 set_input_delay {*}$core -max 445 [get_ports det_tready]
-set_input_delay {*}$core -min 0 [get_ports det_tready]
+set_input_delay {*}$core -min $core_in_min [get_ports det_tready]
 set_output_delay {*}$core -max 445 $det_out
 set_output_delay {*}$core -min 0 $det_out
 
@@ -51,7 +61,7 @@ set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 357.143 $core_chains
-set_input_delay {*}$core -min 0 $core_chains
+set_input_delay {*}$core -min $core_in_min $core_chains
 set_output_delay {*}$core -max 357.143 $core_chain_outs
 set_output_delay {*}$core -min 0 $core_chain_outs
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[8]}]
@@ -60,6 +70,19 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core -max 357.143 $test_controls
 set_input_delay {*}$core -min 0 $test_controls
+
+# The test controls change only while both clocks are stopped or run at the shift period of 10 ns, and
+# sign-off holds them constant in each mode. The layout stages leave them free, so that the shift paths
+# get hold repair, and give their paths seven core periods, 5.89 ns inside the block after the 357 ps
+# outside, which is no more than the 6 ns that the shift mode's 4 ns budget leaves. Their buffer trees
+# are then built for slew, capacitance and fanout. Synthesis keeps the core period on them, as at the
+# RTL freeze, so that its netlist stays the same.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::layout_stage]} {
+  # seven core periods for the test controls in the layout stages
+  set_multicycle_path -setup 7 -from $test_controls
+  # hold stays on the launch edge
+  set_multicycle_path -hold 6 -from $test_controls
+}
 
 # clock crossings
 # clk and ring_clk are asynchronous. Every crossing ends on an ade_sync first stage or carries data

@@ -17,11 +17,12 @@ source $block_dir/clock.tcl
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
-# are read again once it stands.
+# are read again once it stands, with its wires estimated.
 set ::clock_tree_built 1
-flow::read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+flow::read_constraints
+set_propagated_clock [all_clocks]
 file mkdir $reports/tree
 report_clock_skew -digits 1 > $reports/tree/skew.rpt
 report_clock_latency -digits 1 > $reports/tree/latency.rpt

@@ -8,9 +8,6 @@ set reports [flow::stage_dir finish]
 file mkdir $reports
 
 flow::load_corners route
-set ::clock_tree_built 1
-flow::read_constraints
-set_propagated_clock [all_clocks]
 
 # hand-off views
 # They are written before extraction, which drops the router's patches from
@@ -20,7 +17,12 @@ write_def $reports/$design(top).def
 write_verilog -remove_cells [list $design(tap) FILLER* DECAP*] $reports/$design(top).v
 
 # timing on extracted parasitics
+# The constraints are read once the parasitics stand, as sign-off reads
+# them, so that the port budgets count from the same kind of arrival.
 flow::extract $reports/$design(top).spef
+set ::clock_tree_built 1
+flow::read_constraints
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1 > $reports/skew.rpt
 report_clock_latency -digits 1 > $reports/latency.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/endpoints.rpt

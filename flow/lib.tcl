@@ -91,6 +91,7 @@ proc flow::sdc_query {query args} {
 }
 
 proc flow::read_constraints {} {
+  set ::layout_stage 1
   set flow::unmatched {}
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   foreach query $queries {

@@ -8,11 +8,12 @@ set reports [flow::stage_dir route]
 file mkdir $reports
 
 flow::load_corners cts
-set ::clock_tree_built 1
-flow::read_constraints
-set_propagated_clock [all_clocks]
 flow::set_wire_values
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
+set ::clock_tree_built 1
+estimate_parasitics -placement
+flow::read_constraints
+set_propagated_clock [all_clocks]
 set_dont_use $design(dont_use)
 
 # global route

@@ -1,10 +1,11 @@
 # timing repair on the standing tree, at both corners
-# The hold margin covers the input ports, whose budgets the flow and sign-off
-# count from different reference registers. With 5 ps, one input path that
-# the flow timed at +6.4 ps had no slack left at sign-off. Setup repair runs
-# first, because hold repair may not break setup.
+# The hold margin covers the change from the router's wire estimate to
+# extraction, which took up to 2.6 ps from internal hold paths between the
+# last repair and sign-off in release 1.0. The input ports carry their own
+# margin in the constraints. Setup repair runs first, because hold repair
+# may not break setup.
 set repair_setup_margin 10
-set repair_hold_margin 10
+set repair_hold_margin 4
 
 estimate_parasitics $repair_parasitics
 repair_design
