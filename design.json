@@ -4,6 +4,7 @@
     "rtl/ade_pkg.sv",
     "rtl/ade_sync.sv",
     "rtl/ade_reset_sync.sv",
+    "rtl/ade_check_start.sv",
     "rtl/ade_clock_gate.sv",
     "rtl/ade_sram_256x128.sv",
     "rtl/ade_sram_256x64.sv",

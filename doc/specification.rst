@@ -142,6 +142,7 @@ SRAM wrappers      ``ade_sram_*``    one per macro type, around the kit's macro
 clock gate         ade_clock_gate    the kit's ICG with test enable
 synchronizer       ade_sync          two-flop synchronizer
 reset synchronizer ade_reset_sync    two asynchronously cleared flops and two plain flops, test bypass
+assertion start    ade_check_start   simulation only: counts the first edges of a clock and holds the RTL assertions off until reset has acted
 ================== ================= =================================================================================================================
 
 Memories

@@ -199,18 +199,13 @@ module ade_cfg_sync
   end
 
 `ifndef SYNTHESIS
-  // The synchronized reset is unknown until its synchronizer has clocked, so the
-  // checks below start on the fourth ring_clk edge from time zero.
-  logic [1:0] check_edges = '0;
-  logic       checks_on;
+  // checks wait until reset has acted
+  logic checks_on;
 
-  always @(posedge ring_clk) begin
-    if (check_edges != 2'd3) begin
-      check_edges <= check_edges + 2'd1;
-    end
-  end
-
-  assign checks_on = check_edges == 2'd3;
+  ade_check_start u_check_start (
+    .clk       (ring_clk),
+    .checks_on (checks_on)
+  );
 
   // checks
   start_when_idle: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !checks_on) ring_cfg_start |-> cfg_idle);

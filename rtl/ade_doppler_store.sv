@@ -105,18 +105,13 @@ module ade_doppler_store
   assign rd_word = read_stage;
 
 `ifndef SYNTHESIS
-  // The synchronized reset is unknown until its synchronizer has clocked, so the
-  // checks below start on the fourth clk edge from time zero.
-  logic [1:0] check_edges = '0;
-  logic       checks_on;
+  // checks wait until reset has acted
+  logic checks_on;
 
-  always @(posedge clk) begin
-    if (check_edges != 2'd3) begin
-      check_edges <= check_edges + 2'd1;
-    end
-  end
-
-  assign checks_on = check_edges == 2'd3;
+  ade_check_start u_check_start (
+    .clk       (clk),
+    .checks_on (checks_on)
+  );
 
   // no read meets a write
   a_read_meets_write : assert property (
