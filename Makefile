@@ -153,8 +153,9 @@ SCAN_CHAINS ?= $(LAYOUT)/stitch/chains.tsv
 check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
   status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(2); exit $$status
 
-.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final
-checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final check-views
+.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final netlist-figures
+checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final check-views \
+  netlist-figures
 
 check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
 	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
@@ -192,6 +193,14 @@ check-scan: $(SCAN_NETLIST) tb/scan_shift_tb.sv
 	$(call simulate_netlist,scan_shift_tb,$(CHECKS)/scan/netlist.f,$(CHECKS)/scan/netlist.log)
 	grep '^scan: chain' $(CHECKS)/scan/netlist.log
 	grep '^scan: pass' $(CHECKS)/scan/netlist.log
+
+# hold buffers by class and the scan_en and test_mode trees of the final netlist
+FIGURES_NETLIST ?= $(LAYOUT)/final.v
+
+netlist-figures: $(FIGURES_NETLIST) scripts/netlist_figures.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/netlist_figures.py $< > $(CHECKS)/netlist_figures.log; \
+	  status=$$?; cat $(CHECKS)/netlist_figures.log; exit $$status
 
 # hand-off views
 # The abstract, the reservation and the functional constraints come from one
