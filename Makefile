@@ -31,7 +31,7 @@ SCAN_INPUTS = $(LAYOUT)/floorplan/$(BLOCK).odb $(FLOW_COMMON) flow/scan.tcl
 PLACE_INPUTS = $(LAYOUT)/scan/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/place.tcl flow/$(BLOCK)/slices.tcl
 STITCH_INPUTS = $(LAYOUT)/place/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/stitch.tcl
 CTS_INPUTS = $(LAYOUT)/stitch/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
-  flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
+  flow/chains.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 ROUTE_INPUTS = $(LAYOUT)/cts/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
   flow/$(BLOCK)/eco.tcl
 FINISH_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl
@@ -45,7 +45,7 @@ $(LAYOUT)/$(1)/inputs.md5: $$($(2)_INPUTS) FORCE
 $(LAYOUT)/$(1)/$(BLOCK).odb: $(LAYOUT)/$(1)/inputs.md5
 	rm -f $$@
 	$$(PNR) flow/$(1).tcl > $(LAYOUT)/$(1)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT)/$(1)/$(1).log; exit 1; }
-	grep -h '^$(1):\|^slices:' $(LAYOUT)/$(1)/$(1).log || true
+	grep -h '^$(1):\|^slices:\|^chains:' $(LAYOUT)/$(1)/$(1).log || true
 
 $(LAYOUT)/$(1)/$(BLOCK).def $(LAYOUT)/$(1)/$(BLOCK).v: $(LAYOUT)/$(1)/$(BLOCK).odb ;
 endef
@@ -147,7 +147,7 @@ CHECK_DEF ?= $(LAYOUT)/final.def
 CHECK_SPEF ?= $(LAYOUT)/finish/$(BLOCK).spef
 CHECK_SITES ?= $(LAYOUT)/place/slices.tsv
 SCAN_NETLIST ?= $(LAYOUT)/final.v
-SCAN_CHAINS ?= $(LAYOUT)/stitch/chains.tsv
+SCAN_CHAINS ?= $(LAYOUT)/cts/chains.tsv
 
 # $(call check_layout,SCRIPT,LOG) runs a check script and shows its verdicts
 check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \

@@ -14,6 +14,7 @@ set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 set_dont_use $design(dont_use)
 
 source $block_dir/clock.tcl
+source $flow_dir/chains.tcl
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
