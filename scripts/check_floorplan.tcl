@@ -348,6 +348,34 @@ proc source_of {net} {
   return none
 }
 
+# clock port of a flop, traced back through buffers, inverters and clock gates
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return none
+    }
+  }
+  return none
+}
+
 set enables 0
 set self_loops 0
 set next [dict create]
@@ -376,6 +404,7 @@ if {$self_loops == [llength $scan_flops]} {
   set chained 0
   set chains 0
   set broken {}
+  set traced [dict create]
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
       continue
@@ -383,10 +412,13 @@ if {$self_loops == [llength $scan_flops]} {
     incr chains
     set current "port [$bterm getName]"
     set length 0
+    set members {}
     while {[dict exists $next $current]} {
       set current [dict get $next $current]
+      lappend members $current
       incr length
     }
+    dict set traced $chain $members
     set end none
     if {$current ne "port [$bterm getName]"} {
       foreach bout [$block getBTerms] {
@@ -402,6 +434,53 @@ if {$self_loops == [llength $scan_flops]} {
   }
   check "scan chains" [expr {[llength $broken] == 0 && $chained == [llength $scan_flops]}] \
     "$chains chains hold $chained of [llength $scan_flops] scan flops, broken: [expr {[llength $broken] ? $broken : {none}}]"
+
+  # one clock a chain
+  set mixed {}
+  set by_clock [dict create]
+  dict for {chain members} [lsort -stride 2 -integer -index 0 $traced] {
+    set clocks [lsort -unique [lmap inst $members {clock_of $inst}]]
+    if {[llength $clocks] != 1 || $clocks eq "none"} {
+      lappend mixed "chain $chain on [expr {[llength $clocks] ? [join $clocks { and }] : {no flop}}]"
+    } else {
+      dict lappend by_clock $clocks $chain [llength $members]
+    }
+  }
+  check "chain clocks" [expr {[llength $mixed] == 0}] [expr {[llength $mixed] ? [join $mixed {; }]
+    : [join [lmap {clock lengths} $by_clock {string cat $clock ": chains " [join [dict keys $lengths] {, }]}] {; }]}]
+
+  # equal lengths within a clock
+  set uneven {}
+  set spans {}
+  dict for {clock lengths} $by_clock {
+    set counts [dict values $lengths]
+    set shortest [tcl::mathfunc::min {*}$counts]
+    set longest [tcl::mathfunc::max {*}$counts]
+    lappend spans "$clock $shortest to $longest"
+    if {$longest - $shortest > 1} {
+      lappend uneven $clock
+    }
+  }
+  check "chain lengths" [expr {[dict size $by_clock] > 0 && [llength $uneven] == 0}] \
+    "flops a chain, at most one apart on each clock: [join $spans {, }]"
+
+  # No chain may end on a synchronizer flop, so that no first stage drives a
+  # scan output beside its second stage.
+  set sync_flops {*.meta$* u_core_reset.* u_ring_reset.*}
+  set bad_ends {}
+  dict for {chain members} [lsort -stride 2 -integer -index 0 $traced] {
+    if {[llength $members] == 0} {
+      continue
+    }
+    set last [string map {\\ ""} [[lindex $members end] getName]]
+    foreach pattern $sync_flops {
+      if {[string match $pattern $last]} {
+        lappend bad_ends "chain $chain on $last"
+      }
+    }
+  }
+  check "chain ends" [expr {[llength $bad_ends] == 0}] [expr {[llength $bad_ends]
+    ? "ending on a synchronizer flop: [join $bad_ends {; }]" : "[dict size $traced] chains end on no synchronizer flop"}]
 }
 
 finish
