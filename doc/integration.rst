@@ -175,7 +175,7 @@ chain  clock    flops      ``scan_out`` gives
 8      ring_clk 207        ``scan_in`` inverted
 ====== ======== ========== ====================
 
-The chains are stitched by location, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The project's scan check shifted a pattern through every chain of the routed netlist. Capture was not simulated.
+The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The project's scan check shifted a pattern through every chain of the routed netlist. Capture was not simulated.
 
 Timing models
 =============

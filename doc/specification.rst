@@ -265,7 +265,7 @@ both                      both of the above; the core holds no configuration unt
 Test
 ----
 
-Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The eight chains on ``clk`` share its 9,943 scan flops, 1,242 or 1,243 each, which shift in about 12.4 us at 100 MHz (run record Scan stitching, clock tree and routing). Each chain has one clock, is stitched by location, and ends on no synchronizer's first stage. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
+Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The eight chains on ``clk`` share its 9,943 scan flops, 1,242 or 1,243 each, which shift in about 12.4 us at 100 MHz (run record Scan stitching, clock tree and routing). Each chain has one clock and ends on no synchronizer's first stage. The chains are stitched by location after placement and ordered again once the clock tree is built, so that neighbours share the buffer that drives their clock pins wherever placement allows. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
 
 Floorplan and clocking
 ======================

@@ -11,9 +11,9 @@ check-reset-x         RTL and ``synth/albion_ade.v``, four-state simulation  ``c
 check-vt              DEF or netlist                                         SLVT cells under 28% of standard cells
 check-slices          DEF and ``place/slices.tsv``                           every sliced register within 1 um of its scripted site
 check-m7              DEF                                                    a full-height blockage on every third M7 track, and no metal within M7 spacing of one
-check-floorplan-final DEF and ``floorplan/albion_ade.def``                   the floorplan and scan targets that CI holds the placed design to, and no signal metal above M7
+check-floorplan-final DEF and ``floorplan/albion_ade.def``                   the floorplan and scan targets that CI holds the placed design to (one clock a chain, equal lengths within a clock, no chain ending on a synchronizer flop among them), and no signal metal above M7
 check-clocks          DEF after the clock tree, at SS and at FF              skew at most 89 ps and insertion delay at most 300 ps on both clocks
-check-scan            routed netlist and ``stitch/chains.tsv``               every chain shifts a pattern through its full length, inverted where its length is odd
+check-scan            routed netlist and ``cts/chains.tsv``                  every chain shifts a pattern through its full length, inverted where its length is odd
 ===================== ====================================================== =====================================================================
 
 Method
