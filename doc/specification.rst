@@ -245,6 +245,8 @@ ring     ring_clk   10 ns, asynchronous to clk    ring node, shadow and committe
 
 In ``func`` the clocks run at the periods above. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is opened by its test enable.
 
+``scan_en`` and ``test_mode`` change only while both clocks are stopped or run at the shift period, and each change arrives within the shift mode's input budget of 4 ns after a clock edge. Sign-off holds them constant in each mode. The layout stages time them over seven core periods (5.89 ns inside the block after the 357 ps outside, no more than the 6 ns that the shift mode leaves), so that their buffer trees are built for slew, capacitance and fanout, and synthesis times them at the core period.
+
 Resets
 ------
 
