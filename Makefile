@@ -168,6 +168,15 @@ check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
 check-vt: $(CHECK_DEF)
 	python3 scripts/check_vt.py $<
 
+# standard-cell leakage at SS by threshold voltage, without the SRAMs
+# LEAKAGE_LIMIT_UW, if given, is a ceiling on the sum.
+.PHONY: leakage
+leakage: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< LEAKAGE_LIMIT_UW=$(LEAKAGE_LIMIT_UW) $(OPENROAD) -no_splash -exit scripts/leakage.tcl \
+	  > $(CHECKS)/leakage.log 2>&1; status=$$?; grep '^pass\|^FAIL\|^leakage:\|passed,\|rror' $(CHECKS)/leakage.log; \
+	  exit $$status
+
 check-slices: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
 	CHECK_DEF=$< CHECK_SITES=$(CHECK_SITES) \
