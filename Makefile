@@ -17,7 +17,7 @@ export FLOW_ROUTE_THREADS = $(ROUTE_THREADS)
 export FLOW_HOOKS
 export PLATFORM_DIR
 
-.PHONY: all layout floorplan scan place stitch cts route finish gds check-floorplan pictures early signoff-ci equiv-place ci clean-layout FORCE
+.PHONY: all layout floorplan scan place stitch cts route vt-swap finish gds check-floorplan pictures early signoff-ci equiv-place ci clean-layout FORCE
 all: layout
 layout: gds
 
@@ -34,13 +34,19 @@ CTS_INPUTS = $(LAYOUT)/stitch/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corn
   flow/chains.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
 ROUTE_INPUTS = $(LAYOUT)/cts/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
   flow/$(BLOCK)/eco.tcl
-FINISH_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl
+LEAKAGE_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/leakage.tcl
+FINISH_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(LAYOUT)/leakage/swaps.tsv $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl \
+  flow/finish.tcl
 
-define stage
+define stage_inputs
 $(LAYOUT)/$(1)/inputs.md5: $$($(2)_INPUTS) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $$($(2)_INPUTS) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define stage
+$(call stage_inputs,$(1),$(2))
 
 $(LAYOUT)/$(1)/$(BLOCK).odb: $(LAYOUT)/$(1)/inputs.md5
 	rm -f $$@
@@ -58,12 +64,21 @@ $(eval $(call stage,cts,CTS))
 $(eval $(call stage,route,ROUTE))
 $(eval $(call stage,finish,FINISH))
 
+# threshold voltage swaps on the routed database, applied by finish
+$(eval $(call stage_inputs,leakage,LEAKAGE))
+
+$(LAYOUT)/leakage/swaps.tsv: $(LAYOUT)/leakage/inputs.md5
+	rm -f $@
+	$(PNR) flow/leakage.tcl > $(LAYOUT)/leakage/leakage.log 2>&1 || { tail -n 30 $(LAYOUT)/leakage/leakage.log; exit 1; }
+	grep -h '^leakage:' $(LAYOUT)/leakage/leakage.log
+
 floorplan: $(LAYOUT)/floorplan/$(BLOCK).odb
 scan: $(LAYOUT)/scan/$(BLOCK).odb
 place: $(LAYOUT)/place/$(BLOCK).odb
 stitch: $(LAYOUT)/stitch/$(BLOCK).odb
 cts: $(LAYOUT)/cts/$(BLOCK).odb
 route: $(LAYOUT)/route/$(BLOCK).odb
+vt-swap: $(LAYOUT)/leakage/swaps.tsv
 finish: $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v
 
 $(LAYOUT)/final.%: $(LAYOUT)/finish/$(BLOCK).%
@@ -132,7 +147,7 @@ ci: model-test signoff-ci place check-floorplan early equiv-place
 
 clean-layout:
 	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \
-	  $(LAYOUT)/finish $(LAYOUT)/final.* $(LAYOUT)/klayout.lyt
+	  $(LAYOUT)/leakage $(LAYOUT)/finish $(LAYOUT)/final.* $(LAYOUT)/klayout.lyt
 
 # reference model self-test
 .PHONY: model-test

@@ -9,6 +9,31 @@ file mkdir $reports
 
 flow::load_corners route
 
+# threshold voltage swaps
+# The flavours of a cell share pins and outline, so the routes stand. A list
+# made from another routed database stops the stage.
+set swaps [file join [flow::stage_dir leakage] swaps.tsv]
+set handle [open $swaps]
+gets $handle header
+if {$header ne "instance\told_master\tnew_master"} {
+  flow::fail "$swaps has no header"
+}
+set swapped 0
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] name old new
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    flow::fail "$swaps: $name is not a $old in the routed database"
+  }
+  set master [[ord::get_db] findMaster $new]
+  if {$master eq "NULL" || ![$inst swapMaster $master] || [[$inst getMaster] getName] ne $new} {
+    flow::fail "$swaps: $name could not become a $new"
+  }
+  incr swapped
+}
+close $handle
+puts "finish: $swapped threshold voltage swaps from $swaps"
+
 # hand-off views
 # They are written before extraction, which drops the router's patches from
 # the database.
