@@ -19,9 +19,9 @@ flow::report_corners "leakage: before the swap," $reports/before
 set block [ord::get_db_block]
 
 # guards in ps
-# Sign-off reads setup at SS about 13 ps better than the flow, and must stay
-# at +20 ps or more, so the flow keeps +25 ps. Hold may not fall below its
-# worst value before the swap at either corner.
+# Sign-off has read setup at SS 6 to 13 ps better than the flow, and must
+# stay at +20 ps or more, so the flow keeps +25 ps. Hold may not fall below
+# its worst value before the swap at either corner.
 set setup_guard 25.0
 set setup_before [worst_slack -corner ss -max]
 set hold_guard [dict create]
@@ -69,7 +69,10 @@ proc clock_cells {} {
 
 # candidates
 # The clock trees, clock gates, port buffers, macros and physical cells keep
-# their masters.
+# their masters, and so do the flops. A flop of another flavour loads its
+# clock net differently, which moves the clock arrivals that the port
+# budgets count from. With flops swapped, hold on the CSI inputs at FF fell
+# from +6.3 to +5.7 ps at sign-off while the flow still read +9.6 ps.
 set clock_tree [clock_cells]
 set kept 0
 set candidates {}
@@ -79,13 +82,13 @@ foreach inst [$block getInsts] {
       || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
     continue
   }
-  if {[dict exists $clock_tree [$inst getName]] || [string match ICG* $master] || [$inst isDoNotTouch]} {
+  if {[dict exists $clock_tree [$inst getName]] || [regexp {^(ICG|SDF|DFF)} $master] || [$inst isDoNotTouch]} {
     incr kept
     continue
   }
   lappend candidates $inst
 }
-puts "leakage: [llength $candidates] candidates, $kept kept (clock trees, clock gates, port buffers)"
+puts "leakage: [llength $candidates] candidates, $kept kept (clock trees, clock gates, flops, port buffers)"
 
 set ss_scene ""
 foreach scene [sta::scenes] {
@@ -143,9 +146,8 @@ proc revert {inst} {
   dict set ::locked $name 1
 }
 
-# cells of a path, the drivers of its cells' other inputs, and the flops
-# that share a clock net with its flops. A hold path also takes the other
-# loads of its nets, whose smaller pins speed it up.
+# cells of a path, and the drivers of its cells' other inputs. A hold path
+# also takes the other loads of its nets, whose smaller pins speed it up.
 proc path_cells {end} {
   set hold [expr {[$end min_max] eq "min"}]
   set on_path [dict create]
@@ -162,10 +164,9 @@ proc path_cells {end} {
       if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      set clock [expr {[[$iterm getMTerm] getName] eq "CLK"}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {($hold || $clock || [$other isOutputSignal]) && ![dict exists $on_path [$neighbour getName]]} {
+        if {($hold || [$other isOutputSignal]) && ![dict exists $on_path [$neighbour getName]]} {
           dict set beside [$neighbour getName] $neighbour
         }
       }
@@ -175,11 +176,11 @@ proc path_cells {end} {
 }
 
 # A path below its guard sends back the cells of this round on it. A path
-# without any is slowed from beside it: a slower input of a cell on it
-# raises the cell's output slew, and a swapped flop changes the load of its
-# clock net. The cells of this round beside it go back then, and failing
-# those, swapped cells of earlier rounds on it and beside it. A path with
-# none at all was below its guard before the swap.
+# without any is slowed from beside it, because a slower input of a cell on
+# it raises the cell's output slew, and a smaller load pin speeds up a hold
+# path. The cells of this round beside it go back then, and failing those,
+# swapped cells of earlier rounds on it and beside it. A path with none at
+# all was below its guard before the swap.
 proc revert_failing {} {
   set reverted 0
   while {1} {
