@@ -35,11 +35,19 @@ check_placement -verbose
 
 # fill
 # Fill goes in ahead of the detailed route, because the decap cells have M1
-# shapes that wires laid before them could touch. Each gap takes fill of the
-# threshold voltage beside it, so all three are offered.
+# shapes that wires laid before them could touch. The filler placement gives
+# each gap fill of the implant of the cell on its left, and stops when no
+# offered cell has it, so fillers of all three threshold voltages are
+# offered. Decaps are offered in RVT only, because their transistors leak
+# and the lower threshold voltages leak more. Gaps beside LVT and SLVT cells
+# then get fillers alone. The kit's only rule on the threshold implants is
+# that they may not overlap, so any flavour may abut any other.
 set fill_cells {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
+  lappend fill_cells ${size}_ASAP7_75t_R
+}
 foreach vt $design(vts) {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach size {FILLER FILLERxp5} {
     lappend fill_cells ${size}_ASAP7_75t_$vt
   }
 }
