@@ -170,7 +170,7 @@ check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
 
 .PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final netlist-figures
 checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final check-views \
-  netlist-figures
+  netlist-figures leakage
 
 check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
 	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
@@ -184,7 +184,9 @@ check-vt: $(CHECK_DEF)
 	python3 scripts/check_vt.py $<
 
 # standard-cell leakage at SS by threshold voltage, without the SRAMs
-# LEAKAGE_LIMIT_UW, if given, is a ceiling on the sum.
+# The ceiling is 30% below the 398.2 uW of release 1.0.
+LEAKAGE_LIMIT_UW ?= 278.7
+
 .PHONY: leakage
 leakage: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)

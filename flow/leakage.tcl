@@ -10,10 +10,10 @@ file mkdir $reports
 # The session extracts, which drops the router's patches, so it writes no
 # database. finish.tcl applies the swap list to the routed database.
 flow::load_corners route
+flow::extract $reports/$design(top).spef
 set ::clock_tree_built 1
 flow::read_constraints
 set_propagated_clock [all_clocks]
-flow::extract $reports/$design(top).spef
 file mkdir $reports/before
 flow::report_corners "leakage: before the swap," $reports/before
 set block [ord::get_db_block]
