@@ -170,7 +170,7 @@ check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
 
 .PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final netlist-figures
 checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final check-views \
-  netlist-figures leakage
+  netlist-figures leakage check-port-hold
 
 check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
 	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
@@ -219,6 +219,18 @@ check-scan: $(SCAN_NETLIST) tb/scan_shift_tb.sv
 	$(call simulate_netlist,scan_shift_tb,$(CHECKS)/scan/netlist.f,$(CHECKS)/scan/netlist.log)
 	grep '^scan: chain' $(CHECKS)/scan/netlist.log
 	grep '^scan: pass' $(CHECKS)/scan/netlist.log
+
+# least hold slack of each input port group at FF, on sign-off's parasitics
+# The CSI inputs must keep the +6.3 ps of release 1.0.
+PORT_HOLD_SPEF ?= build/signoff/$(BLOCK)/parasitics/FF.spef
+CSI_HOLD_PS ?= 6.3
+
+.PHONY: check-port-hold
+check-port-hold: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< CHECK_SPEF=$(PORT_HOLD_SPEF) CHECK_SDC=$(SYNTH_SDC) CHECK_CORNER=FF CSI_HOLD_PS=$(CSI_HOLD_PS) \
+	  $(OPENROAD) -no_splash -exit scripts/port_hold.tcl > $(CHECKS)/port_hold.log 2>&1; \
+	  status=$$?; grep '^pass\|^FAIL\|^port-hold:\|passed\|failed\|rror' $(CHECKS)/port_hold.log; exit $$status
 
 # hold buffers by class and the scan_en and test_mode trees of the final netlist
 FIGURES_NETLIST ?= $(LAYOUT)/final.v
