@@ -15,6 +15,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# The layout stages add a hold margin of their own at the inputs and time the test controls at the
+# shift budget. Sign-off, synthesis and the hand-off views read the constraints without both.
+set layout_only [expr {![info exists ::env(SIGNOFF_MODE)] && [info exists ::layout_stage] && $::layout_stage}]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -27,10 +31,10 @@ set ring [at_mean_arrival ring_clk]
 # corner at a time. The layout stages pick it from estimated wires with both corners loaded, which left
 # the CSI inputs 3.3 ps less hold slack at sign-off than in the flow's last timing of release 1.0 (+6.3
 # against +9.6 ps at FF). The inputs on clk get 10 ps of hold margin of their own there.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set core_in_min 0
-} else {
+if {$layout_only} {
   set core_in_min -10
+} else {
+  set core_in_min 0
 }
 
 # CSI stream
@@ -77,7 +81,7 @@ set_input_delay {*}$core -min 0 $test_controls
 # outside, which is no more than the 6 ns that the shift mode's 4 ns budget leaves. Their buffer trees
 # are then built for slew, capacitance and fanout. Synthesis keeps the core period on them, as at the
 # RTL freeze, so that its netlist stays the same.
-if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::layout_stage]} {
+if {$layout_only} {
   # seven core periods for the test controls in the layout stages
   set_multicycle_path -setup 7 -from $test_controls
   # hold stays on the launch edge

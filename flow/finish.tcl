@@ -53,6 +53,14 @@ report_clock_latency -digits 1 > $reports/latency.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/endpoints.rpt
 flow::report_corners "finish: extracted," $reports
 
+# timing with the test controls at their functional values, as the views
+# deliver it
+# The inputs keep the hold margin of the layout stages here, which can only
+# lower the hold figure.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "finish: functional, ss setup %.1f ps, hold %.1f ps" [worst_slack -corner ss -max] \
+  [worst_slack -corner ss -min]]
+
 # cells without fill, taps counted
 set cells 0
 set cell_area 0

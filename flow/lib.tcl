@@ -90,8 +90,11 @@ proc flow::sdc_query {query args} {
   return $result
 }
 
-proc flow::read_constraints {} {
-  set ::layout_stage 1
+# The layout stages read the constraints with their own hold margin at the
+# inputs and the test controls at the shift budget. Views and checks that
+# stand for the delivered block pass 0.
+proc flow::read_constraints {{layout_stage 1}} {
+  set ::layout_stage $layout_stage
   set flow::unmatched {}
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   foreach query $queries {

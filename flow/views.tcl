@@ -21,10 +21,13 @@ if {$view in {abstract shift}} {
 
   # constraints of one mode
   # They are read as the finish stage reads them, with both corners loaded and
-  # before the parasitics, so that the port budgets count from the same
-  # register. The file names that register and needs no helper to be read.
-  # SIGNOFF_MODE is set as sign-off sets it, so that the functional view
-  # holds the test controls at 0, which the stages leave free.
+  # after the parasitics, so that the port budgets count from the register
+  # that it takes. The file names that register and needs no helper to be
+  # read. SIGNOFF_MODE is set as sign-off sets it, so that the functional
+  # view holds the test controls at 0, which the stages leave free.
+  foreach corner {ss ff} {
+    read_spef -corner $corner [file join [flow::stage_dir finish] $top.spef]
+  }
   if {$view eq "shift"} {
     set ::env(SIGNOFF_MODE) shift
     set sdc [file join $views ${top}_shift.sdc]
@@ -146,7 +149,7 @@ set design(sdc) [file join $work model_$view.sdc]
 set handle [open $design(sdc) w]
 puts -nonewline $handle $text
 close $handle
-flow::read_constraints
+flow::read_constraints 0
 set_propagated_clock [all_clocks]
 read_spef [file join [flow::stage_dir finish] $top.spef]
 

@@ -331,7 +331,7 @@ proc source_of {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return $inst
     }
     set input ""
@@ -367,7 +367,7 @@ proc clock_of {inst} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       return none

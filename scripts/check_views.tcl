@@ -669,9 +669,9 @@ if {$part in {netlist shift}} {
   }
   read_verilog [file join $views $top.v]
   link_design $top
-  set design(sdc) [file join $views [expr {$part eq "shift" ? "${top}_shift.sdc" : "$top.sdc"}]]
-  flow::read_constraints
   read_spef [file join $views $top.spef]
+  set design(sdc) [file join $views [expr {$part eq "shift" ? "${top}_shift.sdc" : "$top.sdc"}]]
+  flow::read_constraints 0
 
   # shift mode at SS
   # No stage times the shift mode, so the view only has to be met.
@@ -684,9 +684,9 @@ if {$part in {netlist shift}} {
     finish
   }
 
-  # slack at SS against the finish stage
-  # The stages leave the test controls free, so their case analysis is taken
-  # off before the comparison.
+  # slack at SS against the finish stage, with the test controls at 0
+  # The finish stage keeps the layout stages' own hold margin at the inputs,
+  # so its hold figure may lie below that of the views, never above it.
   set log [file join $design(build) finish finish.log]
   set text ""
   if {[file exists $log]} {
@@ -694,18 +694,15 @@ if {$part in {netlist shift}} {
     set text [read $handle]
     close $handle
   }
-  if {![regexp {finish: extracted, ss setup (-?[\d.]+) ps \(TNS [-\d.]+\), hold (-?[\d.]+) ps} $text -> setup hold]} {
+  if {![regexp {finish: functional, ss setup (-?[\d.]+) ps, hold (-?[\d.]+) ps} $text -> setup hold]} {
     check "finish figures" 0 "no SS slack line in $log"
     finish
   }
   set mode_setup [worst_slack -max]
   set mode_hold [worst_slack -min]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set views_setup [worst_slack -max]
-  set views_hold [worst_slack -min]
-  check "netlist timing" [expr {abs($views_setup - $setup) <= 1.0 && abs($views_hold - $hold) <= 1.0}] \
+  check "netlist timing" [expr {abs($mode_setup - $setup) <= 1.0 && $mode_hold >= $hold - 1.0}] \
     [format "SS setup %.1f ps and hold %.1f ps from the netlist, constraints and parasitics, finish stage %.1f and %.1f ps, limit 1 ps" \
-      $views_setup $views_hold $setup $hold]
+      $mode_setup $mode_hold $setup $hold]
   check "functional timing" [expr {$mode_setup >= 0 && $mode_hold >= 0}] \
     [format "SS setup %.1f ps and hold %.1f ps with the test controls at 0" $mode_setup $mode_hold]
   finish
