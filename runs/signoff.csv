@@ -4,17 +4,17 @@ albion_ade,bench_hop32_cube_cycles,81444
 albion_ade,bench_lanes,5
 albion_ade,bench_steady_from_ns,129096
 albion_ade,bench_steady_to_ns,180554
-albion_ade,cell_area_um2,7841.08
+albion_ade,cell_area_um2,7554.39
 albion_ade,core_area_um2,27629.7
 albion_ade,cube_lane_cycles,288160
 albion_ade,die_area_um2,29113.3
 albion_ade,excepted_endpoints,1556
 albion_ade,exceptions,20
-albion_ade,hold_slack_ns,0.006263
+albion_ade,hold_slack_ns,0.004994
 albion_ade,max_delays_ns,10.8929
 albion_ade,period_ns,0.892857
-albion_ade,power_mw,69.6782
-albion_ade,setup_slack_ns,0.054377
+albion_ade,power_mw,69.3398
+albion_ade,setup_slack_ns,0.032931
 albion_ade,synth_cells,42645
 albion_ade,timed_endpoints,42846
-albion_ade,wire_length_um,274255
+albion_ade,wire_length_um,277640
