@@ -121,7 +121,7 @@ Detections leave in cell order, bin 0 to 31 and within a bin beam 0 to 15. The l
 Units
 =====
 
-Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``. The Albion-ADE requirements (section Requirements) accept 4 to 6 lanes and about 50,000 placed cells. ``LANES`` is 5, the count whose layout comes nearest 50,000 placed cells, as measured in the run record First full synthesis and lane count (section Choice). The routed design has 51,262 placed cells (run record Sign-off of the frozen RTL).
+Every unit is one module, named ``ade_*``, under the top ``albion_ade``. The lane count is ``LANES`` in the package ``ade_pkg``. The Albion-ADE requirements (section Requirements) accept 4 to 6 lanes and about 50,000 placed cells. ``LANES`` is 5, the count whose layout comes nearest 50,000 placed cells, as measured in the run record First full synthesis and lane count (section Choice). The routed design of release 1.0 had 51,262 placed cells (run record Sign-off of the frozen RTL). Release 1.1 has 47,356 on the same netlist, because the chains ordered by the clock tree, the hold margins at their causes and the delay cells at the SRAM inputs took 3,508 hold buffers out, and the ``scan_en`` tree lost 258 cells. The rest of the difference of 3,906 comes from the course of the repairs (run record Power and area recovery). ``LANES`` stays at 5, and nothing was added to reach a size.
 
 ================== ================= =================================================================================================================
 unit               module            function
