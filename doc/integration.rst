@@ -4,7 +4,7 @@ Albion-ADE integration
 
 ``albion_ade`` is delivered to the chip's top level as a hard macro of 207.36 x 140.40 um in ASAP7. It uses M1 to M7 for signals and M8 and M9 for power, and it keeps every third M7 track free across the whole block for the top level's radio-control routes. Its function is given in the Albion-ADE specification and its ports in the Albion-ADE interface document.
 
-Unless a section names another run, every figure below comes from the build of release 1.0, ``make signoff`` on a clean checkout of commit ad6b901, which gave SIGNOFF PASS, passed the release bars and passed every project check, the read-back of the views included (run record Release 1.0). The same figures came from ``make signoff`` on a clean clone of commit 402fa0e, on whose database the shift constraints view was first written and read back (run record Hand-off views of both modes). The netlist, parasitics, abstract, reservation and timing models of both builds are equal byte for byte, and their GDS files differ only in the time stamps of the library and cell records.
+Unless a section names another run, every figure below comes from the build of release 1.1, whose layout is that of commit a13bfc6 on the RTL and synthesized netlist of release 1.0 (run record Power and area recovery). The layouts of commits 2dea5a6 and 28f9a3c are the same, byte for byte. The whole sign-off run on that layout was made at 2dea5a6 with ``--record`` and gave SIGNOFF PASS with 28 checks passed. The constraints file has changed since then only in lines that have no effect when sign-off reads it. The views, their read-back and the project's checks ran on that layout with the flow and scripts of a13bfc6, and all passed.
 
 Views
 =====
@@ -27,7 +27,7 @@ file                              content
 
 The seven SRAMs are empty cells in the GDS, because the kit has no layout for them.
 
-Each constraints file is written from a session that reads the mode's constraints as the finish stage reads them, after the clock tree is built, with the mode set as sign-off sets it. Every port budget therefore names the register whose clock arrival is nearest the mean, and the files need no helper script. They hold the test controls at their values in the mode by case analysis (see Modes and test controls). The layout stages themselves leave the test controls free, so the block was closed with the functional and the shift paths both timed at the core period. The reasons for the timing exceptions stand in the project's own constraints.
+Each constraints file is written from a session that reads the mode's constraints as the finish stage reads them, after the clock tree is built and the parasitics are read, with the mode set as sign-off sets it. Every port budget therefore names the register whose clock arrival is nearest the mean, and the files need no helper script. They hold the test controls at their values in the mode by case analysis (see Modes and test controls). The layout stages read the same constraints with two additions, which the views, synthesis and sign-off do not see. The inputs on ``clk`` get a minimum input delay of -10 ps as their own hold margin, and the paths from ``scan_en`` and ``test_mode`` get seven core periods (see Modes and test controls). The reasons for the timing exceptions stand in the project's own constraints.
 
 Outline and placement
 =====================
@@ -77,7 +77,7 @@ The LEF blocks M1 to M6, M8 and M9 over the whole block, so the top level routes
 M7 reservation
 ==============
 
-The block's M7 tracks are vertical, at x = 0.016 + 0.064 n um for n = 0 to 3239. Every third one (n = 3k) is reserved, which gives 1,080 tracks at x = 0.016 + 0.192 k um for k = 0 to 1079, the last at 207.184 um. Inside the block each reserved track carries a routing blockage of the M7 width (0.032 um) over the full die height, and all metal keeps one M7 spacing (0.032 um) from it. The project's M7 check found no metal on or beside any of the 1,080 tracks among 9,551 M7 shapes.
+The block's M7 tracks are vertical, at x = 0.016 + 0.064 n um for n = 0 to 3239. Every third one (n = 3k) is reserved, which gives 1,080 tracks at x = 0.016 + 0.192 k um for k = 0 to 1079, the last at 207.184 um. Inside the block each reserved track carries a routing blockage of the M7 width (0.032 um) over the full die height, and all metal keeps one M7 spacing (0.032 um) from it. The project's M7 check found no metal on or beside any of the 1,080 tracks among 9,082 M7 shapes.
 
 The reservation is delivered in two forms. ``albion_ade_m7_reservation.def`` holds the block's outline, its M7 track grid and the 1,080 blockages in the block's own coordinates, for the top level to check against its own reservation. ``albion_ade.lef`` blocks M7 only between the reserved tracks, from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 207.232 um to the east edge, so that a top-level wire on a reserved track keeps M7 spacing to every obstruction. The reserved tracks themselves are left open in the LEF, because they are the top level's to use. A top-level route crosses the block on M7 alone, since M6 and M8 are blocked.
 
@@ -89,13 +89,13 @@ Both clocks enter at single pins and are buffered inside the block, and the SRAM
 ======== =========== ====== ==================== ========= =============================
 clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
 ======== =========== ====== ==================== ========= =============================
-clk      892.857     SS     242.1 to 260.6       18.5      240.3
-clk                  FF     140.1 to 159.2       19.1      145.7
-ring_clk 10,000      SS     70.9 to 74.3         3.4       69.2
-ring_clk             FF     41.7 to 44.2         2.5       41.3
+clk      892.857     SS     234.3 to 262.2       27.9      240.0
+clk                  FF     139.4 to 158.5       19.1      145.5
+ring_clk 10,000      SS     71.9 to 74.2         2.3       69.7
+ring_clk             FF     42.1 to 43.7         1.6       41.4
 ======== =========== ====== ==================== ========= =============================
 
-The specification holds every tree within 89 ps of skew and 300 ps of insertion delay at SS and FF. The block's port budgets count from the mean arrival at its registers, so the top level must clock the block's ``clk`` pin early by the block's insertion delay, which puts the block's registers in step with the top-level registers that talk to them. The same holds for ``ring_clk``. The registers on port paths lie within 6.6 ps (``clk``) and 1.8 ps (``ring_clk``) of the mean at SS, and within 8.0 ps and 1.4 ps at FF.
+The specification holds every tree within 89 ps of skew and 300 ps of insertion delay at SS and FF. The block's port budgets count from the mean arrival at its registers, so the top level must clock the block's ``clk`` pin early by the block's insertion delay, which puts the block's registers in step with the top-level registers that talk to them. The same holds for ``ring_clk``. The registers on port paths lie within 7.0 ps (``clk``) and 0.8 ps (``ring_clk``) of the mean at SS, and within 5.6 ps and 0.9 ps at FF.
 
 ``clk`` and ``ring_clk`` are asynchronous. Inside the block every crossing between them passes a synchronizer or carries data that a four-phase handshake holds stable, and each is bounded to one ``clk`` period in both modes. The top level needs no constraint of its own for them.
 
@@ -111,16 +111,29 @@ func   0.892857 and 10    0             0               normal operation, reset 
 shift  10 and 10          1             1               scan shift, clock gates opened, reset synchronizers bypassed
 ====== ================== ============= =============== ===============================================================
 
-The constraints of each mode fix the test controls by case analysis. At sign-off the worst slack was as follows.
+The constraints of each mode fix the test controls by case analysis, and sign-off holds them constant in each mode. The specification (Clocks, modes and resets) states when they may change: only while both clocks are stopped or run at the shift period, and each change must arrive within 4 ns after a clock edge. The layout stages time the paths from both over seven core periods, which leaves 5.89 ns inside the block after the 357 ps outside. The ``scan_en`` tree is therefore built for slew and capacitance alone, and at SS its paths are longer than the core period (see Timing models). A top level must keep to the same protocol and either hold both controls constant in each mode or give their paths the same seven core periods.
+
+At sign-off the worst slack was as follows.
 
 ====== ====================== ======================
 mode   setup at SS (ps)       hold at FF (ps)
 ====== ====================== ======================
-func   +54.4                  +6.3
-shift  +294.3                 +6.3
+func   +32.9                  +5.0
+shift  +88.3                  +5.0
 ====== ====================== ======================
 
-The least hold slack away from the ports is +7.4 ps at FF, on a scan path between two CFAR row registers (``u_cfar.g_row[3].row_data[378]`` to ``u_cfar.g_row[0].row_data[313]``), and the least at a port is +6.3 ps, on the CSI inputs under their 0 ps minimum budget. A top level that times the block flat, with its own extraction, should check these paths again, since the block keeps little hold margin beyond them.
+The least hold slack away from the ports is +10.2 ps at FF, on a scan path between two ingest registers (``u_ingest.estimate_primed`` to ``u_ingest.update_base_q[19]``). The least at each group of input ports is given below, all under a minimum budget of 0 ps outside. The figures come from the project's port hold check, which times the final layout at FF on sign-off's parasitics, and its ring figure equals sign-off's worst hold of the block (``ring_in_data[43]`` into ``u_ring.in_frame[43]``).
+
+=================================================== ===================== ====================
+inputs                                              least hold at FF (ps) worst port
+=================================================== ===================== ====================
+``csi_tvalid``, ``csi_tdata``, ``csi_tlast``        +39.7                 ``csi_tdata[12]``
+``det_tready``                                      +31.0                 ``det_tready``
+``ring_in_valid``, ``ring_in_data``                 +5.0                  ``ring_in_data[43]``
+``scan_in``                                         +28.2                 ``scan_in[2]``
+=================================================== ===================== ====================
+
+The ring inputs have no hold margin of their own in the layout stages. A top level that times the block flat, with its own extraction, should check these paths again, the ring inputs first, since the block keeps little hold margin beyond them.
 
 Port budgets
 ============
@@ -175,33 +188,35 @@ chain  clock    flops      ``scan_out`` gives
 8      ring_clk 207        ``scan_in`` inverted
 ====== ======== ========== ====================
 
-The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The project's scan check shifted a pattern through every chain of the routed netlist. Capture was not simulated.
+The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. Hold repair left 96 buffers on shift paths, and the ``scan_en`` tree has 536 buffers and inverters, 20 deep, to 10,191 pins (the project's netlist figures of the final netlist). The project's scan check shifted a pattern through every chain of the routed netlist. Capture was not simulated.
 
 Timing models
 =============
 
-Each model is written from the routed database and the extracted parasitics, in a session that has only its own corner's cell libraries loaded, because a fast model written with both corners loaded took the slow corner's minimum period. The constraints are the block's functional constraints without the ``set_driving_cell`` lines, with the port budgets counted from the clock pin, and with ``scan_en`` and ``test_mode`` left free, so the shift paths are in the models at the core period. Some timers count the clock port's driving cell into every arc, which is why those lines are left out.
+Each model is written from the routed database and the extracted parasitics, in a session that has only its own corner's cell libraries loaded, because a fast model written with both corners loaded took the slow corner's minimum period. The constraints are the block's functional constraints without the ``set_driving_cell`` lines and without the additions of the layout stages, with the port budgets counted from the clock pin, and with ``scan_en`` and ``test_mode`` left free, so the shift paths are in the models at the core period. Some timers count the clock port's driving cell into every arc, which is why those lines are left out.
 
 The models' delay arcs (clock to output) carry no derate, while their setup and hold arcs include the block's own 5% on cells and nets. The top level therefore applies its usual 5% early and late derate on cell and net delays, which falls on the block's delay arcs as in the block's own timing, and no check derate on the block.
 
 ==================== ================ ======= =======
 arc                  pin              SS (ps) FF (ps)
 ==================== ================ ======= =======
-clock to output, max ``det_tvalid``   386.6   220.2
-clock to output, min ``det_tvalid``   323.9   189.4
-setup                ``csi_tdata[0]`` -75.3   -67.3
-hold                 ``csi_tdata[0]`` 151.9   114.7
-minimum period       ``clk``          849.3   535.1
-minimum period       ``ring_clk``     775.8   382.0
+clock to output, max ``det_tvalid``   380.2   214.0
+clock to output, min ``det_tvalid``   316.5   183.8
+setup                ``csi_tdata[0]`` 11.8    -29.0
+hold                 ``csi_tdata[0]`` 91.6    76.9
+setup                ``scan_en``      1,323.6 650.6
+setup                ``test_mode``    583.3   261.7
+minimum period       ``clk``          867.0   550.3
+minimum period       ``ring_clk``     781.7   384.5
 ==================== ================ ======= =======
 
-The clock-to-output rows are taken at a 5 fF load and include the top level's 5% derate. All arcs are taken at zero input slew. The negative setup and the long hold at ``csi_tdata[0]`` follow from the insertion delay of ``clk`` inside the block, which the top level takes back by clocking the block's pin early.
+The clock-to-output rows are taken at a 5 fF load on the port, beside the pin's own 0.23 fF, and include the top level's 5% derate. All arcs are taken at zero input slew, and the setup and hold rows give the larger of the rising and falling values. The setup and the long hold at ``csi_tdata[0]`` follow from the insertion delay of ``clk`` inside the block, which the top level takes back by clocking the block's pin early, and from the delay cells that hold repair placed on the CSI inputs. The setup arcs of ``scan_en`` and ``test_mode`` against ``clk`` exceed the core period at SS, because the layout stages time these paths over seven core periods. They are met only under the protocol of Modes and test controls.
 
-At a one-instance top level with the block's budgets counted from the ``clk`` pin, the model's slack at 22 port checks of each corner stays within 1 ps of the flat block's under the same constraints, except at ``csi_tvalid`` (setup 5.3 ps less at SS and 1.4 ps less at FF) and ``det_tready`` (setup 2.6 ps less at SS), where the model is pessimistic.
+At a one-instance top level with the block's budgets counted from the ``clk`` pin, the model's slack at 22 port checks of each corner stays within 1 ps of the flat block's under the same constraints, except at ``csi_tvalid`` (setup 3.2 ps less at SS and 1.2 ps less at FF) and ``det_tready`` (setup 2.6 ps less at SS), where the model is pessimistic.
 
-The models leave out the timing exceptions given with ``-to`` or ``-through``, which here are the bounds between the two clocks. The arcs of ``scan_en`` and ``test_mode`` against ``ring_clk`` therefore take credit for the ring clock's insertion delay, which the block's bound on that crossing (one ``clk`` period, clock latency ignored) does not. In the five-lane run with 10 ps of hold repair margin (run record Scan stitching, clock tree and routing), which has the same layout, their setup slack at SS came out 51 ps above the flat block's. These two inputs must get the same bound at the top level and be judged by flat timing. The arcs of ``rst_n`` and ``ring_rst_n`` are setup arcs made from the block's bounds on the resets. The models' area (15,825 um2) is the area of the cells and macros, not of the outline, which the LEF gives.
+The models leave out the timing exceptions given with ``-to`` or ``-through``, which here are the bounds between the two clocks. The arcs of ``scan_en`` and ``test_mode`` against ``ring_clk`` therefore take credit for the ring clock's insertion delay, which the block's bound on that crossing (one ``clk`` period, clock latency ignored) does not. In the five-lane run with 10 ps of hold repair margin (run record Scan stitching, clock tree and routing), an earlier layout, their setup slack at SS came out 51 ps above the flat block's. That comparison was not repeated on the release 1.1 layout. These two inputs must get the same bound at the top level and be judged by flat timing. The arcs of ``rst_n`` and ``ring_rst_n`` are setup arcs made from the block's bounds on the resets. The models' area (15,538.7 um2) is the area of the cells and macros, not of the outline, which the LEF gives.
 
-The kit's extraction rules have one corner, so both models rest on the same parasitics, and the fast model is not taken at minimum RC. Read with the router's timer, the netlist, functional constraints and parasitics give the finish stage's slack exactly (+41.4 ps setup and +24.2 ps hold at SS), and the shift constraints give +290.3 ps and +24.2 ps. Sign-off, which extracts again and uses another timer, reported +54.4 ps and +294.3 ps of setup at SS.
+The kit's extraction rules have one corner, so both models rest on the same parasitics, and the fast model is not taken at minimum RC. Read with the router's timer and the test controls at 0, the netlist, functional constraints and parasitics give the finish stage's functional slack exactly (+25.8 ps setup and +26.2 ps hold at SS), and the shift constraints give +84.5 ps and +26.2 ps. Sign-off, which extracts again and uses another timer, reported +32.9 ps and +88.3 ps of setup at SS.
 
 Estimates
 =========
@@ -216,12 +231,12 @@ The requirements share the 2% static IR-drop limit between the levels, because t
 ============================== =============== ===============
 figure                         VDD             VSS
 ============================== =============== ===============
-static drop of the block       9.68 mV (1.38%) 8.25 mV (1.18%)
+static drop of the block       9.67 mV (1.38%) 8.24 mV (1.18%)
 limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
-left for the top level         4.32 mV (0.62%) 5.75 mV (0.82%)
+left for the top level         4.33 mV (0.62%) 5.76 mV (0.82%)
 ============================== =============== ===============
 
-The worst drop of both rails is at the clutter register file (``u_ingest.u_clutter.u_macro``) near the west edge. The block takes 69.7 mW at TT in the workload run, about 99.5 mA at 0.70 V. Of this, 49.1 mW is in the seven SRAMs, 4.1 mW in the clock network and 0.97 mW is leakage.
+The worst drop of both rails is at the clutter register file (``u_ingest.u_clutter.u_macro``) near the west edge. The block takes 69.34 mW at TT in the workload run, about 99.1 mA at 0.70 V. Of this, 49.06 mW is in the seven SRAMs, 3.98 mW in the clock network and 0.94 mW is leakage.
 
 Checks of the views
 ===================
@@ -250,8 +265,8 @@ model ports            each model has exactly the netlist's ports
 model clocks           each model has ``clk`` and ``ring_clk`` as its clock pins
 model timing           at a one-instance top level, each port slack at most 2 ps above and 10 ps below the flat block's
 minimum period         for both clocks, the SS minimum period within the clock period and the FF one below the SS one
-netlist timing         with the test controls freed as in the layout stages, the netlist, functional constraints and parasitics give the finish stage's SS setup and hold slack within 1 ps
-functional timing      the same files, with the test controls at 0, are met at SS
+netlist timing         with the test controls at 0, the netlist, functional constraints and parasitics give the finish stage's functional SS setup slack within 1 ps and a hold slack at most 1 ps below the finish stage's
+functional timing      the same files are met at SS
 shift timing           the netlist, shift constraints and parasitics are met at SS
 ====================== ======================================================================================================================
 
