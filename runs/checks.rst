@@ -2,7 +2,7 @@
 Checks beside sign-off
 ======================
 
-Eight checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all, together with ``check-views``, which the record Hand-off views of both modes describes. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST`` and ``SCAN_CHAINS`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement.
+Eleven checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all, together with ``check-views``, which the record Hand-off views of both modes describes. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. The netlist figures read ``build/albion_ade/final.v``, and the port hold check reads the FF parasitics of the last sign-off run (``build/signoff/albion_ade/parasitics/FF.spef``). ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST``, ``SCAN_CHAINS``, ``FIGURES_NETLIST`` and ``PORT_HOLD_SPEF`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement. ``LEAKAGE_LIMIT_UW`` and ``CSI_HOLD_PS`` set the bounds of the leakage and port hold checks.
 
 ===================== ====================================================== =====================================================================
 target                input                                                  rule
@@ -14,6 +14,9 @@ check-m7              DEF                                                    a f
 check-floorplan-final DEF and ``floorplan/albion_ade.def``                   the floorplan and scan targets that CI holds the placed design to (one clock a chain, equal lengths within a clock, no chain ending on a synchronizer flop among them), and no signal metal above M7
 check-clocks          DEF after the clock tree, at SS and at FF              skew at most 89 ps and insertion delay at most 300 ps on both clocks
 check-scan            routed netlist and ``cts/chains.tsv``                  every chain shifts a pattern through its full length, inverted where its length is odd
+netlist-figures       final netlist                                          at most 500 hold buffers on shift paths and 2,000 in all, with the ``scan_en`` and ``test_mode`` trees reported
+leakage               DEF and the SS Liberty                                 standard-cell leakage at SS at most 278.7 uW, 30% below the 398.2 uW of release 1.0
+check-port-hold       DEF and sign-off's FF parasitics                       least hold slack of each input port group at FF, the CSI inputs at least +6.3 ps
 ===================== ====================================================== =====================================================================
 
 Method
@@ -25,6 +28,12 @@ The netlist runs use the kit's cell models without timing. The kit models the RV
 
 The scan check runs in shift mode (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns in phase, resets inactive). A pseudo-random bit enters every chain each cycle. After the longest chain's length plus 64 cycles, each chain must have put out at least 64 bits, each equal to the bit sent its length earlier, inverted for an odd length because every SDFH flop drives the chain from QN. The chain table must name chains 0 to 8 and exactly as many flops as the netlist has scan flops.
 
+The netlist figures (``scripts/netlist_figures.py``) count the instances that hold repair inserted (``hold*``) in four classes, tracing each through other hold buffers and the scan stitch's port buffers (``*_buffer``). A hold buffer that reaches an SI pin is on a shift path. The script also counts the buffers and inverters of the ``scan_en`` and ``test_mode`` trees, with the pins they reach and their depth. The record Power recovery: assertion start and hold figures gives the classes.
+
+The leakage check (``scripts/leakage.tcl``) sums the SS Liberty leakage of every instance by threshold voltage. Taps, fillers and decaps have no Liberty cell and are counted apart, and any other instance without one fails the check (record Leakage recovery).
+
+The port hold check (``scripts/port_hold.tcl``) reads the DEF with the parasitics that sign-off extracted for FF and the functional constraints as sign-off reads them. It reports the least hold slack from each group of input ports (CSI, ``det_tready``, ring and ``scan_in``) and holds the CSI group to its hold slack at release 1.0, when that group had the block's least hold.
+
 The VT share counts standard cells by their threshold suffix and leaves taps, fillers and decaps out, which can only raise it. The M7 check reads signal wires and vias, special wires and vias, pins, and any cell or macro whose view has M7 shapes (none in this kit), the last by its whole outline. Wires on the tracks beside a reserved one pass, because the track pitch already gives them M7 spacing.
 
 Clock limits
@@ -35,20 +44,23 @@ The specification sets the bounds of the clock trees. Skew may reach 10% of the 
 Results
 =======
 
-The figures below are from ``make signoff`` on a clean checkout of commit ad6b901, the build of release 1.0, in which ``make checks`` ran every target on the final layout. The layout is the same as that of d28da77, 2e4c3b0 and 402fa0e, and each check gave the same figures there.
+The figures below are from the build of release 1.1, whose layout is that of commit a13bfc6, the same byte for byte as those of 2dea5a6 and 28f9a3c (record Power and area recovery). Every check ran on the final layout with the flow and scripts of a13bfc6 and passed, and its log stands in ``build/albion_ade/checks/`` or, for the views, in ``build/albion_ade/views/work/``. ``check-vt`` writes no log, so its figure was read again by running ``scripts/check_vt.py`` on the same final DEF. The port hold check read the FF parasitics of the whole sign-off run on that layout.
 
 ===================== ===================================================== ==============================================================================
 check                 database                                              result
 ===================== ===================================================== ==============================================================================
 check-reset-x         RTL                                                   pass, 306 core and 25 ring samples, the core outputs X before reset
 check-reset-x         synthesized netlist                                   pass, the same samples
-check-vt              final DEF                                             pass, SLVT 9.4% of 51,262 cells (LVT 8,256, RVT 38,198, SLVT 4,808)
+check-vt              final DEF                                             pass, SLVT 4.7% of 47,356 cells (LVT 7,338, RVT 37,813, SLVT 2,205)
 check-slices          final DEF                                             pass, 872 sites, worst 0.000 um
-check-m7              final DEF                                             pass, 1,080 blocked tracks, 9,551 M7 shapes clear
-check-floorplan-final final DEF                                             pass, 29 checks, chains of 10,150 scan flops unbroken
+check-m7              final DEF                                             pass, 1,080 blocked tracks, 9,082 M7 shapes clear
+check-floorplan-final final DEF                                             pass, 32 checks, chains of 10,150 scan flops unbroken, 10,150 of 10,150 SE pins on ``scan_en``
 check-clocks          final DEF with extracted parasitics                   pass, figures below
 check-scan            final netlist                                         pass, chains of 1,242 or 1,243 flops (0 to 7) and 207 (8)
 check-views           views of the final database                           pass, 34 checks in five sessions
+netlist-figures       final netlist                                         pass, 96 hold buffers on shift paths and 1,582 in all, ``scan_en`` tree 536 cells, 20 deep
+leakage               final DEF                                             pass, 265.3 uW at SS (LVT 72.9, RVT 63.1, SLVT 129.3 uW), SRAMs not counted
+check-port-hold       final DEF with sign-off's FF parasitics               pass, CSI +39.7 ps, ``det_tready`` +31.0 ps, ring +5.0 ps, ``scan_in`` +28.2 ps
 ===================== ===================================================== ==============================================================================
 
 Clock figures, in ps, without derates:
@@ -56,37 +68,61 @@ Clock figures, in ps, without derates:
 ======== ====== =============================== ==============================
 clock    corner insertion                       skew
 ======== ====== =============================== ==============================
-clk      SS     242.1 to 260.6                  18.5
-clk      FF     140.1 to 159.2                  19.1
-ring_clk SS     70.9 to 74.3                    3.4
-ring_clk FF     41.7 to 44.2                    2.5
+clk      SS     234.3 to 262.2                  27.9
+clk      FF     139.4 to 158.5                  19.1
+ring_clk SS     71.9 to 74.2                    2.3
+ring_clk FF     42.1 to 43.7                    1.6
 ======== ====== =============================== ==============================
 
 ::
 
-   pass  clk skew ss: 18.5 ps over 9960 pins, limit 89 ps (earliest u_cfar.load_row[378]$_DFF_P_/CLK, latest u_broadcast.bc_word[40]$_DFF_P_/CLK)
-   pass  clk insertion ss: 242.1 to 260.6 ps, limit 300 ps
+   pass  clk skew ss: 27.9 ps over 9960 pins, limit 89 ps (earliest u_power.square_q[19]$_DFF_P_/CLK, latest g_lane[0].u_lane.tag_out[8]$_DFF_P_/CLK)
+   pass  clk insertion ss: 234.3 to 262.2 ps, limit 300 ps
 
-The routed tree keeps 39.4 ps of the insertion limit at SS. Before the layout was committed, a trial run of the stitch, clock-tree, route and finish stages on a slightly larger netlist (46,245 cells) had 240.0 to 292.2 ps and 52.2 ps of skew at SS, with an SRAM clock pin latest, and the placement estimate at the tree stage of that trial was 57.8 ps over the insertion limit, so the check is meant for the routed database.
+The lines of the three new checks::
+
+   pass  netlist-figures: hold buffers on shift paths 96, at most 500
+   pass  netlist-figures: hold buffers 1582, at most 2000
+   leakage: ss standard_cells_uw 265.3 L_uw 72.9 R_uw 63.1 SL_uw 129.3 sram_uw 902.3 cells_L 7338 cells_R 37813 cells_SL 2205
+   pass  leakage: 265.3 uW of standard cells at SS, limit 278.7 uW
+   port-hold: FF csi 39.7 ps from csi_tdata[12]
+   pass  csi hold: 39.7 ps at FF, at least 6.3 ps
+   port-hold: FF det 31.0 ps from det_tready
+   port-hold: FF ring 5.0 ps from ring_in_data[43]
+   port-hold: FF scan 28.2 ps from scan_in[2]
+
+The routed tree keeps 37.8 ps of the insertion limit at SS, and its skew at SS is 27.9 ps against 18.5 ps in release 1.0. Before the layout was committed, a trial run of the stitch, clock-tree, route and finish stages on a slightly larger netlist (46,245 cells) had 240.0 to 292.2 ps and 52.2 ps of skew at SS, with an SRAM clock pin latest, and the placement estimate at the tree stage of that trial was 57.8 ps over the insertion limit, so the check is meant for the routed database.
 
 Bad inputs
 ==========
 
-Each check was seen to fail once on a bad input, made by editing a copy of the named file.
+Each check was seen to fail once on a bad input, made by editing a copy of the named file. The rows of the netlist figures, the leakage check, the port hold check and the chain rules of the floorplan check come from the records Power recovery: assertion start and hold figures, Leakage recovery, Power and area recovery and Scan chains ordered by the clock tree, which give how each input was made.
 
-============= ================================================================================ ==================================================================
-check         bad input                                                                        result
-============= ================================================================================ ==================================================================
-check-reset-x ``ade_ingest.sv`` with ``csi_tready`` keeping its own value in reset              ``csi_tready is x at 27.652 ns, core domain``, ``reset-x: FAIL, 47 unknown samples``
-check-reset-x synthesized netlist with D of ``u_ingest.csi_tready`` tied to its own QN           ``reset-x: FAIL, 306 unknown samples``
-check-vt      placed DEF with every RVT cell renamed to its SLVT twin                          ``FAIL  vt: SLVT 82.5% of 40079 cells, limit under 28%``
-check-slices  placed DEF with ``u_corner_turn.rd_stage[0]`` moved 1.108 um east                ``FAIL  sliced registers on site: 1 beyond 1.0 um, worst 1.108 um``
-check-m7      placed and trial routed DEF, an M7 segment added on the track at x = 0.400 um    ``FAIL  M7 reservation kept: signal wire 1 on or beside 1052 reserved tracks``
-check-m7      trial routed DEF without the blockage of that track                              ``FAIL  M7 blockages: 1057 of 1058 reserved tracks``
-check-clocks  placed DEF, which has no clock tree                                              ``FAIL  clk skew ss: 14970.4 ps over 9119 pins, limit 89 ps``
-check-scan    trial routed netlist with SI of chain 3, position 500 tied to its own QN         ``scan: chain 3, 1156 flops, 65 bits compared, 65 wrong``
-check-scan    chain table with the last flop of chain 0 listed in chain 1                      chains 0 and 1 fail with 40 and 31 of their bits wrong
-============= ================================================================================ ==================================================================
+===================== ========================================================================================== ==================================================================
+check                 bad input                                                                                  result
+===================== ========================================================================================== ==================================================================
+check-reset-x         ``ade_ingest.sv`` with ``csi_tready`` keeping its own value in reset                        ``csi_tready is x at 27.652 ns, core domain``, ``reset-x: FAIL, 47 unknown samples``
+check-reset-x         synthesized netlist with D of ``u_ingest.csi_tready`` tied to its own QN                     ``reset-x: FAIL, 306 unknown samples``
+check-vt              placed DEF with every RVT cell renamed to its SLVT twin                                    ``FAIL  vt: SLVT 82.5% of 40079 cells, limit under 28%``
+check-slices          placed DEF with ``u_corner_turn.rd_stage[0]`` moved 1.108 um east                          ``FAIL  sliced registers on site: 1 beyond 1.0 um, worst 1.108 um``
+check-m7              placed and trial routed DEF, an M7 segment added on the track at x = 0.400 um              ``FAIL  M7 reservation kept: signal wire 1 on or beside 1052 reserved tracks``
+check-m7              trial routed DEF without the blockage of that track                                        ``FAIL  M7 blockages: 1057 of 1058 reserved tracks``
+check-clocks          placed DEF, which has no clock tree                                                        ``FAIL  clk skew ss: 14970.4 ps over 9119 pins, limit 89 ps``
+check-scan            trial routed netlist with SI of chain 3, position 500 tied to its own QN                   ``scan: chain 3, 1156 flops, 65 bits compared, 65 wrong``
+check-scan            chain table with the last flop of chain 0 listed in chain 1                                chains 0 and 1 fail with 40 and 31 of their bits wrong
+check-floorplan-final final DEF with CLK of chain 0, position 600, moved to the ``ring_clk`` leaf net of chain 8  ``FAIL  chain clocks: chain 0 on clk and ring_clk``
+check-floorplan-final final DEF with the tails of chains 0 and 1 swapped after positions 600 and 610              ``FAIL  chain lengths: flops a chain, at most one apart on each clock: clk 1233 to 1252, ring_clk 207 to 207``
+check-floorplan-final final DEF with ``u_cfg_sync.u_cfg_req.meta`` taken out of chain 5 and put at its end        ``FAIL  chain ends: ending on a synchronizer flop: chain 5 on u_cfg_sync.u_cfg_req.meta$_DFF_P_``
+netlist-figures       final netlist of release 1.0                                                               ``FAIL  netlist-figures: hold buffers on shift paths 2914, at most 500`` and ``FAIL  netlist-figures: hold buffers 5090, at most 2000``
+netlist-figures       copies of that netlist cut short, naming a cell in no LEF, holding an ``assign``,          one ``FAIL`` line and exit status 1 on each copy
+                      leaving the input of a hold buffer unconnected, or holding a character outside Verilog
+leakage               a DEF that does not exist                                                                  ``FAIL  read ...: no such file``, exit 1
+leakage               the final DEF cut off at 30 MB                                                             ``FAIL  read ...: ODB-0421``, exit 1
+leakage               the RVT sequential Liberty left out of the list                                            ``FAIL  liberty: 9849 instances without a Liberty cell``, exit 1
+leakage               ``LEAKAGE_LIMIT_UW=200`` on a DEF of 241.7 uW                                              ``FAIL  leakage: 241.7 uW of standard cells at SS, limit 200 uW``, exit 1
+check-port-hold       ``CSI_HOLD_PS=50`` on the layout of d211e03, whose CSI inputs have +39.7 ps                the CSI item fails, exit status 1
+check-port-hold       a parasitics file that does not exist                                                      ``FAIL  read``, no such file, exit status 1
+===================== ========================================================================================== ==================================================================
 
 The same register moved 0.882 um passed. An M7 segment 40 nm beside the reserved track, within spacing, failed, and one on the next track (x = 0.464 um) passed.
 
@@ -135,9 +171,18 @@ The copies were made with::
    sed '/^    - det_tvalid + NET/,/PLACED/ s/PLACED ( 207318 94956 ) N/PLACED ( 42 94956 ) N/' final.def > west_pin.def
    sed '/^    - det_tvalid + NET/,/PLACED/ s/LAYER M4 /LAYER M8 /' final.def > m8_pin.def
 
-A missing DEF gives ``FAIL  read ...: no such file``. Signal wiring on M1 is not judged, because the target allows M1 to M7. ``check-floorplan-final`` has run alone on a copy of that build, not yet inside a whole ``make signoff``.
+A missing DEF gives ``FAIL  read ...: no such file``. Signal wiring on M1 is not judged, because the target allows M1 to M7.
+
+Three items on the chain rules came later (one clock a chain, equal lengths within a clock, no chain ending on a synchronizer flop), so the check now makes 32 items on the final DEF. On the placed DEF the chains are not stitched yet, and it passes 28.
+
+Scan enables through clock inverters
+------------------------------------
+
+On the candidate layout of release 1.1 the scan enable item failed, because it found only 9,708 of the 10,150 SE pins driven from ``scan_en``. The check traced each SE pin back through buffers, inverters and delay cells but not through the kit's clock inverters, and the ``scan_en`` tree that placement's repair built for that layout holds 18 CKINVDC cells. Both of the script's back traces, the one to a net's source and the one to a flop's clock, now pass CKINV cells too. The first also serves the chain items and the second the chain clock item. The final DEF of the release 1.1 build reads 10,150 of 10,150 and passes all 32 items. No record shows the scan enable item failing on a damaged ``scan_en`` tree since the fix.
 
 Open
 ====
 
-``check-clocks`` and ``check-scan`` have not run on the repository's own build, which stops at placement, and every routed figure above is from the trial run. The reset check applies both resets together from all X and does not repeat each reset alone, which the testbench's reset runs cover with known values. The scan check proves shift only, not capture. The clock limits are this check's own until the specification carries a figure.
+The reset check applies both resets together from all X and does not repeat each reset alone, which the testbench's reset runs cover with known values. The scan check proves shift only, not capture.
+
+The netlist figures rely on the names that the flow gives (``hold*`` for the hold repair and ``*_buffer`` for the port buffers), so a hold buffer under another name would not be counted. The leakage check takes Liberty's leakage at SS alone, in which fill and decaps have none, and the SRAM leakage that it prints rests on the kit's abstract views and is an estimate. The port hold check runs only after a sign-off run, whose FF parasitics it reads, and it does not check that these were extracted from the DEF that it reads. It times FF alone.
