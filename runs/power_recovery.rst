@@ -26,7 +26,7 @@ least hold slack, FF                         +6.3 ps (CSI inputs)    +5.0 ps (ri
 SLVT share                                   9.4%                    4.7%                    under 28%
 ============================================ ======================= ======================= =====================
 
-The hold buffers by class, release 1.0 against release 1.1: 2,807 against 78 from a flop's QN to SI pins only, 107 against 18 on nets that feed an SI and functional loads, 2,002 against 1,339 on functional paths between cells and 174 against 147 from input ports. The 1,582 are 1,521 delay cells (HB3 and HB4) and 61 buffers.
+The hold buffers by class, release 1.0 against release 1.1: 2,807 against 78 from a flop's QN to SI pins only, 107 against 18 on nets that feed an SI and functional loads, 2,002 against 1,339 on functional paths between cells and 174 against 147 from input ports. The 1,582 are 797 delay cells (729 HB3, 68 HB4) and 785 buffers (600 BUFx2, 185 BUFx4).
 
 Runs of this work
 =================
@@ -59,18 +59,18 @@ Delay cells for the SRAM inputs
 
 Cause. The SRAM views ask for 50 ps of hold on every input at both corners. A write-data flop drives its macro pin over a short wire, so the repair strung four or five BUFx2 cells on each of the 512 write-data pins of the corner-turn bank, the 256 of the Doppler store and the rest. With the chains ordered by the tree, 1,758 of the 2,077 hold buffers sat on such functional paths.
 
-Fix. The kit's delay cells, which the platform bars with its other fractional sizes, are freed for hold repair alone (``flow/albion_ade/eco.tcl``). With all four offered, the repair chose the smallest and again strung several (HB1 1,294, HB2 540, HB3 169, HB4 35, 2,077 hold cells in all, 77 over the target). With HB3 and HB4 alone it placed one or two for each pin: 1,582 hold cells, 1,339 of them functional. The router reported no violation with them, and sign-off's DRC found none.
+Fix. The kit's delay cells, which the platform bars with its other fractional sizes, are freed for hold repair alone (``flow/albion_ade/eco.tcl``). With all four offered, the repair chose the smallest and again strung several (HB1 1,294, HB2 540, HB3 169, HB4 35, 2,077 hold cells in all, 77 over the target). With HB3 and HB4 alone it placed 1,582 hold cells, 1,339 of them functional. The 512 write-data flops of the corner-turn bank and the Doppler store now reach their pins through 658 hold cells: one for 394 flops, two for 94 and three to five for 24. The router reported no violation with them, and sign-off's DRC found none.
 
 Test controls timed at the shift budget
 =======================================
 
 Cause. The layout stages timed ``scan_en`` and ``test_mode`` at the core period, with 357 ps outside, so placement and setup repair built a fast tree to 10,191 pins: 794 buffers and inverters, 14 deep, in release 1.0. Sign-off holds both constant in each mode.
 
-Fix. In the layout stages the paths from both ports get seven core periods (``set_multicycle_path -setup 7``, with ``-hold 6`` to keep hold on the launch edge). After the 357 ps outside that leaves 5.89 ns, no more than the 6 ns that the shift mode's 4 ns budget leaves at 10 ns. The exception holds inside ``clk``. Its proof is the test protocol in the specification (Clocks and modes): both controls change only while the clocks are stopped or run at the shift period, and each change arrives within 4 ns of a clock edge. Sign-off reads the constraints with ``SIGNOFF_MODE`` set and sees no such exception. Its ``sdc``, ``exceptions`` and ``constrained`` checks passed on them (3 of 3, 21 of 21 and 19 of 19 items).
+Fix. In the layout stages the paths from both ports get seven core periods (``set_multicycle_path -setup 7``, with ``-hold 6`` to keep hold on the launch edge). After the 357 ps outside that leaves 5.89 ns, no more than the 6 ns that the shift mode's 4 ns budget leaves at 10 ns. The exception holds inside ``clk``. Its proof is the test protocol in the specification (Clocks, modes and resets): both controls change only while the clocks are stopped or run at the shift period, and each change arrives within 4 ns of a clock edge. Sign-off reads the constraints with ``SIGNOFF_MODE`` set and sees no such exception. Its ``sdc``, ``exceptions`` and ``constrained`` checks passed on them (3 of 3, 21 of 21 and 19 of 19 items).
 
 Synthesis reads the same file. With the exception visible there, it wrote another netlist (43,275 cells against 42,652, met with 6 ps to spare against 0 ps), so the exception is limited to the layout stages by a variable that ``flow::read_constraints`` sets, and synthesis keeps the core period on the test controls and its netlist of the RTL freeze.
 
-The tree is now built by placement's ``repair_design`` for slew and capacitance alone (neither Liberty nor the constraints limit fanout): 525 cells, 16 deep, after placement, and 536 cells, 20 deep, in the final netlist, where the clock-tree stage's repair added eleven. Its depth follows from the buffering of one net of 10,191 pins under the slew limit and carries no timing cost, since the paths have 5.89 ns.
+The tree is now built by placement's ``repair_design`` for slew and capacitance alone (neither Liberty nor the constraints limit fanout): 525 cells, 16 deep, after placement, and 536 cells, 20 deep, in the final netlist, where the clock-tree stage's repair added eleven. Its depth follows from the buffering of one net of 10,191 pins under the slew limit. The paths have 5.89 ns. The SS timing model's setup arc of ``scan_en`` is 1,323.6 ps, more than one core period, so a top level must keep to the same protocol (integration notes, Modes and test controls).
 
 Scan chains ordered by the clock tree
 =====================================
