@@ -20,6 +20,7 @@ release 1.0                   ad6b901        release, SIGNOFF PASS  +54.4       
 chains ordered by the tree    b159297        sign-off groups        +79.6       0        +6.0         none     0       7,690           power_recovery_scan.rst
 threshold voltage swap        c2772f0        sign-off groups        +30.9       0        +6.3         none     0       7,841           power_recovery_leakage.rst
 power recovery candidate      2dea5a6        sign-off, SIGNOFF PASS +32.9       0        +5.0         none     0       7,554           power_recovery.rst
+release 1.1                   a13bfc6        release, SIGNOFF PASS  +32.9       0        +5.0         none     0       7,554           release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9.

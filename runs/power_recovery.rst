@@ -7,7 +7,7 @@ Release 1.0 carried cells that a production block does without: hold buffers on 
 Results
 =======
 
-Release 1.0 figures are those of its record and of its build. Release 1.1 figures come from the layout of commit 2dea5a6 (``make gds views``, every stage from the floorplan on rebuilt by the changes below) and its whole sign-off run with ``--record``. Hold buffers are counted by ``make netlist-figures``, leakage by ``make leakage``, the CSI hold by ``make check-port-hold`` and the power at TT by the sign-off power check (``power_mw`` less ``macro_power_mw``).
+Release 1.0 figures are those of its record and of its build. Release 1.1 figures come from the layout of commit 2dea5a6 (``make gds views``, every stage from the floorplan on rebuilt by the changes below) and its whole sign-off run with ``--record``. The release run at a13bfc6 rebuilt the same layout, byte for byte, and gave the same figures (record check 21 of 21). Hold buffers are counted by ``make netlist-figures``, leakage by ``make leakage``, the CSI hold by ``make check-port-hold`` and the power at TT by the sign-off power check (``power_mw`` less ``macro_power_mw``).
 
 ============================================ ======================= ======================= =====================
 figure                                       release 1.0             release 1.1             target
@@ -57,7 +57,7 @@ The CSI inputs end at +39.7 ps. Their repair now uses a delay cell, which oversh
 Delay cells for the SRAM inputs
 -------------------------------
 
-Cause. The SRAM views ask for 50 ps of hold on every input at both corners. A write-data flop drives its macro pin over a short wire, so the repair strung four or five BUFx2 cells on each of the 512 write-data pins of the corner-turn bank, the 256 of the Doppler store and the rest. With the chains ordered by the tree, 1,758 of the 2,077 hold buffers sat on such functional paths.
+Cause. The SRAM views ask for 50 ps of hold on every input at both corners. A write-data flop drives its macro pins over a short wire, so the repair strung four or five small buffers behind each write-data flop of the corner-turn bank and the Doppler store. In the run of 551c0c0, 1,967 of the 4,139 hold buffers were on functional paths, and the write-data flops that carried the most had four to six each.
 
 Fix. The kit's delay cells, which the platform bars with its other fractional sizes, are freed for hold repair alone (``flow/albion_ade/eco.tcl``). With all four offered, the repair chose the smallest and again strung several (HB1 1,294, HB2 540, HB3 169, HB4 35, 2,077 hold cells in all, 77 over the target). With HB3 and HB4 alone it placed 1,582 hold cells, 1,339 of them functional. The 512 write-data flops of the corner-turn bank and the Doppler store now reach their pins through 658 hold cells: one for 394 flops, two for 94 and three to five for 24. The router reported no violation with them, and sign-off's DRC found none.
 
