@@ -54,6 +54,8 @@ Fix. Every stage that reads the constraints after the tree now estimates or extr
 
 The CSI inputs end at +39.7 ps. Their repair now uses a delay cell, which overshoots the 10 ps that it aims at.
 
+A trial with no blanket margin at all (0 ps, on a working copy of 0f727ad, not committed) gave 1,636 hold cells, 7,682 um2 of cells with taps in the flow's figure and 254.6 uW of leakage, and sign-off read +31.0 ps of setup and +4.1 ps of hold at FF, again on the ring inputs. The internal hold paths end at +10.2 ps either way, with or without the 4 ps, so the margin decides little here, and it was kept for the reason above.
+
 Delay cells for the SRAM inputs
 -------------------------------
 
