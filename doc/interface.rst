@@ -122,7 +122,7 @@ Writes to read-only registers and to unused addresses are acknowledged and chang
    * - 0x08
      - STATUS
      - RO
-     - 0 core holds a configuration, 1 cube running, 2 framing error sticky, 3 transfer active, 4 committed since ring reset
+     - 0 core holds a configuration, 1 cube running, 2 framing error sticky, 3 transfer active, 4 committed since ring reset, 5 saturation sticky
      - 0
    * - 0x09
      - FRAMING_ERRORS
@@ -135,7 +135,9 @@ Writes to read-only registers and to unused addresses are acknowledged and chang
      - 15:0 cubes started, saturating
      - 0
 
-Bits 0 to 2 of STATUS and the two counts are the core's, as last copied by a status transfer. Bits 3 and 4 are the ring's own. Bit 3 is high while a configuration transfer is active or a resend waits, which is exactly when a commit is refused. Bit 4 is the resend flag. The unused bits of every register read 0.
+Bits 0 to 2 and 5 of STATUS and the two counts are the core's, as last copied by a status transfer. Bits 3 and 4 are the ring's own. Bit 3 is high while a configuration transfer is active or a resend waits, which is exactly when a commit is refused. Bit 4 is the resend flag. The unused bits of every register read 0.
+
+Bit 5 is set when a Doppler or beam rounding of any lane saturates I or Q, or when a subarray or map power sum saturates at ``2^32 - 1``, in any cube. It is cleared by a core reset and by ``status_clear``, and a saturation in the cycle of the clear sets it again. The core sets the bit on the rising ``clk`` edge after the one that registers the saturated value. A read of STATUS taken 17 ``ring_clk`` cycles after that edge or later shows the bit, provided both sides are out of reset. A ring reset alone clears the shown copy, and the bit reads 1 again after the first status transfer that completes after the ring reset. Bit 5 comes with the metal-only change of the frozen design (specification, Saturation status).
 
 A write of COMMAND with bit 0 set commits. The shadow values of CUBE_HOP, SHIFTS, CLUTTER and CFAR, with bits 1 and 2 of the same write, go into the committed set and are sent to the core. Bits 1 and 2 act only with bit 0.
 
