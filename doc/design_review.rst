@@ -85,3 +85,48 @@ The first review also recomputed the floorplan, the four-cycle broadcast path at
      - serious
      - Each reset synchronizer has two plain flops after its two asynchronously cleared stages, and every control register resets from the last one. Assertion and release are both timed, on the third edge after the reset input falls and the fifth after it rises.
      - ``core_reset``, ``ring_reset``, ``min_reset`` (ports quiet from the third edge)
+
+Spare cells and the saturation status
+=====================================
+
+The spare cell plan and the saturation status, with the metal-only change that adds it, were reviewed before the change's RTL patch was written, by a reader who had no part in them and worked from the requirements and the plan alone. The review also read the RTL and the synthesized netlist of release 1.1 to confirm facts. It recomputed the spare area (2.26 um2 a group) and leakage (about 0.13 uW a group at SS with every input tied low) against their limits, confirmed that each lane's netlist has one net that is exactly the clip of I (20,000 random values and 2,172 boundary values at every shift), that the stage clock gate's enable leaves unused lanes out, that the shown bit is at most about 11 ``ring_clk`` edges old, that the new bit takes the enables and resets of bits 0 to 2 through every phase of a status transfer, and that the longest new path (about 220 um from lane 0's flag to the sticky bit) takes about 400 ps with spare repeaters. It did not compute hold at FF on the new paths or on shift paths through the spare flops, since that needs placed clock skew. The six findings below were fixed in the specification before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S-1
+     - The saturating adders form their sums in every cycle. A beam's subarray sum ends at 3.3e9, and subarray 0 of the next beam is 1.1e9, so the adder's carry is 1 while the register takes the bare 1.1e9. At tone 0 the map staging register still holds a word that CFAR read from the previous map, so the map adder's carry can be 1 although the pair is written unchanged, and after a core reset it is unknown.
+     - serious
+     - The subarray carry counts only when a valid power is loaded and the subarray is not 0, and the map carries only in the write stage of a pair that is not of tone 0 (specification, Saturation status).
+     - ``sat_quiet`` (a large beam followed by a small one, a cube after CFAR read a near-full map, bit 5 stays 0), ``check-reset-x`` on the change's RTL
+   * - S-2
+     - The only net of the ring's read path that is specific to STATUS is the address decode. Gating bit 5 with it alone forces bit 5 of every frame at address 0x08 that the node passes on, for other nodes, already acknowledged or writes.
+     - serious
+     - Bit 5 is ORed in only for a frame that the node answers as a read of STATUS, formed from the answered-read net and the address decode (specification, Metal-only change).
+     - ``sat_ring`` (with bit 5 set, frames for other nodes at 0x08, acknowledged frames and STATUS writes pass unchanged)
+   * - S-3
+     - The stated counts and coverage did not follow from the stated grid: a 34 um grid spread over 6 by 5 nodes, with the drop rule, gives 23 grid groups, and one cell at the west end of the lane band then lies about 25 um from a group centre, not within 24 um.
+     - moderate
+     - The grid is given exactly (8 by 6 nodes at 27 um, centred on the core, drop beyond 13.5 um, three groups in each channel, straight-line distance between centres), and the counts are taken from the placed database.
+     - place stage (count and farthest cell), ``check-spares`` on the final DEF
+   * - S-4
+     - About a tenth of the row area had only one group within 30 um, 14 logic gates, 2 buffers and 2 flops, short of a few tens of gates in any region.
+     - moderate
+     - The grid was made denser. On the placement of release 1.1 all but 0.3% of the cells have two or more groups within 30 um.
+     - ``check-spares`` (fewest groups within 30 um)
+   * - S-5
+     - The change was to be followed by fill, but the base is filled, and a new fill would change base layers that the frozen table holds.
+     - minor
+     - The change adds, removes and moves no cell. The filler placement runs after it and must find no gap, and the stage fails on any instance that differs from the base.
+     - ECO stage, sign-off ``frozen`` with the goals ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0
+   * - S-6
+     - The chain lengths in the specification did not count the spare flops that the chains take.
+     - minor
+     - The specification gives the chain lengths with the spare flops (section Test).
+     - ``check-scan`` through every chain, chain rules of ``check-floorplan-final``

@@ -236,16 +236,16 @@ Saturation status
 
 STATUS bit 5 is a sticky saturation bit. It is set when a rounding of a Doppler or beam pass saturates I or Q in any lane, or when a power sum saturates, that is, when the sum over the three subarrays or the sum over the tones of a map cell reaches past ``2^32 - 1``. Since every power term is non-negative, the second condition holds exactly when the exact value of some map cell exceeds ``2^32 - 1``. A rounding of a lane that a group does not use is not counted. The bit is kept in the core like the framing error bit. It is cleared by a core reset and by ``status_clear``, and a saturation in the cycle of the clear sets it again. The status transfer carries it to the ring with bits 0 to 2. A ring reset alone clears the shown copy only, and the bit reads 1 again after the next status transfer.
 
-The event is registered where it happens and gathered one cycle later. Each lane has a flop on ``clk`` that takes the clip of either part in the cycle when its result register loads. The power unit has one flop that takes a saturated subarray sum when it is loaded, and a saturated map sum of either beam of a pair when it is written. The sticky bit in the power unit ORs the six flops. Each flop loads on the same ``clk`` edge as the saturated value that it reports, and the sticky bit is set on the next edge. The ring shows the bit at most 16 ``ring_clk`` cycles after that, under the age rule above.
+The event is registered where it happens and gathered one cycle later. Each lane has a flop on ``clk`` that takes the clip of either part in the cycle when its result register loads, that is, when the stage clock gate of the result register is enabled. The power unit has one flop that takes the carry of the subarray adder only when a valid power is loaded and the subarray is not 0, and the carry of either map adder only in the write stage of a pair that is not of tone 0. The adders form their sums in every cycle, and without these qualifiers a carry that the multiplexer ignores would set the bit (a large beam followed by subarray 0 of the next, or a tone 0 pair beside a word that CFAR left in the staging register). The sticky bit in the power unit ORs the six flops. A read of STATUS returns bit 5 only in a frame that the node answers as a read of STATUS, so frames for other nodes or addresses, acknowledged frames and writes pass unchanged. Each flop loads on the same ``clk`` edge as the saturated value that it reports, and the sticky bit is set on the next edge. The ring shows the bit at most 16 ``ring_clk`` cycles after that, under the age rule above.
 
 The bit is added to the frozen design as a metal-only change on the spare cells (see Metal-only change), so that the block's base layers stay those of the frozen RTL.
 
 Metal-only change
 -----------------
 
-A functional change after the base layers are fixed is made as an ECO on the routed database of the frozen design, on the spare cells, in metal and vias only. The frozen RTL and the flow scripts stay as they are, so that make rebuilds the base. The change to the RTL, the reference model and the tests is a patch in ``eco/``, which make applies to a copy in the build folder. The patched RTL is synthesized, and the fan-in cone of each new register is mapped onto spares, with nets of the base netlist that compute the same function as inputs. A script on the base's routed database connects the spares, reroutes the changed nets, and is followed by fill and extraction. The change has its own sign-off configuration with the same limits and a frozen table, which holds the base layers, the ports, pins and outline, the supply layers and the clock tree to the base.
+A functional change after the base layers are fixed is made as an ECO on the routed database of the frozen design, on the spare cells, in metal and vias only. The frozen RTL and the flow scripts stay as they are, so that make rebuilds the base. The change to the RTL, the reference model and the tests is a patch in ``eco/``, which make applies to a copy in the build folder. The patched RTL is synthesized, and the fan-in cone of each new register is mapped onto spares, with nets of the base netlist that compute the same function as inputs. A script on the base's routed database connects the spares and reroutes the changed nets. It adds, removes and moves no cell. The filler placement runs after it and must find no gap, and the routed result is extracted and timed. The change has its own sign-off configuration with the same limits and a frozen table, which holds the base layers, the ports, pins and outline, the supply layers and the clock tree to the base.
 
-The saturation status is the first such change. Its new registers are the five lane flags, the power unit's flag and its sticky bit on ``clk``, bit 5 of the core's status holding register on ``clk``, and bit 5 of the status shown by the ring on ``ring_clk``. Each takes a spare flop of a group within 30 um of the logic that it samples. The lane flags need only an OR-AND gate each, because the clip of each part exists in the base netlist as the select of the result stage's saturation. The carries of the subarray sum and of both map sums exist as the selects of their saturating adders. The sticky bit ORs the six flags. The ring's read multiplexer gains bit 5 through one AND-OR gate ahead of the output data register's bit 5. The change needs about 30 gates and 9 flops.
+The saturation status is the first such change. Its new registers are the five lane flags, the power unit's flag and its sticky bit on ``clk``, bit 5 of the core's status holding register on ``clk``, and bit 5 of the status shown by the ring on ``ring_clk``. Each takes a spare flop of a group within 30 um of the logic that it samples. The lane flags need only an OR-AND gate each, because the clip of each part exists in the base netlist as the select of the result stage's saturation. The carries of the subarray sum and of both map sums exist as the selects of their saturating adders, and six gates qualify them as stated under Saturation status. The sticky bit with its clear and reset takes eight gates, the holding copy two, and the shown copy three. The read takes two. A NOR gate forms a read of STATUS answered by this node from two base nets (an answered read and the address decode), and an AND-OR gate ORs the shown bit into bit 5 of the output data register's input. The change needs 26 gates and 9 flops, with a spare inverter wherever a flop's true output is needed.
 
 Clocks, modes and resets
 ========================
@@ -317,9 +317,9 @@ delay        ``HB3xp67``, RVT       2       hold repair on a new path
 tie          ``TIELOx1``, RVT       1       holds every spare input low
 ============ ====================== ======= ==========================================================
 
-A group is 21 cells of 2.26 um2. Groups within 30 um of a flop on ``ring_clk`` hold a third ``SDFHx1`` on ``ring_clk``, because a change in the ring node needs a register there. The gates are LVT, because a new net of a metal change can be long and the threshold voltage of a placed cell cannot change without its base layers. The flops and delay cells are RVT like the other flops and the hold cells.
+A group is 21 cells of 2.26 um2, so the 45 groups take about 102 um2 and 945 cells. Groups within 30 um of a flop on ``ring_clk`` hold a third ``SDFHx1`` on ``ring_clk``, because a change in the ring node needs a register there. The gates are LVT, because a new net of a metal change can be long and the threshold voltage of a placed cell cannot change without its base layers. The flops and delay cells are RVT like the other flops and the hold cells.
 
-The stage ``spares`` inserts the groups after global placement. Group centres start on a grid of 34 um, spread evenly over the core (6 columns and 5 rows). Each centre moves to the nearest point that lies in the rows, outside every macro with its keep-out and a further 1 um, more than 3 um beside and 2 um above or below every sliced register, and outside the two channels. A centre that would move more than 17 um lies deep inside a macro and is dropped. The channels get two groups each, at a quarter and three quarters of their height, 3.5 um east of the staging column, because a channel cell on its far side lies up to 30.6 um from the nearest row outside the channel (the 16.72 um of a corner-turn macro, its keep-out and the channel width lie between them). The placement of release 1.1 gives 25 grid groups and 4 channel groups, and every standard cell then lies within 24 um of a group centre. The stage places the cells of a group in a cluster about its centre and legalizes them with the rest of the design.
+The place stage inserts the groups right after global placement. Group centres start on a grid of 8 columns by 6 rows at a pitch of 27 um, centred on the core, so the first column lies 9.18 um and the first row 2.70 um from the core's lower left corner. Each centre moves to the nearest point that lies in the rows, outside every macro with its keep-out and a further 1 um, more than 3 um beside and 2 um above or below every sliced register, and outside the two channels. A centre that would move more than 13.5 um, half the pitch, lies deep inside a macro and is dropped. The channels get three groups each, at one sixth, one half and five sixths of their height, 3.5 um east of the staging column, because a channel cell on its far side lies up to 30.6 um from the nearest row outside the channel (a corner-turn macro with its keep-outs and the channel lie between them). Distances are measured from a cell's centre to a group's centre, in a straight line. On the placement of release 1.1 this rule gives 39 grid groups and 6 channel groups. Every standard cell then lies within 19 um of a group, and all but 136 cells (0.3%) have two or more groups, 28 logic gates and 4 flops, within 30 um. The cells of a group are put in a cluster about its centre and legalized with the rest of the design.
 
 Every spare input is tied to its group's ``TIELOx1`` and every output is left open. The spare flops are the exception. Their ``D`` is tied low, their clock pin hangs on the clock tree of their clock, and they sit in the scan chains, stitched and ordered like any other flop. A flop whose clock an ECO must connect would add a sink to a routed leaf of the tree and change its skew and insertion delay, which metal alone cannot repair. A flop outside the chains would leave a new register untested after the change. The spares are ``dont_touch`` from their insertion on, except that the flops are released to the clock tree builder and marked once the tree is built, since the builder stops on a ``dont_touch`` sink. Timing repair and the threshold voltage swap leave them as placed.
 
