@@ -27,28 +27,40 @@ SYNTH_SDC = constraints/albion_ade.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# $(call synthesize,OUT_DIR,RTL_FILES)
+synthesize = mkdir -p $(1); \
+	FLOW_HOME=$(FLOW_HOME) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_LIBS="$(ASAP7_SS_LIBS)" SYNTH_SRAM_MACROS="$(SRAM_MACROS)" SYNTH_RTL="$(2)" \
+	  $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(1)/synth.log; exit 1; }; \
+	grep 'FLOW-040\|PROOF-001' $(1)/synth.log
+
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
-	mkdir -p $(SYNTH_DIR)
-	FLOW_HOME=$(FLOW_HOME) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
-	SYNTH_LIBS="$(ASAP7_SS_LIBS)" SYNTH_SRAM_MACROS="$(SRAM_MACROS)" SYNTH_RTL="$(RTL_FILES)" \
-	  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# synthesis of the metal-only change's patched RTL
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/albion_ade.v
+
+$(ECO_SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(ECO_BUILD)/design.json
+	$(call synthesize,$(ECO_SYNTH_DIR),$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json))
 
 # equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = build/albion_ade/equiv
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_DIR)/albion_ade.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top albion_ade --ignore-assertions --remove-port scan_out \
 	  $(addprefix --lib ,$(ASAP7_SS_LIBS) $(SRAM_LIBS)) \
-	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }
 	python3 tools/drop_outputs.py albion_ade $(EQUIV_NETLIST) scan_out > $(EQUIV_DIR)/in/albion_ade.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(shell echo $(ASAP7_SS_LIBS) $(SRAM_LIBS) | sed 's/ /, /g')|' \
 	    -e 's|@THREADS@|$(TOOL_THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
