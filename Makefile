@@ -1,8 +1,11 @@
-include tools/tools.mk
-include tools/hooks/layout.mk
-
 BLOCK = albion_ade
 LAYOUT = build/$(BLOCK)
+# the metal-only change on the frozen layout, with its own sign-off
+ECO_BLOCK = albion_ade_sat
+ECO_BUILD = build/$(ECO_BLOCK)
+
+include tools/tools.mk
+include tools/hooks/layout.mk
 OPENROAD ?= openroad
 ROUTE_THREADS ?= 8
 SIGNOFF ?= signoff
@@ -106,6 +109,63 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def $(LAYOUT)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/finish/gds.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT)/finish/gds.log; exit 1; }
 	grep 'ERROR\|WARNING' $(LAYOUT)/finish/gds.log || true
+
+# metal-only change
+# The patch in eco/ is applied to a copy of the RTL, testbench, cases and
+# model. The copy is synthesized, its new registers' cones are mapped onto
+# spare cells of the base netlist, and the stage connects and routes them on
+# the base's final database.
+ECO_PATCH = eco/saturation.patch
+ECO_CONES = eco/saturation_cones.py
+ECO_SOURCES = $(RTL_FILES) design.json $(wildcard tb/*.sv tb/macros/*.v model/*.py) \
+  $(shell find tests/cases -type f)
+ECO_EDITS = $(ECO_BUILD)/map/edits.tcl
+
+.PHONY: eco-sources eco-synth eco-map eco eco-gds
+eco-sources: $(ECO_BUILD)/design.json
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-map: $(ECO_EDITS)
+eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/design.json: $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_sources.py
+	python3 scripts/eco_sources.py $(ECO_PATCH) $(ECO_BUILD)
+
+$(ECO_EDITS): $(ECO_CONES) scripts/eco_map.py $(LAYOUT)/final.v $(LAYOUT)/final.def $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	python3 scripts/eco_map.py $(ECO_CONES) $(LAYOUT)/final.v $(LAYOUT)/final.def $(ECO_SYNTH_NETLIST) $(@D) \
+	  $(ASAP7_SS_LIBS) > $(@D)/map.log 2>&1 || { rm -f $@; tail -n 5 $(@D)/map.log; exit 1; }
+	tail -n 1 $(@D)/map.log
+
+ECO_INPUTS = $(LAYOUT)/final.odb $(ECO_EDITS) $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/metal_eco.tcl
+$(ECO_BUILD)/finish/inputs.md5: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/finish/$(BLOCK).odb: $(ECO_BUILD)/finish/inputs.md5
+	rm -f $@
+	FLOW_BUILD=$(ECO_BUILD) FLOW_ECO_BASE=$(LAYOUT)/final.odb FLOW_ECO_EDITS=$(ECO_EDITS) \
+	  $(PNR) flow/metal_eco.tcl > $(ECO_BUILD)/finish/eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/finish/eco.log; exit 1; }
+	grep -h '^eco:' $(ECO_BUILD)/finish/eco.log
+
+$(ECO_BUILD)/finish/$(BLOCK).def $(ECO_BUILD)/finish/$(BLOCK).v $(ECO_BUILD)/finish/$(BLOCK).spef: \
+  $(ECO_BUILD)/finish/$(BLOCK).odb ;
+
+$(ECO_BUILD)/final.%: $(ECO_BUILD)/finish/$(BLOCK).%
+	cp $< $@
+
+$(ECO_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ASAP7_LEFS) --reference-dir $(ECO_BUILD)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(BLOCK) -rd in_def=$< \
+	  -rd in_files="$(ASAP7_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/finish/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/finish/gds.log; exit 1; }
+	grep 'ERROR\|WARNING' $(ECO_BUILD)/finish/gds.log || true
 
 # floorplan and scan targets
 # CI holds the placed design to them, and the checks hold the final DEF. The

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# usage: eco_sources.py PATCH BUILD
+# Copies the RTL, testbench, test cases and model into BUILD/src, applies the
+# change's patch there and writes BUILD/design.json with every path pointing
+# into the copy. The repository's own files are never patched.
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+SOURCES = ["rtl", "tb", "tests", "model", "design.json"]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: eco_sources.py PATCH BUILD")
+    patch, build = sys.argv[1:]
+    source = os.path.join(build, "src")
+    shutil.rmtree(source, ignore_errors=True)
+    os.makedirs(source)
+    for name in SOURCES:
+        if os.path.isdir(name):
+            shutil.copytree(name, os.path.join(source, name),
+                            ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+        else:
+            shutil.copy(name, source)
+    with open(patch) as handle:
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", source],
+                                stdin=handle, capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0 or "FAILED" in result.stdout or "rej" in result.stdout:
+        print(result.stderr, end="")
+        sys.exit(f"eco_sources: {patch} does not apply")
+
+    # The testbench opens its cases under tests/cases of the working folder,
+    # which is the project's root, so the copy is pointed at the patched cases.
+    for bench_file in ["tb/albion_ade_tb.sv"]:
+        path = os.path.join(source, bench_file)
+        with open(path) as handle:
+            text = handle.read()
+        if text.count('"tests/cases/"') != 1:
+            sys.exit(f"eco_sources: {bench_file} does not name tests/cases/ exactly once")
+        with open(path, "w") as handle:
+            handle.write(text.replace('"tests/cases/"', f'"{source}/tests/cases/"'))
+
+    with open(os.path.join(source, "design.json")) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        return os.path.join(source, path)
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["inc"] = [moved(path) for path in bench["inc"]]
+    bench["data"] = [moved(path) for path in bench["data"]]
+    design["model"] = moved(design["model"])
+    with open(os.path.join(build, "design.json"), "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"eco_sources: {patch} applied to {source}, {len(design['files'])} RTL files")
+
+
+if __name__ == "__main__":
+    main()
