@@ -7,6 +7,21 @@ Release 1.1
 
 Release 1.1 of ``albion_ade`` was made from commit a13bfc6 on a clean checkout beside the locked limits, with an empty build folder. It holds the power and area recovery of the run record Power and area recovery on the RTL and netlist of release 1.0. ``make signoff`` rebuilt every stage from the RTL to the GDS and the hand-off views, ran the sign-off command and then every project check, ``signoff run signoff/albion_ade.toml --release --out build/signoff/release`` then applied the release bars, and ``make -j 4 bench-random`` ran the twelve testbench runs from random start states. All passed. The final DEF is byte for byte that of the recording run at 2dea5a6 in the working build.
 
+Rebuild
+-------
+
+Release 1.1 is rebuilt from a clean clone with the commands of the release run::
+
+   git clone REPOSITORY albion_ade
+   cd albion_ade
+   git checkout a13bfc661019aea93e6ea8618e389a437c829775
+   ln -s SCRATCH build
+   make signoff
+   signoff run signoff/albion_ade.toml --release --out build/signoff/release
+   make -j 4 bench-random
+
+REPOSITORY stands for the project's repository and SCRATCH for an empty scratch folder. The link is optional, and the release run used it to keep the build folder, 4.3 GB after the three commands, outside the checkout. Beside the repository, a rebuild needs the installed ``signoff`` command and the team's synthesis, layout, simulation and equivalence tools in the versions that ``tools/README.rst`` of that commit lists, together with Verilator, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts (``$FLOW_HOME``) and Python 3 with NumPy and pytest. A copy of the locked limits must stand beside the checkout, where the lock check of the sign-off command compares them with the project's own.
+
 Verdicts
 --------
 
@@ -101,6 +116,21 @@ Release 1.0
 ===========
 
 Release 1.0 of ``albion_ade`` was made from commit ad6b901 on a clean checkout with an empty build folder. ``make signoff`` rebuilt every stage from the RTL to the GDS and the hand-off views, ran the sign-off command and then every project check, and ``signoff run signoff/albion_ade.toml --release --out build/signoff/release`` then applied the release bars, under which no item may stay open. Both gave SIGNOFF PASS, and every project check passed. The checkout stood beside the locked limits, so the lock check compared them and passed.
+
+Rebuild
+-------
+
+Release 1.0 is rebuilt from a clean clone with the commands of the release run::
+
+   git clone REPOSITORY albion_ade
+   cd albion_ade
+   git checkout ad6b90101be671b0ba03d1d83e3c8d769fa063ad
+   ln -s SCRATCH build
+   make signoff
+   signoff run signoff/albion_ade.toml --release --out build/signoff/release
+   make -j 4 bench-random
+
+The placeholders, the optional link and what a rebuild needs beside the repository are those of release 1.1, with the tool versions that ``tools/README.rst`` of commit ad6b901 lists.
 
 Verdicts
 --------
