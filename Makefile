@@ -20,7 +20,8 @@ export FLOW_ROUTE_THREADS = $(ROUTE_THREADS)
 export FLOW_HOOKS
 export PLATFORM_DIR
 
-.PHONY: all layout floorplan scan place stitch cts route vt-swap finish gds check-floorplan pictures early signoff-ci equiv-place ci clean-layout FORCE
+.PHONY: all layout floorplan scan place stitch cts route vt-swap finish gds check-floorplan pictures early signoff-ci \
+  eco-signoff-ci equiv-place ci clean-layout FORCE
 all: layout
 layout: gds
 
@@ -195,15 +196,21 @@ early: $(LAYOUT)/place/$(BLOCK).def
 signoff-ci:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+eco-signoff-ci: $(ECO_BUILD)/design.json
+	$(SIGNOFF) run signoff/$(ECO_BLOCK).toml --only lock,design,bench --out build/signoff/ci_eco
+
 # whole sign-off: every stage to GDS, the sign-off command and the project's checks
 .PHONY: signoff
-signoff: gds pictures views
-	$(SIGNOFF) run signoff/$(BLOCK).toml; status=$$?; $(MAKE) -k checks || status=1; exit $$status
+signoff: gds eco-gds pictures views
+	$(SIGNOFF) run signoff/$(BLOCK).toml; status=$$?; \
+	  $(SIGNOFF) run signoff/$(ECO_BLOCK).toml || status=1; \
+	  $(MAKE) -k checks || status=1; \
+	  $(MAKE) -k eco-checks || status=1; exit $$status
 
 equiv-place: $(LAYOUT)/place/$(BLOCK).v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_DIR=$(LAYOUT)/place/equiv
 
-ci: model-test signoff-ci place check-floorplan early equiv-place
+ci: model-test signoff-ci eco-signoff-ci place check-floorplan early equiv-place
 
 clean-layout:
 	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \
@@ -229,14 +236,27 @@ check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
   status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(2); exit $$status
 
 .PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final netlist-figures
-checks: check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final check-views \
+LAYOUT_CHECKS = check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
   netlist-figures leakage check-port-hold
+checks: $(LAYOUT_CHECKS)
 
-check-reset-x: $(SYNTH_NETLIST) tb/reset_x_tb.sv
-	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
+# the same checks on the metal-only change's layout, with its RTL, and the
+# hand-off views, which are written from it
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) -k $(LAYOUT_CHECKS) check-views CHECKS=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_BUILD)/final.def \
+	  CHECK_SPEF=$(ECO_BUILD)/finish/$(BLOCK).spef SCAN_NETLIST=$(ECO_BUILD)/final.v FIGURES_NETLIST=$(ECO_BUILD)/final.v \
+	  PORT_HOLD_SPEF=build/signoff/$(ECO_BLOCK)/parasitics/FF.spef RESET_X_DESIGN=$(ECO_BUILD)/design.json \
+	  RESET_X_NETLIST=$(ECO_SYNTH_NETLIST)
+
+RESET_X_DESIGN ?= design.json
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+
+check-reset-x: $(RESET_X_NETLIST) tb/reset_x_tb.sv
+	DESIGN_JSON=$(RESET_X_DESIGN) python3 scripts/sim_inputs.py $(CHECKS)/reset_x/rtl.f tb/reset_x_tb.sv
 	$(call simulate,reset_x_tb,$(CHECKS)/reset_x/rtl.f,$(CHECKS)/reset_x/rtl.log)
 	grep '^reset-x: pass' $(CHECKS)/reset_x/rtl.log
-	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/netlist.f tb/reset_x_tb.sv $(SYNTH_NETLIST)
+	python3 scripts/sim_inputs.py $(CHECKS)/reset_x/netlist.f tb/reset_x_tb.sv $(RESET_X_NETLIST)
 	$(call simulate_netlist,reset_x_tb,$(CHECKS)/reset_x/netlist.f,$(CHECKS)/reset_x/netlist.log)
 	grep '^reset-x: pass' $(CHECKS)/reset_x/netlist.log
 
@@ -304,9 +324,13 @@ netlist-figures: $(FIGURES_NETLIST) scripts/netlist_figures.py
 # The abstract, the reservation and the functional constraints come from one
 # session, the shift constraints from another, and each corner's timing model
 # from a session of its own.
-VIEWS = $(LAYOUT)/views
+# They are written from the layout that the top level receives, the
+# metal-only change on the frozen base.
+VIEW_BUILD = $(ECO_BUILD)
+VIEWS = $(VIEW_BUILD)/views
 SHIFT_SDC = constraints/$(BLOCK)_shift.sdc
-VIEW_INPUTS = $(LAYOUT)/final.odb $(LAYOUT)/finish/$(BLOCK).spef $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/views.tcl
+VIEW_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/finish/$(BLOCK).spef $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl \
+  flow/views.tcl
 VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.gds .lef .v .spef .sdc _shift.sdc _ss.lib _ff.lib _m7_reservation.def)
 
 .PHONY: views check-views
@@ -314,29 +338,29 @@ views: $(VIEW_FILES)
 
 $(LAYOUT)/finish/$(BLOCK).spef: $(LAYOUT)/finish/$(BLOCK).odb ;
 
-$(VIEWS)/$(BLOCK).gds: $(LAYOUT)/final.gds
-$(VIEWS)/$(BLOCK).v: $(LAYOUT)/final.v
-$(VIEWS)/$(BLOCK).spef: $(LAYOUT)/finish/$(BLOCK).spef
+$(VIEWS)/$(BLOCK).gds: $(VIEW_BUILD)/final.gds
+$(VIEWS)/$(BLOCK).v: $(VIEW_BUILD)/final.v
+$(VIEWS)/$(BLOCK).spef: $(VIEW_BUILD)/finish/$(BLOCK).spef
 $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).spef:
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).sdc $(VIEWS)/$(BLOCK)_m7_reservation.def &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS)/work
-	FLOW_VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS)/work/abstract.log 2>&1 \
+	FLOW_BUILD=$(VIEW_BUILD) FLOW_VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS)/work/abstract.log 2>&1 \
 	  || { rm -f $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).sdc $(VIEWS)/$(BLOCK)_m7_reservation.def; \
 	    tail -n 30 $(VIEWS)/work/abstract.log; exit 1; }
 	grep -h '^views:' $(VIEWS)/work/abstract.log
 
 $(VIEWS)/$(BLOCK)_shift.sdc: $(VIEW_INPUTS) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS)/work
-	FLOW_VIEW=shift FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(VIEWS)/work/shift.log 2>&1 \
+	FLOW_BUILD=$(VIEW_BUILD) FLOW_VIEW=shift FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(VIEWS)/work/shift.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(VIEWS)/work/shift.log; exit 1; }
 	grep -h '^views:' $(VIEWS)/work/shift.log
 
 $(VIEWS)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS)/work
-	FLOW_VIEW=$* $(PNR) flow/views.tcl > $(VIEWS)/work/$*.log 2>&1 \
+	FLOW_BUILD=$(VIEW_BUILD) FLOW_VIEW=$* $(PNR) flow/views.tcl > $(VIEWS)/work/$*.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(VIEWS)/work/$*.log; exit 1; }
 	grep -h '^views:' $(VIEWS)/work/$*.log
 
@@ -353,6 +377,7 @@ check-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_FILES))
 	@status=0; for part in $(CHECK_VIEW_PARTS); do \
 	  log=$(CHECK_VIEWS)/work/check_$$part.log; \
 	  case $$part in netlist|shift) run="$(PNR)";; *) run="$(OPENROAD) -no_splash -exit";; esac; \
+	  FLOW_BUILD=$(VIEW_BUILD) CHECK_STAGE_LOG=$(VIEW_BUILD)/finish/$(if $(filter $(ECO_BUILD),$(VIEW_BUILD)),eco,finish).log \
 	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_PART=$$part $$run scripts/check_views.tcl > $$log 2>&1 || status=1; \
 	  grep '^pass\|^FAIL\|passed,\|rror' $$log; \
 	done; exit $$status

@@ -4,7 +4,7 @@ source $flow_dir/corners.tcl
 set block_dir $flow_dir/[flow::env FLOW_BLOCK]
 source $block_dir/setup.tcl
 set_thread_count $design(threads)
-set reports [flow::stage_dir eco]
+set reports [flow::stage_dir finish]
 file mkdir $reports
 
 flow::read_corner_views
@@ -142,6 +142,9 @@ foreach net_name $rerouted {
       }
     }
   }
+}
+if {[llength $eco_pins] == 0} {
+  flow::fail "no input pin on a net of the change"
 }
 foreach corner {ss ff} {
   foreach delay {max min} {

@@ -687,14 +687,16 @@ if {$part in {netlist shift}} {
   # slack at SS against the finish stage, with the test controls at 0
   # The finish stage keeps the layout stages' own hold margin at the inputs,
   # so its hold figure may lie below that of the views, never above it.
-  set log [file join $design(build) finish finish.log]
+  # The layout that made the views wrote the line, the finish stage or the
+  # metal-only change on it.
+  set log [flow::env CHECK_STAGE_LOG [file join $design(build) finish finish.log]]
   set text ""
   if {[file exists $log]} {
     set handle [open $log]
     set text [read $handle]
     close $handle
   }
-  if {![regexp {finish: functional, ss setup (-?[\d.]+) ps, hold (-?[\d.]+) ps} $text -> setup hold]} {
+  if {![regexp {(?:finish|eco): functional, ss setup (-?[\d.]+) ps, hold (-?[\d.]+) ps} $text -> setup hold]} {
     check "finish figures" 0 "no SS slack line in $log"
     finish
   }

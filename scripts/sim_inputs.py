@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: sim_inputs.py LIST TESTBENCH [NETLIST [CHAINS]]
+# The RTL comes from DESIGN_JSON, by default design.json.
 import csv
 import glob
 import json
@@ -58,7 +59,7 @@ def main():
         models = sorted(glob.glob(os.path.join(MODELS, "asap7sc7p5t_*.v")))
         models.append(os.path.join(MODELS, "empty.v"))
     else:
-        with open("design.json") as handle:
+        with open(os.environ.get("DESIGN_JSON", "design.json")) as handle:
             sources = json.load(handle)["files"]
         models = glob.glob(os.path.join(MODELS, "asap7sc7p5t_SEQ_*.v"))
     if not models or not macros:
