@@ -32,7 +32,8 @@ FLOW_COMMON = flow/lib.tcl flow/$(BLOCK)/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tc
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) flow/floorplan.tcl \
   flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl
 SCAN_INPUTS = $(LAYOUT)/floorplan/$(BLOCK).odb $(FLOW_COMMON) flow/scan.tcl
-PLACE_INPUTS = $(LAYOUT)/scan/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/place.tcl flow/$(BLOCK)/slices.tcl
+PLACE_INPUTS = $(LAYOUT)/scan/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/place.tcl flow/$(BLOCK)/slices.tcl \
+  flow/spares.tcl flow/$(BLOCK)/spares.tcl
 STITCH_INPUTS = $(LAYOUT)/place/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/stitch.tcl
 CTS_INPUTS = $(LAYOUT)/stitch/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
   flow/chains.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
@@ -55,7 +56,7 @@ $(call stage_inputs,$(1),$(2))
 $(LAYOUT)/$(1)/$(BLOCK).odb: $(LAYOUT)/$(1)/inputs.md5
 	rm -f $$@
 	$$(PNR) flow/$(1).tcl > $(LAYOUT)/$(1)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT)/$(1)/$(1).log; exit 1; }
-	grep -h '^$(1):\|^slices:\|^chains:' $(LAYOUT)/$(1)/$(1).log || true
+	grep -h '^$(1):\|^slices:\|^spares:\|^chains:' $(LAYOUT)/$(1)/$(1).log || true
 
 $(LAYOUT)/$(1)/$(BLOCK).def $(LAYOUT)/$(1)/$(BLOCK).v: $(LAYOUT)/$(1)/$(BLOCK).odb ;
 endef

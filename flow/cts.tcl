@@ -17,6 +17,18 @@ source $block_dir/clock.tcl
 source $flow_dir/chains.tcl
 detailed_placement
 
+# spare flops
+# They stayed free for the tree builder and the chain order, and are kept
+# from the repairs from here on.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $design(spares) [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops on the tree and in the chains, now dont_touch"
+
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again once it stands, with its wires estimated.
 set ::clock_tree_built 1

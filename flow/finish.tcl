@@ -21,6 +21,9 @@ if {$header ne "instance\told_master\tnew_master"} {
 set swapped 0
 while {[gets $handle line] >= 0} {
   lassign [split $line \t] name old new
+  if {[string match $design(spares) $name]} {
+    flow::fail "$swaps: $name is a spare cell, whose master stays as placed"
+  }
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
     flow::fail "$swaps: $name is not a $old in the routed database"

@@ -72,12 +72,18 @@ proc clock_cells {} {
 # their masters, and so do the flops. A flop of another flavour loads its
 # clock net differently, which moves the clock arrivals that the port
 # budgets count from. With flops swapped, hold on the CSI inputs at FF fell
-# from +6.3 to +5.7 ps at sign-off while the flow still read +9.6 ps.
+# from +6.3 to +5.7 ps at sign-off while the flow still read +9.6 ps. The
+# spare gates keep LVT, because a metal change cannot alter their masters.
 set clock_tree [clock_cells]
 set kept 0
+set spares 0
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $design(spares) [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}
       || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
     continue
@@ -88,7 +94,7 @@ foreach inst [$block getInsts] {
   }
   lappend candidates $inst
 }
-puts "leakage: [llength $candidates] candidates, $kept kept (clock trees, clock gates, flops, port buffers)"
+puts "leakage: [llength $candidates] candidates, $kept kept (clock trees, clock gates, flops, port buffers), $spares spare cells left out"
 
 set ss_scene ""
 foreach scene [sta::scenes] {

@@ -18,10 +18,15 @@ flow::write_sites $reports/slices.tsv
 flow::hook global_place
 global_placement -timing_driven -density $design(place_density)
 
+# spare cells, legalized with the rest
+source $flow_dir/spares.tcl
+source $block_dir/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+spares::report 27.0
 
 flow::check_macros
 flow::check_supplies

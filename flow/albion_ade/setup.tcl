@@ -55,6 +55,9 @@ set design(scan_enable) scan_en
 set design(flops) DFF*
 set design(scan_exempt) {DFFASRHQN* u_core_reset.* DFFASRHQN* u_ring_reset.*}
 
+# spare cells, named spare_NN_KIND_K
+set design(spares) spare_*
+
 # placement
 set design(signal_layers) M2-M7
 set design(clock_layers) M4-M7
