@@ -302,14 +302,15 @@ check-scan: $(SCAN_NETLIST) tb/scan_shift_tb.sv
 	grep '^scan: pass' $(CHECKS)/scan/netlist.log
 
 # least hold slack of each input port group at FF, on sign-off's parasitics
-# The CSI inputs must keep the +6.3 ps of release 1.0.
+# Every group must keep the 10 ps that the layout stages give the inputs of
+# both clocks, which also covers the +6.3 ps of the CSI inputs in release 1.0.
 PORT_HOLD_SPEF ?= build/signoff/$(BLOCK)/parasitics/FF.spef
-CSI_HOLD_PS ?= 6.3
+PORT_HOLD_PS ?= 10
 
 .PHONY: check-port-hold
 check-port-hold: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
-	CHECK_DEF=$< CHECK_SPEF=$(PORT_HOLD_SPEF) CHECK_SDC=$(SYNTH_SDC) CHECK_CORNER=FF CSI_HOLD_PS=$(CSI_HOLD_PS) \
+	CHECK_DEF=$< CHECK_SPEF=$(PORT_HOLD_SPEF) CHECK_SDC=$(SYNTH_SDC) CHECK_CORNER=FF PORT_HOLD_PS=$(PORT_HOLD_PS) \
 	  $(OPENROAD) -no_splash -exit scripts/port_hold.tcl > $(CHECKS)/port_hold.log 2>&1; \
 	  status=$$?; grep '^pass\|^FAIL\|^port-hold:\|passed\|failed\|rror' $(CHECKS)/port_hold.log; exit $$status
 

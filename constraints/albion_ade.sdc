@@ -30,11 +30,14 @@ set ring [at_mean_arrival ring_clk]
 # Sign-off counts the input budgets from the register nearest the mean arrival of the extracted tree, one
 # corner at a time. The layout stages pick it from estimated wires with both corners loaded, which left
 # the CSI inputs 3.3 ps less hold slack at sign-off than in the flow's last timing of release 1.0 (+6.3
-# against +9.6 ps at FF). The inputs on clk get 10 ps of hold margin of their own there.
+# against +9.6 ps at FF). The inputs of both clocks get 10 ps of hold margin of their own there. Without
+# it the ring inputs ended at +5.0 ps at FF in release 1.1.
 if {$layout_only} {
   set core_in_min -10
+  set ring_in_min -10
 } else {
   set core_in_min 0
+  set ring_in_min 0
 }
 
 # CSI stream
@@ -55,7 +58,7 @@ set_output_delay {*}$core -min 0 $det_out
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max 4500 $ring_in
-set_input_delay {*}$ring -min 0 $ring_in
+set_input_delay {*}$ring -min $ring_in_min $ring_in
 set_output_delay {*}$ring -max 4500 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
@@ -69,7 +72,7 @@ set_input_delay {*}$core -min $core_in_min $core_chains
 set_output_delay {*}$core -max 357.143 $core_chain_outs
 set_output_delay {*}$core -min 0 $core_chain_outs
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[8]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min $ring_in_min [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core -max 357.143 $test_controls

@@ -2,6 +2,7 @@
 # extracted parasitics and the functional constraints as sign-off reads them
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set corner $::env(CHECK_CORNER)
+set limit $::env(PORT_HOLD_PS)
 set failed 0
 
 proc check {name ok text} {
@@ -64,9 +65,7 @@ dict for {group patterns} $groups {
     continue
   }
   puts [format "port-hold: %s %s %.1f ps from %s" $corner $group $worst $name]
-  if {$group eq "csi" && [info exists ::env(CSI_HOLD_PS)]} {
-    check "csi hold" [expr {$worst >= $::env(CSI_HOLD_PS)}] [format "%.1f ps at %s, at least %s ps" $worst $corner $::env(CSI_HOLD_PS)]
-  }
+  check "$group hold" [expr {$worst >= $limit}] [format "%.1f ps at %s, at least %s ps" $worst $corner $limit]
 }
 puts "[expr {$failed ? "failed" : "passed"}]"
 exit [expr {$failed ? 1 : 0}]
