@@ -236,9 +236,10 @@ SCAN_CHAINS ?= $(LAYOUT)/cts/chains.tsv
 check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
   status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(2); exit $$status
 
-.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final netlist-figures
+.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final netlist-figures \
+  check-spares
 LAYOUT_CHECKS = check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
-  netlist-figures leakage check-port-hold
+  netlist-figures leakage check-port-hold check-spares
 checks: $(LAYOUT_CHECKS)
 
 # the same checks on the metal-only change's layout, with its RTL, and the
@@ -279,6 +280,12 @@ check-slices: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
 	CHECK_DEF=$< CHECK_SITES=$(CHECK_SITES) \
 	  $(call check_layout,scripts/check_slices.tcl,$(CHECKS)/slices.log)
+
+# spare groups of the final layout: kinds, reach, area, ties, clocks and chains
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
+	  status=$$?; grep '^pass\|^FAIL\|^spares:\|passed,\|rror' $(CHECKS)/spares.log; exit $$status
 
 check-m7: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
