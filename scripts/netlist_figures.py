@@ -9,6 +9,9 @@ import sys
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 SHIFT_LIMIT = 500
 HOLD_LIMIT = 2000
+AREA_LIMIT = 7600.0
+SPARE = re.compile(r"spare_(\d+)_[a-z0-9]+_\d+$")
+BLOCKS = set()
 TREE_PORTS = ("scan_en", "test_mode")
 TREE_CELL = re.compile(r"(BUF|INV|CKINV|HB)")
 TOKEN = re.compile(r"""
@@ -38,9 +41,10 @@ def tokens(text):
             yield match.lastgroup, match.group()
 
 
-def lef_pins(platform):
-    # pin directions of every cell and macro in the platform's LEFs
+def lef_views(platform):
+    # pin directions and areas of every cell and macro in the platform's LEFs
     pins = collections.defaultdict(dict)
+    areas = {}
     paths = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
     if not paths:
         raise NetlistError(f"no LEF files in {platform}/lef")
@@ -53,6 +57,10 @@ def lef_pins(platform):
                     continue
                 if words[0] == "MACRO":
                     macro, pin = words[1], None
+                elif words[0] == "SIZE" and macro and pin is None:
+                    areas[macro] = float(words[1]) * float(words[3])
+                elif words[0] == "CLASS" and macro and pin is None and words[1] == "BLOCK":
+                    BLOCKS.add(macro)
                 elif words[0] == "PIN" and macro:
                     pin = re.sub(r"\[\d+\]$", "", words[1])
                 elif words[0] == "DIRECTION" and macro and pin:
@@ -61,7 +69,7 @@ def lef_pins(platform):
                     pins[macro][pin] = "SUPPLY"
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = pin = None
-    return pins
+    return pins, areas
 
 
 class Netlist:
@@ -241,6 +249,7 @@ class Netlist:
         return net
 
 
+# The spares' delay cells are no hold buffers, and their names keep them out.
 def is_hold(netlist, name):
     return name in netlist.cells and name.startswith("hold")
 
@@ -328,8 +337,9 @@ def main():
         sys.exit("usage: netlist_figures.py NETLIST")
     path = sys.argv[1]
     try:
+        pins, areas = lef_views(PLATFORM)
         with open(path) as handle:
-            netlist = Netlist(handle.read(), lef_pins(PLATFORM))
+            netlist = Netlist(handle.read(), pins)
         holds = sorted(name for name in netlist.cells if is_hold(netlist, name))
         classes = collections.Counter({name: 0 for name in ("shift_qn_si", "shift_shared", "functional", "input_port")})
         by_cell = collections.Counter()
@@ -339,6 +349,22 @@ def main():
             classes[hold_class(netlist, hold)] += 1
             by_cell[netlist.cells[hold].split("_ASAP7")[0]] += 1
         trees = {port: tree(netlist, port) for port in TREE_PORTS}
+
+        # placed cells and their area, macros apart, the spares counted on their own
+        cells = collections.Counter()
+        area = collections.Counter()
+        groups = set()
+        for name, master in netlist.cells.items():
+            if master not in areas:
+                raise NetlistError(f"cell {master} of {name} has no size in the LEFs")
+            if master in BLOCKS:
+                continue
+            match = SPARE.match(name.lstrip("\\"))
+            kind = "spare" if match else "design"
+            if match:
+                groups.add(match.group(1))
+            cells[kind] += 1
+            area[kind] += areas[master]
     except (OSError, NetlistError) as error:
         print(f"FAIL  netlist-figures: {path}: {error}")
         return 1
@@ -351,10 +377,17 @@ def main():
     print(f"figure hold_all {len(holds)}")
     for cell, count in sorted(by_cell.items()):
         print(f"figure hold_cell_{cell} {count}")
-    for port, (cells, pins, depth) in trees.items():
-        print(f"figure {port}_cells {cells}")
-        print(f"figure {port}_pins {pins}")
+    for port, (tree_cells, tree_pins, depth) in trees.items():
+        print(f"figure {port}_cells {tree_cells}")
+        print(f"figure {port}_pins {tree_pins}")
         print(f"figure {port}_depth {depth}")
+    print(f"figure placed_cells {cells['design'] + cells['spare']}")
+    print(f"figure placed_cells_without_spares {cells['design']}")
+    print(f"figure spare_cells {cells['spare']}")
+    print(f"figure spare_groups {len(groups)}")
+    print(f"figure cell_area_um2 {area['design'] + area['spare']:.2f}")
+    print(f"figure cell_area_without_spares_um2 {area['design']:.2f}")
+    print(f"figure spare_area_um2 {area['spare']:.2f}")
 
     # targets
     status = 0
@@ -363,6 +396,10 @@ def main():
         verdict = "pass" if count <= limit else "FAIL"
         status |= count > limit
         print(f"{verdict}  netlist-figures: {label} {count}, at most {limit}")
+    verdict = "pass" if area["design"] <= AREA_LIMIT else "FAIL"
+    status |= area["design"] > AREA_LIMIT
+    print(f"{verdict}  netlist-figures: cell area without spares, fill and taps {area['design']:.1f} um2, "
+          f"at most {AREA_LIMIT:.0f} um2")
     return status
 
 
