@@ -2,7 +2,7 @@
 Checks beside sign-off
 ======================
 
-Eleven checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all, together with ``check-views``, which the record Hand-off views of both modes describes. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. The netlist figures read ``build/albion_ade/final.v``, and the port hold check reads the FF parasitics of the last sign-off run (``build/signoff/albion_ade/parasitics/FF.spef``). ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST``, ``SCAN_CHAINS``, ``FIGURES_NETLIST`` and ``PORT_HOLD_SPEF`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement. ``LEAKAGE_LIMIT_UW`` and ``CSI_HOLD_PS`` set the bounds of the leakage and port hold checks.
+Twelve checks cover what sign-off does not measure. Each is a make target, and ``make checks`` runs them all, together with ``check-views``, which the record Hand-off views of both modes describes. The layout checks read ``build/albion_ade/final.def`` by default, and the clock check also reads the extracted ``finish/albion_ade.spef``. The netlist figures read ``build/albion_ade/final.v``, and the port hold check reads the FF parasitics of the last sign-off run (``build/signoff/albion_ade/parasitics/FF.spef``). ``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_SITES``, ``SCAN_NETLIST``, ``SCAN_CHAINS``, ``FIGURES_NETLIST`` and ``PORT_HOLD_SPEF`` point them at other files, and an empty ``CHECK_SPEF`` makes the clock check estimate wires from placement. ``LEAKAGE_LIMIT_UW`` and ``PORT_HOLD_PS`` set the bounds of the leakage and port hold checks.
 
 ===================== ====================================================== =====================================================================
 target                input                                                  rule
@@ -14,9 +14,10 @@ check-m7              DEF                                                    a f
 check-floorplan-final DEF and ``floorplan/albion_ade.def``                   the floorplan and scan targets that CI holds the placed design to (one clock a chain, equal lengths within a clock, no chain ending on a synchronizer flop among them), and no signal metal above M7
 check-clocks          DEF after the clock tree, at SS and at FF              skew at most 89 ps and insertion delay at most 300 ps on both clocks
 check-scan            routed netlist and ``cts/chains.tsv``                  every chain shifts a pattern through its full length, inverted where its length is odd
-netlist-figures       final netlist                                          at most 500 hold buffers on shift paths and 2,000 in all, with the ``scan_en`` and ``test_mode`` trees reported
-leakage               DEF and the SS Liberty                                 standard-cell leakage at SS at most 278.7 uW, 30% below the 398.2 uW of release 1.0
-check-port-hold       DEF and sign-off's FF parasitics                       least hold slack of each input port group at FF, the CSI inputs at least +6.3 ps
+netlist-figures       final netlist                                          at most 500 hold buffers on shift paths and 2,000 in all, at most 7,600 um2 of cells without spares, fill and taps, with the placed cells and their area with and without the spares and the ``scan_en`` and ``test_mode`` trees reported
+leakage               DEF and the SS Liberty                                 standard-cell leakage at SS with the spares at most 278.7 uW, 30% below the 398.2 uW of release 1.0, the spares reported apart
+check-port-hold       DEF and sign-off's FF parasitics                       least hold slack of each input port group at FF, at least +10 ps in every group
+check-spares          DEF                                                    every group holds the nine kinds, every standard cell within 30 um of a full group, spares at most 151 um2, every spare gate input on its group's tie and every output open, every spare flop on a clock, its D tied and in a chain
 ===================== ====================================================== =====================================================================
 
 Method
@@ -32,7 +33,9 @@ The netlist figures (``scripts/netlist_figures.py``) count the instances that ho
 
 The leakage check (``scripts/leakage.tcl``) sums the SS Liberty leakage of every instance by threshold voltage. Taps, fillers and decaps have no Liberty cell and are counted apart, and any other instance without one fails the check (record Leakage recovery).
 
-The port hold check (``scripts/port_hold.tcl``) reads the DEF with the parasitics that sign-off extracted for FF and the functional constraints as sign-off reads them. It reports the least hold slack from each group of input ports (CSI, ``det_tready``, ring and ``scan_in``) and holds the CSI group to its hold slack at release 1.0, when that group had the block's least hold.
+The port hold check (``scripts/port_hold.tcl``) reads the DEF with the parasitics that sign-off extracted for FF and the functional constraints as sign-off reads them. It reports the least hold slack from each group of input ports (CSI, ``det_tready``, ring and ``scan_in``) and holds every group to +10 ps, the hold margin that the layout stages give the inputs of both clocks. Until release 1.1 it held the CSI group alone, to its +6.3 ps of release 1.0, and the ring inputs ended at +5.0 ps unchecked (finding R-9, record Spare cells).
+
+The spare check (``scripts/check_spares.tcl``) finds the spares by their names (``spare_NN_KIND_K``) and holds each group to the specification's table of kinds, counts and masters. A group that lacks a kind does not count for the reach. The reach is measured from each standard cell's centre to the nearest point of a full group's outline, over every instance that is not a macro, a spare, a tap, a filler or a decap. A gate input passes when the group's own ``TIELOx1`` drives its net, and an output when it has no net or a net without other pins. A flop passes when its clock pin traces back through the tree's buffers and clock gates to ``clk`` or ``ring_clk``, its D is on the group's tie, and a walk from the ``scan_in`` ports along the SI pins reaches it.
 
 The VT share counts standard cells by their threshold suffix and leaves taps, fillers and decaps out, which can only raise it. The M7 check reads signal wires and vias, special wires and vias, pins, and any cell or macro whose view has M7 shapes (none in this kit), the last by its whole outline. Wires on the tracks beside a reserved one pass, because the track pitch already gives them M7 spacing.
 
@@ -93,6 +96,21 @@ The lines of the three new checks::
 
 The routed tree keeps 37.8 ps of the insertion limit at SS, and its skew at SS is 27.9 ps against 18.5 ps in release 1.0. Before the layout was committed, a trial run of the stitch, clock-tree, route and finish stages on a slightly larger netlist (46,245 cells) had 240.0 to 292.2 ps and 52.2 ps of skew at SS, with an SRAM clock pin latest, and the placement estimate at the tree stage of that trial was 57.8 ps over the insertion limit, so the check is meant for the routed database.
 
+Base layout of release 1.2
+--------------------------
+
+``make checks`` passed every check on the base layout of release 1.2 (commit 610ffe1, record Spare cells), with ``PORT_HOLD_SPEF`` on the FF parasitics of its own sign-off slack run. The lines of the new and changed checks::
+
+   pass  netlist-figures: cell area without spares, fill and taps 7536.6 um2, at most 7600 um2
+   leakage: ss spares_uw 3.6 spare_cells 571 with_spares_uw 243.0
+   pass  leakage: 243.0 uW of standard cells with the spares at SS (3.6 uW of spares), limit 278.7 uW
+   pass  ring hold: 21.2 ps at FF, at least 10 ps
+   pass  spare kinds: 27 groups, each with all 9 kinds
+   pass  spare reach: 47367 standard cells, farthest 24.6 um from a full group (_67600_), limit 30.0 um
+   pass  spare area: 571 cells of 62.48 um2, limit 151 um2
+   pass  spare gates: 486 gates, every input on its group's tie, every output open
+   pass  spare flops: 58 flops (54 on clk, 4 on ring_clk), D on the tie, each in a chain
+
 Bad inputs
 ==========
 
@@ -120,8 +138,14 @@ leakage               a DEF that does not exist                                 
 leakage               the final DEF cut off at 30 MB                                                             ``FAIL  read ...: ODB-0421``, exit 1
 leakage               the RVT sequential Liberty left out of the list                                            ``FAIL  liberty: 9849 instances without a Liberty cell``, exit 1
 leakage               ``LEAKAGE_LIMIT_UW=200`` on a DEF of 241.7 uW                                              ``FAIL  leakage: 241.7 uW of standard cells at SS, limit 200 uW``, exit 1
-check-port-hold       ``CSI_HOLD_PS=50`` on the layout of d211e03, whose CSI inputs have +39.7 ps                the CSI item fails, exit status 1
+check-port-hold       ``CSI_HOLD_PS=50`` on the layout of d211e03, whose CSI inputs have +39.7 ps                the CSI item of release 1.1 fails, exit status 1
 check-port-hold       a parasitics file that does not exist                                                      ``FAIL  read``, no such file, exit status 1
+check-port-hold       final DEF of release 1.1 with the FF parasitics of its sign-off run                        ``FAIL  ring hold: 5.0 ps at FF, at least 10 ps``, exit status 1
+netlist-figures       final netlist of 610ffe1 with 1,000 unconnected ``BUFx2`` instances added                  ``FAIL  netlist-figures: cell area without spares, fill and taps 7609.5 um2, at most 7600 um2``
+leakage               ``LEAKAGE_LIMIT_UW=241`` on the final DEF of 610ffe1, 239.4 uW without the spares          ``FAIL  leakage: 243.0 uW of standard cells with the spares at SS (3.6 uW of spares), limit 241 uW``
+check-spares          final DEF of 610ffe1 without group 13 (the chain joined across its two flops)              ``FAIL  spare reach: 47367 standard cells, farthest 36.6 um from a full group (_57018_), limit 30.0 um``
+check-spares          final DEF of 610ffe1 without the four NAND2 of group 05                                    ``FAIL  spare kinds: 27 groups; group 05: nand2 0 of 4``
+check-spares          final DEF of 610ffe1 with A of ``spare_08_nand2_1`` moved from the tie to net ``_00001_``  ``FAIL  spare gates: 1 faults: spare_08_nand2_1/A not on the tie of group 08``
 ===================== ========================================================================================== ==================================================================
 
 The same register moved 0.882 um passed. An M7 segment 40 nm beside the reserved track, within spacing, failed, and one on the next track (x = 0.464 um) passed.
