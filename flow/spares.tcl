@@ -1,11 +1,11 @@
 namespace eval spares {}
 
-# row lines by lower edge, each with its spans and orientation
+# row lines by lower edge, each with its spans, orientation and height
 proc spares::row_lines {} {
   set lines [dict create]
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    dict lappend lines [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    dict lappend lines [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$box dy]]
   }
   return $lines
 }
@@ -22,7 +22,7 @@ proc spares::nearest {lines x y boxes reach} {
   }
   set best {}
   dict for {bottom spans} $lines {
-    set middle [expr {$bottom + [flow::dbu 0.135]}]
+    set middle [expr {$bottom + [lindex $spans 0 3] / 2}]
     set dy [expr {abs($middle - $y)}]
     if {$dy > $reach} {
       continue
