@@ -36,7 +36,7 @@ Fix. ``constraints/albion_ade.sdc`` gives ``ring_in_valid``, ``ring_in_data`` an
 Results
 =======
 
-Release 1.1 figures are those of its build, the layout of a13bfc6. The base layout is ``make gds`` at commit 610ffe1, whose layout scripts and constraints are those of 606e52a, run with four threads in every stage. Its sign-off figures come from ``signoff run signoff/albion_ade.toml --only slack`` on the final DEF, whose FF parasitics also fed ``make check-port-hold`` (``PORT_HOLD_SPEF``). ``--only electrical`` and ``make early`` passed as well. The other figures come from ``make netlist-figures``, ``make leakage``, ``make check-spares``, ``make check-vt`` and ``make check-clocks`` on the final layout.
+Release 1.1 figures are those of its build, the layout of a13bfc6. The base layout is ``make gds`` at commit 610ffe1, whose layout scripts and constraints are those of 606e52a, run with four threads in every stage. Commit 03cfc41 takes the middle of a row from the row's height in place of a fixed 0.135 um, and its place stage wrote the same database byte for byte, so the layout and every figure below stand for it too. Its sign-off figures come from ``signoff run signoff/albion_ade.toml --only slack`` on the final DEF, whose FF parasitics also fed ``make check-port-hold`` (``PORT_HOLD_SPEF``). ``--only electrical`` and ``make early`` passed as well. The other figures come from ``make netlist-figures``, ``make leakage``, ``make check-spares``, ``make check-vt`` and ``make check-clocks`` on the final layout.
 
 ================================================== ========================= ========================= ===============================
 figure                                             release 1.1               base of release 1.2       source
