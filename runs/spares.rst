@@ -15,7 +15,7 @@ Insertion
 
 ``flow/albion_ade/spares.tcl`` runs in the place stage between global placement and the electrical repair, with the generic steps in ``flow/spares.tcl``. It finds the macros, the sliced registers (by the same name patterns as ``flow/albion_ade/slices.tcl``), the channels and the flops on ``ring_clk`` by query. Of the 30 grid centres, the six over the middle of the corner-turn bank and the one inside the Doppler store would move more than 17 um and are dropped. The other 23 moved at most 6.9 um, the most in the row at 104 um, which crosses the lane accumulator columns. With the four channel groups there are 27 groups, and the four in the north-east and east, near the ring node, hold a third flop on ``ring_clk``. The plan of each group is written to ``place/spares.tsv``. The kinds are named ``inverter``, ``buffer``, ``nand2``, ``nor2``, ``andor``, ``orand``, ``flop``, ``delay`` and ``tie`` in the cell names (``spare_07_nand2_3``, for example), the third flop of a group is ``flop_2``, and the tie net of a group is ``spare_07_low``.
 
-The gates, the ties and the tie nets are ``dont_touch`` from insertion. The flops stay free through the stitch, the tree and the chain order, and ``flow/cts.tcl`` marks them once ``flow/chains.tcl`` has stitched the chains again. The stitch took the 58 flops into the chains without a change to its scripts, so the chains on ``clk`` hold 1,249 or 1,250 flops and chain 8 holds 211. The threshold voltage swap leaves the spares out by name, and ``flow/finish.tcl`` stops on a swap list that names one. The repair reports the ties once (``RSZ-9918``, 27 constant outputs left as they are) and changes nothing on them. The stage log::
+The gates, the ties and the tie nets are ``dont_touch`` from insertion. The flops stay free through the stitch, the tree and the chain order, and ``flow/cts.tcl`` marks them once ``flow/chains.tcl`` has stitched the chains again. The stitch took the 58 flops into the chains without a change to its scripts, so the chains on ``clk`` hold 1,249 or 1,250 flops and chain 8 holds 211. The threshold voltage swap leaves the spares out by name, and ``flow/finish.tcl`` stops on a swap list that names one. The electrical repair warns once that it leaves the 27 tie outputs as they are, because they are ``dont_touch``. The stage log::
 
    spares: 27 groups, 571 cells, 62.48 um2, farthest cell 26.8 um from a group
    cts: 58 spare flops on the tree and in the chains, now dont_touch
@@ -36,7 +36,7 @@ Fix. ``constraints/albion_ade.sdc`` gives ``ring_in_valid``, ``ring_in_data`` an
 Results
 =======
 
-Release 1.1 figures are those of its build, the layout of a13bfc6. The base layout is ``make gds`` at commit 610ffe1, whose layout scripts and constraints are those of 606e52a, run with four threads in every stage. Commit 03cfc41 takes the middle of a row from the row's height in place of a fixed 0.135 um, and its place stage wrote the same database byte for byte, so the layout and every figure below stand for it too. Its sign-off figures come from ``signoff run signoff/albion_ade.toml --only slack`` on the final DEF, whose FF parasitics also fed ``make check-port-hold`` (``PORT_HOLD_SPEF``). ``--only electrical`` and ``make early`` passed as well. The other figures come from ``make netlist-figures``, ``make leakage``, ``make check-spares``, ``make check-vt`` and ``make check-clocks`` on the final layout.
+Release 1.1 figures are those of its build, the layout of a13bfc6. The base layout is ``make gds`` at commit 610ffe1, whose layout scripts and constraints are those of 606e52a, run with four threads in every stage. Commit 03cfc41 takes the middle of a row from the row's height in place of a fixed 0.135 um, and its place stage wrote the same database byte for byte, so the layout and every figure below stand for it too. The sign-off figures come from ``signoff run signoff/albion_ade.toml --only slack`` on the final DEF, whose FF parasitics also fed ``make check-port-hold`` (``PORT_HOLD_SPEF``). ``--only electrical`` and ``make early`` passed as well. The other figures come from ``make netlist-figures``, ``make leakage``, ``make check-spares``, ``make check-vt`` and ``make check-clocks`` on the final layout.
 
 ================================================== ========================= ========================= ===============================
 figure                                             release 1.1               base of release 1.2       source
