@@ -3,13 +3,17 @@
 # Copies the RTL, testbench, test cases and model into BUILD/src, applies the
 # change's patch there and writes BUILD/design.json with every path pointing
 # into the copy. The repository's own files are never patched.
+import filecmp
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
 
 SOURCES = ["rtl", "tb", "tests", "model", "design.json"]
+GENERATORS = ["model/ade_model.py", "model/gen_cases.py"]
+CASES = "tests/cases"
 
 
 def main():
@@ -32,6 +36,32 @@ def main():
     if result.returncode != 0 or "FAILED" in result.stdout or "rej" in result.stdout:
         print(result.stderr, end="")
         sys.exit(f"eco_sources: {patch} does not apply")
+
+    # The case files are not carried in the patch. When the patch changes the model or the
+    # generator, the patched generator writes every case again in the copy, and each base
+    # case that the patch does not touch must come out byte for byte as committed.
+    with open(patch) as handle:
+        patched = set(re.findall(r"^\+\+\+ b/(\S+)", handle.read(), re.MULTILINE))
+    if patched & set(GENERATORS):
+        result = subprocess.run([sys.executable, "model/gen_cases.py"], cwd=source, capture_output=True, text=True)
+        if result.returncode != 0:
+            print(result.stdout + result.stderr, end="")
+            sys.exit("eco_sources: the patched generator failed")
+        changed = []
+        checked = 0
+        for case in sorted(os.listdir(CASES)):
+            base = os.path.join(CASES, case)
+            if not os.path.isdir(base) or any(path.startswith(f"{base}/") for path in patched):
+                continue
+            for name in sorted(os.listdir(base)):
+                copy = os.path.join(source, base, name)
+                checked += 1
+                if not os.path.isfile(copy) or not filecmp.cmp(os.path.join(base, name), copy, shallow=False):
+                    changed.append(f"{case}/{name}")
+        if changed:
+            sys.exit("eco_sources: the patched generator changes base cases: " + ", ".join(changed))
+        added = sorted(set(os.listdir(os.path.join(source, CASES))) - set(os.listdir(CASES)))
+        print(f"eco_sources: cases generated again, {checked} base files unchanged, new cases: {' '.join(added) or 'none'}")
 
     # The testbench opens its cases under tests/cases of the working folder,
     # which is the project's root, so the copy is pointed at the patched cases.
