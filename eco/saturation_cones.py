@@ -96,15 +96,16 @@ BIAS["u_ring.in_valid"] = (1, 0.9)
 # new registers, each on a spare flop near what it samples
 FLOPS = [
     {"name": f"lane{lane}_clipped", "register": f"g_lane[{lane}].u_lane.res_clipped", "clock": "clk",
-     "d": f"gate:lane{lane}_clip", "near": f"signal:load{lane}"}
+     "d": f"gate:lane{lane}_clip", "near": f"signal:clip_i{lane}"}
     for lane in range(LANES)
 ] + [
     {"name": "sum_clipped", "register": "u_power.sum_clipped", "clock": "clk",
      "d": "gate:power_clip", "near": "signal:beam_carry"},
     {"name": "saturated", "register": "u_power.saturated", "clock": "clk",
      "d": "gate:sticky", "near": "qn:u_power.power_valid"},
+    # The sign-off configuration names this flop as the source of a crossing.
     {"name": "holding_saturated", "register": "u_cfg_sync.status_holding[35]", "clock": "clk",
-     "d": "gate:holding_next", "near": "signal:status_load"},
+     "d": "gate:holding_next", "near": "signal:status_load", "spare": "spare_29_flop_0"},
     {"name": "shown_saturated", "register": "u_cfg_sync.ring_status[35]", "clock": "ring_clk",
      "d": "gate:shown_next", "near": "signal:ring_load"},
 ]

@@ -48,12 +48,20 @@ proc eco::connect {inst_name pin net_name} {
   if {$iterm eq "NULL" || $net eq "NULL"} {
     flow::fail "no pin $inst_name/$pin or net $net_name"
   }
+  # The spares and their tie nets are dont_touch against the repairs, which
+  # also bars these edits, so each is released for its edit and marked again.
   set old [$iterm getNet]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {$old ne "NULL"} {
     lappend eco::touched $old
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_held
   }
   $iterm connect $net
+  $inst setDoNotTouch $held
   lappend eco::touched $net
 }
 

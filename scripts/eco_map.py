@@ -414,10 +414,18 @@ def main():
         _, _, anchor = source_of(flop["near"])
         if anchor is None:
             fail(f"flop {flop['name']}: {flop['near']} has no place")
-        spare = nearest(SPARE_FLOP, anchor, flop["clock"])
+        if "spare" in flop:
+            spare = flop["spare"]
+            if spare in used or spare not in spares.get(SPARE_FLOP, []) \
+                    or clock_of(base.by_name[spare][1]["CLK"]) != flop["clock"]:
+                fail(f"flop {flop['name']}: {spare} is not a free spare flop on {flop['clock']}")
+            used.add(spare)
+        else:
+            spare = nearest(SPARE_FLOP, anchor, flop["clock"])
         values[flop["name"]] = MASK ^ value
         places[flop["name"]] = positions[spare]
-        new_net(flop["name"])
+        # the flop keeps its output net, which also carries its scan chain
+        nets[flop["name"]] = base.by_name[spare][1]["QN"]
         flop["spare"] = spare
         report.append(f"flop {flop['name']} ({flop['register']}, {flop['clock']}): {spare} at "
                       f"{positions[spare][0]:.1f} {positions[spare][1]:.1f}, "
@@ -460,7 +468,7 @@ def main():
     # next states against the patched netlist
     for flop in cones["FLOPS"]:
         net, value, _ = source_of(flop["d"])
-        edits.append(("FLOP", flop["spare"], {"D": net}, "QN", nets[flop["name"]]))
+        edits.append(("FLOP", flop["spare"], {"D": net}, None, None))
         patched_register = [name for name in patched.registers if register_key(name) == flop["register"]][0]
         patched_d = patched.by_name[patched_register][1]["D"]
         if patched_values[patched_d] != value:
@@ -482,11 +490,12 @@ def main():
         handle.write("# written by scripts/eco_map.py from the change's cone file; do not edit\n")
         for kind, instance, inputs, output, out in edits:
             if out:
-                handle.write(f"eco::net {out}\n")
+                handle.write(f"eco::net {{{out}}}\n")
+        for kind, instance, inputs, output, out in edits:
             for pin, net in inputs.items():
-                handle.write(f"eco::connect {instance} {pin} {net}\n")
+                handle.write(f"eco::connect {{{instance}}} {pin} {{{net}}}\n")
             if out:
-                handle.write(f"eco::connect {instance} {output} {out}\n")
+                handle.write(f"eco::connect {{{instance}}} {output} {{{out}}}\n")
     with open(f"{out_dir}/map.txt", "w") as handle:
         handle.write("\n".join(report) + "\n")
     gates = sum(1 for edit in edits if edit[0] not in ("FLOP", "REWIRE"))

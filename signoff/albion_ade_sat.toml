@@ -81,7 +81,7 @@ reason = "the committed set and its command bits stay stable while the configura
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.status_holding", "eco_holding_saturated"]
+from = ["u_cfg_sync.status_holding", "spare_29_flop_0"]
 reason = "the core's status copy stays stable from its load until the acknowledge falls, and the ring takes it only once it sees the synchronized acknowledge"
 
 [[crossing]]

@@ -56,20 +56,21 @@ foreach {west east} {u_corner_turn.u_ct_b0h0 u_corner_turn.u_ct_b1h0 u_corner_tu
 }
 
 # grid groups
-# Centres start on a 34 um grid about the middle of the core. A centre that
-# would move more than 17 um lies deep in a macro and is dropped.
+# Centres start on a 27 um grid of 8 columns and 6 rows about the middle of
+# the core. A centre that would move more than 13.5 um lies deep in a macro
+# and is dropped.
 set lines [spares::row_lines]
 set core [$block getCoreArea]
 set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set pitch [flow::dbu 34.0]
+set pitch [flow::dbu 27.0]
 set centers {}
 set dropped 0
-for {set row 0} {$row < 5} {incr row} {
-  for {set column 0} {$column < 6} {incr column} {
-    set x [expr {round($core_x + ($column - 2.5) * $pitch)}]
-    set y [expr {round($core_y + ($row - 2) * $pitch)}]
-    set point [spares::nearest $lines $x $y $spare_clear [flow::dbu 17.0]]
+for {set row 0} {$row < 6} {incr row} {
+  for {set column 0} {$column < 8} {incr column} {
+    set x [expr {round($core_x + ($column - 3.5) * $pitch)}]
+    set y [expr {round($core_y + ($row - 2.5) * $pitch)}]
+    set point [spares::nearest $lines $x $y $spare_clear [flow::dbu 13.5]]
     if {$point eq {}} {
       incr dropped
       continue
@@ -80,8 +81,8 @@ for {set row 0} {$row < 5} {incr row} {
 
 # channel groups
 # Cells on the far side of a channel lie up to 30.6 um from the rows outside
-# it, so each channel holds two groups of its own, at a quarter and three
-# quarters of its height, 3.5 um east of the read staging column.
+# it, so each channel holds three groups of its own, at one sixth, one half
+# and five sixths of its height, 3.5 um east of the read staging column.
 set stage_flops [dict values [flow::find_indexed {^u_corner_turn\.rd_stage\[([0-9]+)\](?:\$|$)}]]
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
@@ -99,7 +100,7 @@ foreach channel $channels {
     flow::fail "no read staging flops in the channel at [flow::um $x1] um"
   }
   set x [expr {$sum / $count + [flow::dbu 3.5]}]
-  foreach share {0.25 0.75} {
+  foreach share {0.1667 0.5 0.8333} {
     lappend centers [list channel $x [expr {round($y1 + $share * ($y2 - $y1))}] 0.0]
   }
 }
