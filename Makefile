@@ -249,7 +249,7 @@ eco-checks:
 	$(MAKE) -k $(LAYOUT_CHECKS) check-views CHECKS=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_BUILD)/final.def \
 	  CHECK_SPEF=$(ECO_BUILD)/finish/$(BLOCK).spef SCAN_NETLIST=$(ECO_BUILD)/final.v FIGURES_NETLIST=$(ECO_BUILD)/final.v \
 	  PORT_HOLD_SPEF=build/signoff/$(ECO_BLOCK)/parasitics/FF.spef RESET_X_DESIGN=$(ECO_BUILD)/design.json \
-	  RESET_X_NETLIST=$(ECO_SYNTH_NETLIST)
+	  RESET_X_NETLIST=$(ECO_SYNTH_NETLIST) SPARES_USED=$(ECO_EDITS)
 
 RESET_X_DESIGN ?= design.json
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
@@ -282,9 +282,12 @@ check-slices: $(CHECK_DEF)
 	  $(call check_layout,scripts/check_slices.tcl,$(CHECKS)/slices.log)
 
 # spare groups of the final layout: kinds, reach, area, ties, clocks and chains
+SPARES_USED ?=
+
 check-spares: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
-	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
+	CHECK_DEF=$< SPARES_USED=$(SPARES_USED) $(OPENROAD) -no_splash -exit scripts/check_spares.tcl \
+	  > $(CHECKS)/spares.log 2>&1; \
 	  status=$$?; grep '^pass\|^FAIL\|^spares:\|passed,\|rror' $(CHECKS)/spares.log; exit $$status
 
 check-m7: $(CHECK_DEF)

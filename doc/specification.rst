@@ -283,7 +283,7 @@ both                      both of the above; the core holds no configuration unt
 Test
 ----
 
-Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The eight chains on ``clk`` share its 9,943 scan flops, 1,242 or 1,243 each, which shift in about 12.4 us at 100 MHz (run record Scan stitching, clock tree and routing). Each chain has one clock and ends on no synchronizer's first stage. The chains are stitched by location after placement and ordered again once the clock tree is built, so that neighbours share the buffer that drives their clock pins wherever placement allows. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
+Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The eight chains on ``clk`` share its 10,033 scan flops, 9,943 of the design and 90 spares, 1,254 or 1,255 each, which shift in about 12.6 us at 100 MHz. Chain 8 holds the 207 flops of ``ring_clk`` and its 7 spares (stitch stage of the release 1.2 base). Each chain has one clock and ends on no synchronizer's first stage. The chains are stitched by location after placement and ordered again once the clock tree is built, so that neighbours share the buffer that drives their clock pins wherever placement allows. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
 
 Floorplan and clocking
 ======================
@@ -317,9 +317,9 @@ delay        ``HB3xp67``, RVT       2       hold repair on a new path
 tie          ``TIELOx1``, RVT       1       holds every spare input low
 ============ ====================== ======= ==========================================================
 
-A group is 21 cells of 2.26 um2, so the 45 groups take about 102 um2 and 945 cells. Groups within 30 um of a flop on ``ring_clk`` hold a third ``SDFHx1`` on ``ring_clk``, because a change in the ring node needs a register there. The gates are LVT, because a new net of a metal change can be long and the threshold voltage of a placed cell cannot change without its base layers. The flops and delay cells are RVT like the other flops and the hold cells.
+A group is 21 cells of 2.26 um2. Groups within 30 um of a flop on ``ring_clk`` hold a third ``SDFHx1`` on ``ring_clk``, because a change in the ring node needs a register there. The gates are LVT, because a new net of a metal change can be long and the threshold voltage of a placed cell cannot change without its base layers. The flops and delay cells are RVT like the other flops and the hold cells.
 
-The place stage inserts the groups right after global placement. Group centres start on a grid of 8 columns by 6 rows at a pitch of 27 um, centred on the core, so the first column lies 9.18 um and the first row 2.70 um from the core's lower left corner. Each centre moves to the nearest point that lies in the rows, outside every macro with its keep-out and a further 1 um, more than 3 um beside and 2 um above or below every sliced register, and outside the two channels. A centre that would move more than 13.5 um, half the pitch, lies deep inside a macro and is dropped. The channels get three groups each, at one sixth, one half and five sixths of their height, 3.5 um east of the staging column, because a channel cell on its far side lies up to 30.6 um from the nearest row outside the channel (a corner-turn macro with its keep-outs and the channel lie between them). Distances are measured from a cell's centre to a group's centre, in a straight line. On the placement of release 1.1 this rule gives 39 grid groups and 6 channel groups. Every standard cell then lies within 19 um of a group, and all but 136 cells (0.3%) have two or more groups, 28 logic gates and 4 flops, within 30 um. The cells of a group are put in a cluster about its centre and legalized with the rest of the design.
+The place stage inserts the groups right after global placement. Group centres start on a grid of 8 columns by 6 rows at a pitch of 27 um, centred on the core, so the first column lies 7.02 um and the first row 0.54 um from the core's lower left corner. Each centre moves to the nearest point that lies in the rows, outside every macro with its keep-out and a further 1 um, more than 3 um beside and 2 um above or below every sliced register, and outside the two channels. A centre that would move more than 13.5 um, half the pitch, lies deep inside a macro and is dropped. The channels get three groups each, at one sixth, one half and five sixths of their height, 3.5 um east of the staging column, because a channel cell on its far side lies up to 30.6 um from the nearest row outside the channel (a corner-turn macro with its keep-outs and the channel lie between them). Distances are measured from a cell's centre to a group's centre, in a straight line. On the placement of release 1.1 this rule gives 39 grid groups and 6 channel groups. Every standard cell then lies within 19 um of a group, and all but 136 cells (0.3%) have two or more groups, 28 logic gates and 4 flops, within 30 um. The cells of a group are put in a cluster about its centre and legalized with the rest of the design. The base of release 1.2 has 45 groups, 952 cells of 104.25 um2 with the 7 flops on ``ring_clk``, and its farthest standard cell lies 19.0 um from a group centre at placement and 17.4 um from a group's cells on the final layout (place stage and ``check-spares``).
 
 Every spare input is tied to its group's ``TIELOx1`` and every output is left open. The spare flops are the exception. Their ``D`` is tied low, their clock pin hangs on the clock tree of their clock, and they sit in the scan chains, stitched and ordered like any other flop. A flop whose clock an ECO must connect would add a sink to a routed leaf of the tree and change its skew and insertion delay, which metal alone cannot repair. A flop outside the chains would leave a new register untested after the change. The spares are ``dont_touch`` from their insertion on, except that the flops are released to the clock tree builder and marked once the tree is built, since the builder stops on a ``dont_touch`` sink. Timing repair and the threshold voltage swap leave them as placed.
 

@@ -110,9 +110,14 @@ FLOPS = [
      "d": "gate:shown_next", "near": "signal:ring_load"},
 ]
 
+# The load enable runs to a clock gate far from the clip nets, so a buffer by
+# its driver carries it and the gate's enable keeps its slew.
 GATES = [
+    {"name": f"load{lane}_repeated", "kind": "BUF", "inputs": [f"signal:load{lane}"], "by_driver": True}
+    for lane in range(LANES)
+] + [
     {"name": f"lane{lane}_clip", "kind": "OA21",
-     "inputs": [f"signal:clip_i{lane}", f"signal:clip_q{lane}", f"signal:load{lane}"]}
+     "inputs": [f"signal:clip_i{lane}", f"signal:clip_q{lane}", f"gate:load{lane}_repeated"]}
     for lane in range(LANES)
 ] + [
     # power sums

@@ -113,6 +113,22 @@ check "spare kinds" [expr {[dict size $groups] > 0 && [llength $lacking] == 0 &&
     ? "[dict size $groups] groups; [join [concat $lacking [lmap name $misnamed {string cat "name $name"}]] {; }]"
     : "[dict size $groups] groups, each with all [expr {[llength $kinds] / 3}] kinds"}]
 
+# spares that a metal-only change took, from its edit list
+# They are exempt from the tie and open-output rules and counted as used.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set handle [open $::env(SPARES_USED)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^eco::connect \{(spare_[^\}]+)\} } $line -> inst]} {
+      dict set used $inst 1
+    }
+  }
+  close $handle
+  if {[dict size $used] == 0} {
+    check "spares used" 0 "no spare named in $::env(SPARES_USED)"
+  }
+}
+
 # reach of the full groups
 set boxes {}
 foreach group $full {
@@ -180,7 +196,7 @@ dict for {group members} $groups {
   }
   foreach member $members {
     lassign $member kind inst
-    if {$kind in {flop tie}} {
+    if {$kind in {flop tie} || [dict exists $used [name_of $inst]]} {
       continue
     }
     incr gates
@@ -244,7 +260,7 @@ dict for {group members} $groups {
     } else {
       lappend faults "$name clocked from $clock"
     }
-    if {$tie eq "" || [driver [[$inst findITerm D] getNet]] ne $tie} {
+    if {![dict exists $used $name] && ($tie eq "" || [driver [[$inst findITerm D] getNet]] ne $tie)} {
       lappend faults "$name/D not on the tie of group $group"
     }
     if {![dict exists $chained $inst]} {
@@ -256,6 +272,10 @@ set on_clocks [join [lmap {clock count} $clocks {string cat "$count on $clock"}]
 check "spare flops" [expr {$flops > 0 && [llength $faults] == 0}] [expr {[llength $faults]
   ? "[llength $faults] faults: [join [lrange $faults 0 9] {; }]" : "$flops flops ($on_clocks), D on the tie, each in a chain"}]
 
+if {[dict size $used] > 0} {
+  set free_gates [expr {$gates}]
+  puts [format "spares: %d taken by the metal-only change, %d gates left unused" [dict size $used] $free_gates]
+}
 puts [format "spares: %d groups, %d full, %d cells, %.2f um2, %d gates, %d flops (%s), farthest cell %s um from a full group" \
   [dict size $groups] [llength $full] $spare_cells $spare_area $gates $flops $on_clocks $farthest_um]
 finish

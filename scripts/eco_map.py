@@ -452,7 +452,9 @@ def main():
             input_values.append(value)
             if place:
                 points.append(place)
-        points += [place for place in loads.get(f"gate:{gate['name']}", []) if place]
+        # a repeater sits by its driver, so that the driven net keeps its slew
+        if not gate.get("by_driver"):
+            points += [place for place in loads.get(f"gate:{gate['name']}", []) if place]
         if not points:
             fail(f"gate {gate['name']}: no placed input or load to put it near")
         anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
