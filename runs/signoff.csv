@@ -4,17 +4,36 @@ albion_ade,bench_hop32_cube_cycles,81444
 albion_ade,bench_lanes,5
 albion_ade,bench_steady_from_ns,129096
 albion_ade,bench_steady_to_ns,180554
-albion_ade,cell_area_um2,7554.39
+albion_ade,cell_area_um2,7669.3
 albion_ade,core_area_um2,27629.7
 albion_ade,cube_lane_cycles,288160
 albion_ade,die_area_um2,29113.3
 albion_ade,excepted_endpoints,1556
 albion_ade,exceptions,20
-albion_ade,hold_slack_ns,0.004994
+albion_ade,hold_slack_ns,0.010242
 albion_ade,max_delays_ns,10.8929
 albion_ade,period_ns,0.892857
-albion_ade,power_mw,69.3398
-albion_ade,setup_slack_ns,0.032931
+albion_ade,power_mw,69.6531
+albion_ade,setup_slack_ns,0.032048
 albion_ade,synth_cells,42645
-albion_ade,timed_endpoints,42846
-albion_ade,wire_length_um,277640
+albion_ade,timed_endpoints,43040
+albion_ade,wire_length_um,280746
+albion_ade_sat,bench_cube_cycles,57632
+albion_ade_sat,bench_hop32_cube_cycles,81444
+albion_ade_sat,bench_lanes,5
+albion_ade_sat,bench_steady_from_ns,129096
+albion_ade_sat,bench_steady_to_ns,180554
+albion_ade_sat,cell_area_um2,7669.3
+albion_ade_sat,core_area_um2,27629.7
+albion_ade_sat,cube_lane_cycles,288160
+albion_ade_sat,die_area_um2,29113.3
+albion_ade_sat,excepted_endpoints,1566
+albion_ade_sat,exceptions,20
+albion_ade_sat,hold_slack_ns,0.010242
+albion_ade_sat,max_delays_ns,10.8929
+albion_ade_sat,period_ns,0.892857
+albion_ade_sat,power_mw,69.6575
+albion_ade_sat,setup_slack_ns,0.032043
+albion_ade_sat,synth_cells,42652
+albion_ade_sat,timed_endpoints,43058
+albion_ade_sat,wire_length_um,282229
