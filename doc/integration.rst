@@ -271,3 +271,12 @@ shift timing           the netlist, shift constraints and parasitics are met at 
 ====================== ======================================================================================================================
 
 Each kind of damage to a view was seen to make the target fail, as recorded in the run record Hand-off views of both modes. The check does not compare the GDS's shapes with the DEF, and it cannot see pin directions in the GDS.
+
+Saturation status and spare cells
+=================================
+
+The hand-off views are written from the layout of the metal-only change (``make views`` into ``build/albion_ade_sat/views/``), which adds STATUS bit 5, the sticky saturation bit of the interface document, to the frozen base. Its ports, pins, outline, supply layers and clock tree are those of the base, and the views differ from release 1.1's only by the spare cells and the change's wires. The figures of the other sections are still those of release 1.1.
+
+The base holds 45 groups of spare cells, 952 cells of 104.25 um2, on a grid of 27 um over the core and three groups in each channel between the corner-turn macros. Each group has two inverters, two buffers, four NAND2, four NOR2, two AND-OR and two OR-AND gates (LVT), two scan flops on ``clk`` and two HB3 delay cells (RVT), and a tie cell that holds every spare input low. The seven groups near the ring node have a third flop, on ``ring_clk``. The spare flops hang on their clock trees and sit in the scan chains. Every standard cell of the core lies within 17.4 um of a group (``make check-spares``).
+
+The change took 33 gates and 9 flops, in the groups beside the lanes' result stages, the power unit, the configuration crossing and the ring node (``runs/eco_saturation.rst``). 777 spare gates and 88 spare flops remain for later changes, every group still holds a tie, and the groups of the channels, the ingest end and the CFAR are untouched.

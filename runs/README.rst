@@ -22,8 +22,10 @@ threshold voltage swap        c2772f0        sign-off groups        +30.9       
 power recovery candidate      2dea5a6        sign-off, SIGNOFF PASS +32.9       0        +5.0         none     0       7,554           power_recovery.rst
 release 1.1                   a13bfc6        release, SIGNOFF PASS  +32.9       0        +5.0         none     0       7,554           release.rst
 spare cells, ring input hold  610ffe1        sign-off groups        +33.4       0        +8.2         none     0       7,537 (+62)     spares.rst
+spares on the 27 um grid      9478470        sign-off, SIGNOFF PASS +32.0       0        +10.2        none     0       7,565 (+104)    spares.rst
+metal-only change, slew miss  9478470        sign-off, 1 item fails +32.0       0        +10.2        none     0       7,565 (+104)    eco_saturation.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
 
-Other records: ``power_recovery_rtl.rst`` (the assertion start in one module and the hold buffer figures), ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants, random start states and testbench changes), ``views.rst`` (the hand-off views and their read-back), ``closure.rst`` (the worst paths at sign-off and the findings of the layout review), ``synthesis.rst`` (cell counts and the lane count), ``saturation_tests.rst`` (the tests of STATUS bit 5 in the metal-only change's patch, its bench, coverage and mutant figures, and the faults they were seen to fail on).
+Other records: ``power_recovery_rtl.rst`` (the assertion start in one module and the hold buffer figures), ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants, random start states and testbench changes), ``views.rst`` (the hand-off views and their read-back), ``closure.rst`` (the worst paths at sign-off and the findings of the layout review), ``synthesis.rst`` (cell counts and the lane count), ``eco_saturation.rst`` (the metal-only change: cones, spares, routing and its failures), ``saturation_tests.rst`` (the tests of STATUS bit 5 in the metal-only change's patch, its bench, coverage and mutant figures, and the faults they were seen to fail on).

@@ -85,3 +85,9 @@ Not checked
 The whole sign-off run was not made. Only its slack and electrical groups and the early run on the placed design ran, so the testbench, equivalence, crossings, DRC, LVS, power and IR drop checks of the sign-off command have not seen the spares yet. The placed netlist was proved equal to the RTL (``make equiv-place``). No metal-only change has been tried on the spares, and ``dont_touch`` is not written to the DEF, so no check sees it on the final layout.
 
 The farthest cell lies 26.8 um from a group centre after placement, 0.2 um inside the place stage's limit, so a small change of the placement near the lane columns can stop the stage. The least hold of the block at FF is now +8.2 ps, on a QN-to-SI path in ingest (+10.2 ps on internal paths in release 1.1). It is above zero and no target covers it, but it is below the 10 ps of the ports.
+
+Grid of the review
+==================
+
+The figures above come from the first grid, 34 um with two groups in each channel. The review of the plan (design review, findings S-3 and S-4) asked for a denser grid, and the stage now uses 8 by 6 centres at 27 um and three groups in each channel. On the base of commit 9478470 that gives 45 groups, 952 cells of 104.25 um2 with 7 flops on ``ring_clk``, and every standard cell within 19.0 um of a group centre at placement and 17.4 um of a full group on the final layout. The base's sign-off gave SIGNOFF PASS with +32.0 ps of setup at SS and +10.2 ps of hold at FF, and the project checks gave 1,522 hold buffers (94 on shift paths), 7,565.1 um2 without spares, fill and taps, 250.4 uW of leakage at SS and 6.1 uW for the spares, and hold at FF of +40.8 ps (CSI), +39.1 ps (det), +20.9 ps (ring) and +14.0 ps (scan).
+
