@@ -59,7 +59,7 @@ The first run stopped on ``ODB-0370``, because the spares and tie nets are ``don
 
    fail slew/func/SS: 2 pins over; worst spare_16_orand_1/B 0.324 ns (at most 0.32), g_lane[0].u_lane.g_gate[8].u_gate.u_icg/ENA 0.3203 ns (at most 0.32)
 
-The lane's load enable ran from its driver to the far OR-AND gate. A spare buffer beside each load enable's driver now carries it.
+The lane's load enable ran from its driver to the far OR-AND gate. A spare buffer beside each load enable's driver now carries it, and the second sign-off run of the change gave SIGNOFF PASS, the frozen check and the goals of 0 cells added, removed, resized and moved included, and was recorded in ``runs/signoff.csv``.
 
 The stage's timing with the test controls free shows -28.2 ps on ``spare_29_flop_2/D`` from ``test_mode`` through the ring reset's bypass multiplexer, under the crossing's maximum delay. Sign-off holds ``test_mode`` constant in both modes, so that path does not exist there, and the base's own ring status flops share it with less load.
 

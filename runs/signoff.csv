@@ -32,8 +32,8 @@ albion_ade_sat,exceptions,20
 albion_ade_sat,hold_slack_ns,0.010242
 albion_ade_sat,max_delays_ns,10.8929
 albion_ade_sat,period_ns,0.892857
-albion_ade_sat,power_mw,69.6575
+albion_ade_sat,power_mw,69.6591
 albion_ade_sat,setup_slack_ns,0.032043
 albion_ade_sat,synth_cells,42652
 albion_ade_sat,timed_endpoints,43058
-albion_ade_sat,wire_length_um,282229
+albion_ade_sat,wire_length_um,282293
