@@ -183,12 +183,20 @@ check-floorplan: $(LAYOUT)/floorplan/$(BLOCK).def $(LAYOUT)/place/$(BLOCK).def
 	CHECK_DEF=$(LAYOUT)/place/$(BLOCK).def $(call check_layout,scripts/check_m7.tcl,$(LAYOUT)/place/check_m7.log)
 
 # pictures
-pictures: $(LAYOUT)/floorplan/$(BLOCK).png $(LAYOUT)/place/$(BLOCK).png $(LAYOUT)/route/$(BLOCK).png
+pictures: $(LAYOUT)/floorplan/$(BLOCK).png $(LAYOUT)/place/$(BLOCK).png $(LAYOUT)/route/$(BLOCK).png \
+  $(ECO_BUILD)/finish/$(BLOCK).png
+
+draw_layout = FLOW_DEF=$(1) FLOW_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(dir $(2))picture.log 2>&1 \
+	  || { tail -n 20 $(dir $(2))picture.log; exit 1; }
 
 $(LAYOUT)/%/$(BLOCK).png: $(LAYOUT)/%/$(BLOCK).def scripts/layout_picture.tcl
-	FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
-	  || { tail -n 20 $(@D)/picture.log; exit 1; }
+	$(call draw_layout,$<,$@)
+
+# the metal-only change's final layout, the one that the views hand off;
+# doc/layout.png is this picture at FLOW_IMAGE_WIDTH=560
+$(ECO_BUILD)/finish/$(BLOCK).png: $(ECO_BUILD)/final.def scripts/layout_picture.tcl
+	$(call draw_layout,$<,$@)
 
 # sign-off checks run in CI
 early: $(LAYOUT)/place/$(BLOCK).def
