@@ -405,12 +405,16 @@ check-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_FILES))
 # testbench from random start states, outside CI
 # Every run of the testbench starts once from each seed of BENCH_STARTS and once from all
 # ones, with every assertion active, and must pass. Use make -j to run several at a time.
+# A run that lists several cases is named with + between them.
+comma := ,
+BENCH_DESIGN = design.json
+BENCH_TB = tb/albion_ade_tb.sv
 BENCH_RANDOM = build/bench_random
 BENCH_STARTS = 1 2 3 4 ones
-BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1].replace(",", "+") for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_RUNS = $(foreach start,$(BENCH_STARTS),$(BENCH_TESTS:%=$(BENCH_RANDOM)/%.$(start).log))
 
-.PHONY: bench-random
+.PHONY: bench-random eco-bench-random
 bench-random: $(BENCH_RUNS)
 	@status=0; for log in $(BENCH_RUNS); do \
 	  if tail -n 2 $$log | head -n 1 | grep -q '^BENCH PASS$$' && tail -n 1 $$log | grep -q '^exit 0$$' \
@@ -418,9 +422,13 @@ bench-random: $(BENCH_RUNS)
 	  echo "bench-random: $$verdict $$(basename $$log .log)"; \
 	done; exit $$status
 
-$(BENCH_RANDOM)/rtl.f: $(RTL_FILES) tb/albion_ade_tb.sv $(wildcard tb/macros/*.v) scripts/sim_inputs.py
-	python3 scripts/sim_inputs.py $@ tb/albion_ade_tb.sv
+$(BENCH_RANDOM)/rtl.f: $(BENCH_DESIGN) $(RTL_FILES) $(BENCH_TB) $(wildcard tb/macros/*.v) scripts/sim_inputs.py
+	DESIGN_JSON=$(BENCH_DESIGN) python3 scripts/sim_inputs.py $@ $(BENCH_TB)
 
 $(BENCH_RANDOM)/%.log: $(BENCH_RANDOM)/rtl.f
-	$(call simulate_start,albion_ade_tb,$<,$@.run,$(subst .,,$(suffix $*)),+test=$(basename $*))
+	$(call simulate_start,albion_ade_tb,$<,$@.run,$(subst .,,$(suffix $*)),+test=$(subst +,$(comma),$(basename $*)))
 	mv $@.run $@
+
+# the same runs on the metal-only change's RTL and testbench
+eco-bench-random: $(ECO_BUILD)/design.json
+	$(MAKE) bench-random BENCH_DESIGN=$< BENCH_TB=$(ECO_BUILD)/src/tb/albion_ade_tb.sv BENCH_RANDOM=$(ECO_BUILD)/bench_random
