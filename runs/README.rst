@@ -25,6 +25,8 @@ spare cells, ring input hold  610ffe1        sign-off groups        +33.4       
 spares on the 27 um grid      9478470        sign-off, SIGNOFF PASS +32.0       0        +10.2        none     0       7,565 (+104)    spares.rst
 metal-only change, slew miss  9478470        sign-off, 1 item fails +32.0       0        +10.2        none     0       7,565 (+104)    eco_saturation.rst
 metal-only change, repeaters  9a76a49        sign-off, SIGNOFF PASS +32.0       0        +10.2        none     0       7,565 (+104)    eco_saturation.rst
+release 1.2, base             78bff0f        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.2, change           78bff0f        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.

@@ -63,6 +63,25 @@ The lane's load enable ran from its driver to the far OR-AND gate. A spare buffe
 
 The stage's timing with the test controls free shows -28.2 ps on ``spare_29_flop_2/D`` from ``test_mode`` through the ring reset's bypass multiplexer, under the crossing's maximum delay. Sign-off holds ``test_mode`` constant in both modes, so that path does not exist there, and the base's own ring status flops share it with less load.
 
+Project checks and release
+==========================
+
+``make eco-checks`` runs the base's project checks on the change's layout, with the patched RTL for the reset check and the edit list for the spare check, and reads back the hand-off views, which are written from this layout. On the working build of 78bff0f and again in the release 1.2 run every one passed (record Releases, Release 1.2). The scan check shifted through all nine chains, so the taken spare flops kept their chain places. A few lines of the release run::
+
+   scan: pass, every chain shifts its full length
+   pass  spare reach: 47339 standard cells, farthest 17.4 um from a full group (_64620_), limit 30.0 um
+   spares: 42 taken by the metal-only change, 777 gates left unused
+   port-hold: FF ring 21.1 ps from ring_in_valid
+   pass  netlist timing: SS setup 25.6 ps and hold 28.0 ps from the netlist, constraints and parasitics, finish stage 25.6 and 24.5 ps, limit 1 ps
+   pass  shift timing: SS setup 48.8 ps and hold 28.0 ps from the netlist, shift constraints and parasitics
+
+In the release run's sign-off, the bound from ``rst_n`` in shift mode, where ``test_mode`` bypasses the core reset synchronizer, fell from +119.8 ps on the base to +59.2 ps on the change. The path runs through the core's reset-release net (``_12401_``, signal ``core_ok`` of the cone file), which the change taps with two OR-AND spares 39 um and 52 um from its driver, and the net's slew at SS is 170 ps there::
+
+   9   26.7608    0.1703    0.0943    0.3293 ^ _47465_/Y (INVx2_ASAP7_75t_L)
+                                        0.0592   slack (MET)
+
+The functional paths from the synchronizer through that net stay above the block's worst setup slack. A repeater on that tap, from the spare buffers of groups 12 and 17, would restore the margin and was not tried.
+
 Not checked
 ===========
 
