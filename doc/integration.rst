@@ -4,12 +4,12 @@ Albion-ADE integration
 
 ``albion_ade`` is delivered to the chip's top level as a hard macro of 207.36 x 140.40 um in ASAP7. It uses M1 to M7 for signals and M8 and M9 for power, and it keeps every third M7 track free across the whole block for the top level's radio-control routes. Its function is given in the Albion-ADE specification and its ports in the Albion-ADE interface document.
 
-Unless a section names another run, every figure below comes from the build of release 1.1, whose layout is that of commit a13bfc6 on the RTL and synthesized netlist of release 1.0 (run record Power and area recovery). The layouts of commits 2dea5a6 and 28f9a3c are the same, byte for byte. The whole sign-off run on that layout was made at 2dea5a6 with ``--record`` and gave SIGNOFF PASS with 28 checks passed. The constraints file has changed since then only in lines that have no effect when sign-off reads it. The views, their read-back and the project's checks ran on that layout with the flow and scripts of a13bfc6, and all passed.
+Unless a section names another run, every figure below comes from the working build of commit 78bff0f, whose final DEFs the release 1.2 run rebuilt byte for byte (run record Releases, Release 1.2). Its layout is that of the metal-only change (see Saturation status and spare cells) on the base of release 1.2, which carries the spare cells. The sign-off run of that layout was recorded and gave SIGNOFF PASS with 29 checks passed, and the worst slack, mean clock arrival, IR drop and power figures are its own. The other figures come from the project's checks and the read-back of the views on the same layout.
 
 Views
 =====
 
-``make views`` writes the hand-off views from the final database into ``build/albion_ade/views``, and ``make check-views`` reads them back without the database (see Checks of the views).
+``make views`` writes the hand-off views from the final database of the metal-only change into ``build/albion_ade_sat/views``, and ``make check-views`` reads them back without the database (see Checks of the views).
 
 ================================= ===================================================================================
 file                              content
@@ -27,7 +27,7 @@ file                              content
 
 The seven SRAMs are empty cells in the GDS, because the kit has no layout for them.
 
-Each constraints file is written from a session that reads the mode's constraints as the finish stage reads them, after the clock tree is built and the parasitics are read, with the mode set as sign-off sets it. Every port budget therefore names the register whose clock arrival is nearest the mean, and the files need no helper script. They hold the test controls at their values in the mode by case analysis (see Modes and test controls). The layout stages read the same constraints with two additions, which the views, synthesis and sign-off do not see. The inputs on ``clk`` get a minimum input delay of -10 ps as their own hold margin, and the paths from ``scan_en`` and ``test_mode`` get seven core periods (see Modes and test controls). The reasons for the timing exceptions stand in the project's own constraints.
+Each constraints file is written from a session that reads the mode's constraints as the finish stage reads them, after the clock tree is built and the parasitics are read, with the mode set as sign-off sets it. Every port budget therefore names the register whose clock arrival is nearest the mean, and the files need no helper script. They hold the test controls at their values in the mode by case analysis (see Modes and test controls). The layout stages read the same constraints with two additions, which the views, synthesis and sign-off do not see. The inputs of both clocks, except ``scan_en`` and ``test_mode``, get a minimum input delay of -10 ps as their own hold margin, and the paths from ``scan_en`` and ``test_mode`` get seven core periods (see Modes and test controls). The reasons for the timing exceptions stand in the project's own constraints.
 
 Outline and placement
 =====================
@@ -77,25 +77,25 @@ The LEF blocks M1 to M6, M8 and M9 over the whole block, so the top level routes
 M7 reservation
 ==============
 
-The block's M7 tracks are vertical, at x = 0.016 + 0.064 n um for n = 0 to 3239. Every third one (n = 3k) is reserved, which gives 1,080 tracks at x = 0.016 + 0.192 k um for k = 0 to 1079, the last at 207.184 um. Inside the block each reserved track carries a routing blockage of the M7 width (0.032 um) over the full die height, and all metal keeps one M7 spacing (0.032 um) from it. The project's M7 check found no metal on or beside any of the 1,080 tracks among 9,082 M7 shapes.
+The block's M7 tracks are vertical, at x = 0.016 + 0.064 n um for n = 0 to 3239. Every third one (n = 3k) is reserved, which gives 1,080 tracks at x = 0.016 + 0.192 k um for k = 0 to 1079, the last at 207.184 um. Inside the block each reserved track carries a routing blockage of the M7 width (0.032 um) over the full die height, and all metal keeps one M7 spacing (0.032 um) from it. The project's M7 check found no metal on or beside any of the 1,080 tracks among 9,002 M7 shapes.
 
 The reservation is delivered in two forms. ``albion_ade_m7_reservation.def`` holds the block's outline, its M7 track grid and the 1,080 blockages in the block's own coordinates, for the top level to check against its own reservation. ``albion_ade.lef`` blocks M7 only between the reserved tracks, from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 207.232 um to the east edge, so that a top-level wire on a reserved track keeps M7 spacing to every obstruction. The reserved tracks themselves are left open in the LEF, because they are the top level's to use. A top-level route crosses the block on M7 alone, since M6 and M8 are blocked.
 
 Clocks
 ======
 
-Both clocks enter at single pins and are buffered inside the block, and the SRAMs hang on the register tree of ``clk``. The insertion delay and skew below come from the project's clock check, taken on the routed database with extracted parasitics and without derates. The mean arrival is sign-off's, over the registers that it counts.
+Both clocks enter at single pins and are buffered inside the block, and the SRAMs hang on the register tree of ``clk``. The insertion delay and skew below come from the project's clock check, taken on the routed database with extracted parasitics and without derates, and count the spare flops, which hang on the trees. The mean arrival is sign-off's, over the registers that it counts.
 
 ======== =========== ====== ==================== ========= =============================
 clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
 ======== =========== ====== ==================== ========= =============================
-clk      892.857     SS     234.3 to 262.2       27.9      240.0
-clk                  FF     139.4 to 158.5       19.1      145.5
-ring_clk 10,000      SS     71.9 to 74.2         2.3       69.7
-ring_clk             FF     42.1 to 43.7         1.6       41.4
+clk      892.857     SS     236.5 to 260.2       23.7      237.6
+clk                  FF     140.1 to 158.1       18.0      143.1
+ring_clk 10,000      SS     75.2 to 79.5         4.3       74.3
+ring_clk             FF     43.7 to 47.6         3.9       44.3
 ======== =========== ====== ==================== ========= =============================
 
-The specification holds every tree within 89 ps of skew and 300 ps of insertion delay at SS and FF. The block's port budgets count from the mean arrival at its registers, so the top level must clock the block's ``clk`` pin early by the block's insertion delay, which puts the block's registers in step with the top-level registers that talk to them. The same holds for ``ring_clk``. The registers on port paths lie within 7.0 ps (``clk``) and 0.8 ps (``ring_clk``) of the mean at SS, and within 5.6 ps and 0.9 ps at FF.
+The specification holds every tree within 89 ps of skew and 300 ps of insertion delay at SS and FF. The block's port budgets count from the mean arrival at its registers, so the top level must clock the block's ``clk`` pin early by the block's insertion delay, which puts the block's registers in step with the top-level registers that talk to them. The same holds for ``ring_clk``. The registers on port paths lie within 8.2 ps (``clk``) and 1.8 ps (``ring_clk``) of the mean at SS, and within 6.5 ps and 1.8 ps at FF (sign-off's clock check).
 
 ``clk`` and ``ring_clk`` are asynchronous. Inside the block every crossing between them passes a synchronizer or carries data that a four-phase handshake holds stable, and each is bounded to one ``clk`` period in both modes. The top level needs no constraint of its own for them.
 
@@ -118,22 +118,22 @@ At sign-off the worst slack was as follows.
 ====== ====================== ======================
 mode   setup at SS (ps)       hold at FF (ps)
 ====== ====================== ======================
-func   +32.9                  +5.0
-shift  +88.3                  +5.0
+func   +32.0                  +10.2
+shift  +59.2                  +10.2
 ====== ====================== ======================
 
-The least hold slack away from the ports is +10.2 ps at FF, on a scan path between two ingest registers (``u_ingest.estimate_primed`` to ``u_ingest.update_base_q[19]``). The least at each group of input ports is given below, all under a minimum budget of 0 ps outside. The figures come from the project's port hold check, which times the final layout at FF on sign-off's parasitics, and its ring figure equals sign-off's worst hold of the block (``ring_in_data[43]`` into ``u_ring.in_frame[43]``).
+The least hold slack of the block is +10.2 ps at FF, away from the ports, on a scan path between two registers of lane 2 (``g_lane[2].u_lane.sample_i[0]`` to ``g_lane[2].u_lane.sample_i[15]``). The least at each group of input ports is given below, all under a minimum budget of 0 ps outside. The figures come from the project's port hold check, which times the final layout at FF on the parasitics of the sign-off run.
 
 =================================================== ===================== ====================
 inputs                                              least hold at FF (ps) worst port
 =================================================== ===================== ====================
-``csi_tvalid``, ``csi_tdata``, ``csi_tlast``        +39.7                 ``csi_tdata[12]``
-``det_tready``                                      +31.0                 ``det_tready``
-``ring_in_valid``, ``ring_in_data``                 +5.0                  ``ring_in_data[43]``
-``scan_in``                                         +28.2                 ``scan_in[2]``
+``csi_tvalid``, ``csi_tdata``, ``csi_tlast``        +40.8                 ``csi_tdata[16]``
+``det_tready``                                      +39.2                 ``det_tready``
+``ring_in_valid``, ``ring_in_data``                 +21.1                 ``ring_in_valid``
+``scan_in``                                         +14.0                 ``scan_in[8]``
 =================================================== ===================== ====================
 
-The ring inputs have no hold margin of their own in the layout stages. A top level that times the block flat, with its own extraction, should check these paths again, the ring inputs first, since the block keeps little hold margin beyond them.
+In the layout stages the ring inputs have a hold margin of their own, as the inputs on ``clk`` have (see Views), and the port hold check fails any group below +10 ps at FF. A top level that times the block flat, with its own extraction, should check these paths again, ``scan_in[8]`` first, since it keeps the least margin.
 
 Port budgets
 ============
@@ -183,12 +183,12 @@ Full scan uses the kit's SDFH flops, which drive the chain from their inverted o
 ====== ======== ========== ====================
 chain  clock    flops      ``scan_out`` gives
 ====== ======== ========== ====================
-0      clk      1,242      ``scan_in`` as sent
-1 to 7 clk      1,243 each ``scan_in`` inverted
-8      ring_clk 207        ``scan_in`` inverted
+0 to 6 clk      1,254 each ``scan_in`` as sent
+7      clk      1,255      ``scan_in`` inverted
+8      ring_clk 214        ``scan_in`` as sent
 ====== ======== ========== ====================
 
-The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. Hold repair left 96 buffers on shift paths, and the ``scan_en`` tree has 536 buffers and inverters, 20 deep, to 10,191 pins (the project's netlist figures of the final netlist). The project's scan check shifted a pattern through every chain of the routed netlist. Capture was not simulated.
+The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The lengths include the spare flops, 90 on ``clk`` and 7 on ``ring_clk``. Hold repair left 94 buffers on shift paths, and the ``scan_en`` tree has 588 buffers and inverters, 21 deep, to 10,288 pins (the project's netlist figures of the final netlist). The project's scan check shifted a pattern through every chain of the routed netlist. Capture was not simulated.
 
 Timing models
 =============
@@ -200,23 +200,23 @@ The models' delay arcs (clock to output) carry no derate, while their setup and 
 ==================== ================ ======= =======
 arc                  pin              SS (ps) FF (ps)
 ==================== ================ ======= =======
-clock to output, max ``det_tvalid``   380.2   214.0
-clock to output, min ``det_tvalid``   316.5   183.8
-setup                ``csi_tdata[0]`` 11.8    -29.0
-hold                 ``csi_tdata[0]`` 91.6    76.9
-setup                ``scan_en``      1,323.6 650.6
-setup                ``test_mode``    583.3   261.7
-minimum period       ``clk``          867.0   550.3
-minimum period       ``ring_clk``     781.7   384.5
+clock to output, max ``det_tvalid``   386.6   218.0
+clock to output, min ``det_tvalid``   320.4   186.0
+setup                ``csi_tdata[0]`` 12.3    -29.7
+hold                 ``csi_tdata[0]`` 90.1    77.6
+setup                ``scan_en``      1,198.5 592.4
+setup                ``test_mode``    622.6   283.2
+minimum period       ``clk``          867.2   545.1
+minimum period       ``ring_clk``     751.3   370.2
 ==================== ================ ======= =======
 
-The clock-to-output rows are taken at a 5 fF load on the port, beside the pin's own 0.23 fF, and include the top level's 5% derate. All arcs are taken at zero input slew, and the setup and hold rows give the larger of the rising and falling values. The setup and the long hold at ``csi_tdata[0]`` follow from the insertion delay of ``clk`` inside the block, which the top level takes back by clocking the block's pin early, and from the delay cells that hold repair placed on the CSI inputs. The setup arcs of ``scan_en`` and ``test_mode`` against ``clk`` exceed the core period at SS, because the layout stages time these paths over seven core periods. They are met only under the protocol of Modes and test controls.
+The clock-to-output rows are taken at a 5 fF load on the port, beside the pin's own 0.23 fF, and include the top level's 5% derate. All arcs are taken at zero input slew, and the setup and hold rows give the larger of the rising and falling values. The setup and the long hold at ``csi_tdata[0]`` follow from the insertion delay of ``clk`` inside the block, which the top level takes back by clocking the block's pin early, and from the delay cells that hold repair placed on the CSI inputs. The setup arcs of ``scan_en`` and ``test_mode`` against ``clk``, added to the 357 ps budget outside, exceed the core period at SS, because the layout stages time these paths over seven core periods. They are met only under the protocol of Modes and test controls.
 
-At a one-instance top level with the block's budgets counted from the ``clk`` pin, the model's slack at 22 port checks of each corner stays within 1 ps of the flat block's under the same constraints, except at ``csi_tvalid`` (setup 3.2 ps less at SS and 1.2 ps less at FF) and ``det_tready`` (setup 2.6 ps less at SS), where the model is pessimistic.
+At a one-instance top level with the block's budgets counted from the ``clk`` pin, the model's slack at 22 port checks of each corner stays within 1 ps of the flat block's under the same constraints, except at ``csi_tvalid`` (setup 3.2 ps less at SS and 1.2 ps less at FF) and ``det_tready`` (setup 3.7 ps less at SS), where the model is pessimistic.
 
-The models leave out the timing exceptions given with ``-to`` or ``-through``, which here are the bounds between the two clocks. The arcs of ``scan_en`` and ``test_mode`` against ``ring_clk`` therefore take credit for the ring clock's insertion delay, which the block's bound on that crossing (one ``clk`` period, clock latency ignored) does not. In the five-lane run with 10 ps of hold repair margin (run record Scan stitching, clock tree and routing), an earlier layout, their setup slack at SS came out 51 ps above the flat block's. That comparison was not repeated on the release 1.1 layout. These two inputs must get the same bound at the top level and be judged by flat timing. The arcs of ``rst_n`` and ``ring_rst_n`` are setup arcs made from the block's bounds on the resets. The models' area (15,538.7 um2) is the area of the cells and macros, not of the outline, which the LEF gives.
+The models leave out the timing exceptions given with ``-to`` or ``-through``, which here are the bounds between the two clocks. The arcs of ``scan_en`` and ``test_mode`` against ``ring_clk`` therefore take credit for the ring clock's insertion delay, which the block's bound on that crossing (one ``clk`` period, clock latency ignored) does not. In the five-lane run with 10 ps of hold repair margin (run record Scan stitching, clock tree and routing), an earlier layout, their setup slack at SS came out 51 ps above the flat block's. That comparison was not repeated on a later layout. These two inputs must get the same bound at the top level and be judged by flat timing. The arcs of ``rst_n`` and ``ring_rst_n`` are setup arcs made from the block's bounds on the resets. The models' area (15,653.6 um2) is the area of the cells and macros, not of the outline, which the LEF gives.
 
-The kit's extraction rules have one corner, so both models rest on the same parasitics, and the fast model is not taken at minimum RC. Read with the router's timer and the test controls at 0, the netlist, functional constraints and parasitics give the finish stage's functional slack exactly (+25.8 ps setup and +26.2 ps hold at SS), and the shift constraints give +84.5 ps and +26.2 ps. Sign-off, which extracts again and uses another timer, reported +32.9 ps and +88.3 ps of setup at SS.
+The kit's extraction rules have one corner, so both models rest on the same parasitics, and the fast model is not taken at minimum RC. Read with the router's timer and the test controls at 0, the netlist, functional constraints and parasitics give the functional setup slack of the metal-only change's stage exactly (+25.6 ps at SS) and +28.0 ps of hold at SS. The stage itself reported +24.5 ps of hold, on ``scan_in[8]``, because it counts the layout stages' own hold margin at the inputs. The shift constraints give +48.8 ps and +28.0 ps. Sign-off, which extracts again and uses another timer, reported +32.0 ps and +59.2 ps of setup at SS.
 
 Estimates
 =========
@@ -231,17 +231,17 @@ The requirements share the 2% static IR-drop limit between the levels, because t
 ============================== =============== ===============
 figure                         VDD             VSS
 ============================== =============== ===============
-static drop of the block       9.67 mV (1.38%) 8.24 mV (1.18%)
+static drop of the block       9.67 mV (1.38%) 8.25 mV (1.18%)
 limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
-left for the top level         4.33 mV (0.62%) 5.76 mV (0.82%)
+left for the top level         4.33 mV (0.62%) 5.75 mV (0.82%)
 ============================== =============== ===============
 
-The worst drop of both rails is at the clutter register file (``u_ingest.u_clutter.u_macro``) near the west edge. The block takes 69.34 mW at TT in the workload run, about 99.1 mA at 0.70 V. Of this, 49.06 mW is in the seven SRAMs, 3.98 mW in the clock network and 0.94 mW is leakage.
+The worst drop of both rails is at the clutter register file (``u_ingest.u_clutter.u_macro``) near the west edge. The block takes 69.66 mW at TT in the workload run, about 99.5 mA at 0.70 V. Of this, 49.06 mW is in the seven SRAMs, 4.17 mW in the clock network and 0.94 mW is leakage.
 
 Checks of the views
 ===================
 
-``make check-views`` reads the views in five sessions, none of which opens the design database. The layout, constraints and model sessions run in OpenROAD. The netlist and shift sessions run in the router, whose timer gave the finish stage's figures. ``CHECK_VIEWS`` points the target at a copy of the views, which is then checked as it stands.
+``make check-views`` reads the views in five sessions, none of which opens the design database. The layout, constraints and model sessions run in OpenROAD. The netlist and shift sessions run in the router, whose timer gave the layout stages' figures. ``CHECK_VIEWS`` points the target at a copy of the views, which is then checked as it stands.
 
 ====================== ======================================================================================================================
 check                  rule
@@ -265,7 +265,7 @@ model ports            each model has exactly the netlist's ports
 model clocks           each model has ``clk`` and ``ring_clk`` as its clock pins
 model timing           at a one-instance top level, each port slack at most 2 ps above and 10 ps below the flat block's
 minimum period         for both clocks, the SS minimum period within the clock period and the FF one below the SS one
-netlist timing         with the test controls at 0, the netlist, functional constraints and parasitics give the finish stage's functional SS setup slack within 1 ps and a hold slack at most 1 ps below the finish stage's
+netlist timing         with the test controls at 0, the netlist, functional constraints and parasitics give the last layout stage's functional SS setup slack within 1 ps and a hold slack at most 1 ps below that stage's
 functional timing      the same files are met at SS
 shift timing           the netlist, shift constraints and parasitics are met at SS
 ====================== ======================================================================================================================
@@ -275,8 +275,8 @@ Each kind of damage to a view was seen to make the target fail, as recorded in t
 Saturation status and spare cells
 =================================
 
-The hand-off views are written from the layout of the metal-only change (``make views`` into ``build/albion_ade_sat/views/``), which adds STATUS bit 5, the sticky saturation bit of the interface document, to the frozen base. Its ports, pins, outline, supply layers and clock tree are those of the base, and the views differ from release 1.1's only by the spare cells and the change's wires. The figures of the other sections are still those of release 1.1.
+The hand-off views are written from the layout of the metal-only change (``make views`` into ``build/albion_ade_sat/views/``), which adds STATUS bit 5, the sticky saturation bit of the interface document, to the frozen base. The base keeps the RTL, synthesized netlist, outline, macro placement and pin plan of release 1.1, and was placed and routed again with the spare cells and the ring inputs' hold margin. The change keeps the base's cells, places, ports, pins, supply layers and clock tree, and adds only metal and vias. The figures of the other sections are those of this layout.
 
 The base holds 45 groups of spare cells, 952 cells of 104.25 um2, on a grid of 27 um over the core and three groups in each channel between the corner-turn macros. Each group has two inverters, two buffers, four NAND2, four NOR2, two AND-OR and two OR-AND gates (LVT), two scan flops on ``clk`` and two HB3 delay cells (RVT), and a tie cell that holds every spare input low. The seven groups near the ring node have a third flop, on ``ring_clk``. The spare flops hang on their clock trees and sit in the scan chains. Every standard cell of the core lies within 17.4 um of a group (``make check-spares``).
 
-The change took 33 gates and 9 flops, in the groups beside the lanes' result stages, the power unit, the configuration crossing and the ring node (``runs/eco_saturation.rst``). 777 spare gates and 88 spare flops remain for later changes, every group still holds a tie, and the groups of the channels, the ingest end and the CFAR are untouched.
+The change took 33 gates and 9 flops, in the groups beside the lanes' result stages, the power unit, the configuration crossing and the ring node (run record Metal-only change: STATUS bit 5). 777 spare gates and 88 spare flops remain for later changes, every group still holds a tie, and the groups of the channels, the ingest end and the CFAR are untouched.
