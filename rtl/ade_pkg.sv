@@ -26,11 +26,28 @@ package ade_pkg;
   localparam int POWER_W = 32;
   localparam int CLUTTER_W = 24;
 
+  // speed grade
+  // The fast grade's design description defines ADE_FAST, which adds the
+  // pipeline stages counted below. At the default every count is that of the
+  // 1.12 GHz grade, and no stage is added.
+`ifdef ADE_FAST
+  localparam bit FAST_GRADE = 1'b1;
+`else
+  localparam bit FAST_GRADE = 1'b0;
+`endif
+
+  // lane complex products, stages after the operand stage
+  localparam int LANE_PRODUCT_STAGES = FAST_GRADE ? 2 : 1;
+  // power unit squares, stages after the read stage
+  localparam int POWER_SQUARE_STAGES = FAST_GRADE ? 2 : 1;
+  // two-entry output stage of the detection stream
+  localparam bit DET_OUTPUT_STAGE = FAST_GRADE;
+
   // broadcast path, read address register to lane operand register
   localparam int BROADCAST_CYCLES = 4;
 
   // fixed latencies
-  localparam int RESULT_STAGE = 8;
+  localparam int RESULT_STAGE = 7 + LANE_PRODUCT_STAGES;
   localparam int DS_DRAIN_CYCLES = 16;
 
   // ring
