@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-# usage: eco_sources.py PATCH BUILD
+# usage: eco_sources.py [--define NAME] PATCH BUILD
 # Copies the RTL, testbench, test cases and model into BUILD/src, applies the
 # change's patch there and writes BUILD/design.json with every path pointing
-# into the copy. The repository's own files are never patched.
+# into the copy, and with the define if one is given. The repository's own
+# files are never patched.
+import argparse
 import filecmp
 import json
 import os
@@ -17,9 +19,12 @@ CASES = "tests/cases"
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco_sources.py PATCH BUILD")
-    patch, build = sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("patch")
+    parser.add_argument("build")
+    args = parser.parse_args()
+    patch, build = args.patch, args.build
     source = os.path.join(build, "src")
     shutil.rmtree(source, ignore_errors=True)
     os.makedirs(source)
@@ -29,13 +34,18 @@ def main():
                             ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
         else:
             shutil.copy(name, source)
+    # Every hunk must apply exactly where the patch puts it. A hunk that only
+    # applies with fuzz or at an offset stops the copy, because it may land
+    # on code that has moved.
     with open(patch) as handle:
-        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", source],
-                                stdin=handle, capture_output=True, text=True)
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-d", source], stdin=handle, capture_output=True, text=True)
     print(result.stdout, end="")
-    if result.returncode != 0 or "FAILED" in result.stdout or "rej" in result.stdout:
+    inexact = [line for line in result.stdout.splitlines()
+               if re.search(r"FAILED|rej|fuzz|offset|[Hh]unk", line)]
+    if result.returncode != 0 or inexact or result.stderr.strip():
         print(result.stderr, end="")
-        sys.exit(f"eco_sources: {patch} does not apply")
+        sys.exit(f"eco_sources: {patch} does not apply exactly")
 
     # The case files are not carried in the patch. When the patch changes the model or the
     # generator, the patched generator writes every case again in the copy, and each base
@@ -87,10 +97,13 @@ def main():
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
     design["model"] = moved(design["model"])
+    if args.define:
+        design["defines"] = args.define
     with open(os.path.join(build, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"eco_sources: {patch} applied to {source}, {len(design['files'])} RTL files")
+    defines = f", defines {' '.join(args.define)}" if args.define else ""
+    print(f"eco_sources: {patch} applied to {source}, {len(design['files'])} RTL files{defines}")
 
 
 if __name__ == "__main__":
