@@ -33,7 +33,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ring_rst_n}
 
-read_rtl -top albion_ade -ignore_assertions {*}$::env(SYNTH_RTL)
+# the grade's defines, none for the 1.12 GHz grade
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top albion_ade -ignore_assertions {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesis aims at a late cell derate 5% above the sign-off one, as room for placement and the scan swap.

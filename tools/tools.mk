@@ -20,6 +20,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 endif
 
 # synthesis
+# SYNTH_DEFINES names the defines of a grade, none for the 1.12 GHz grade.
+SYNTH_DEFINES ?=
 SYNTH_DIR = build/albion_ade/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/albion_ade.v
 SYNTH_SDC = constraints/albion_ade.sdc
@@ -29,7 +31,7 @@ synth: $(SYNTH_NETLIST)
 
 # $(call synthesize,OUT_DIR,RTL_FILES)
 synthesize = mkdir -p $(1); \
-	FLOW_HOME=$(FLOW_HOME) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
+	FLOW_HOME=$(FLOW_HOME) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	SYNTH_LIBS="$(ASAP7_SS_LIBS)" SYNTH_SRAM_MACROS="$(SRAM_MACROS)" SYNTH_RTL="$(2)" \
 	  $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -n 30 $(1)/synth.log; exit 1; }; \
@@ -55,7 +57,7 @@ EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
 equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_DIR)/albion_ade.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top albion_ade --ignore-assertions --remove-port scan_out \
+	$(GATESYN) ref --top albion_ade --ignore-assertions --remove-port scan_out $(addprefix -D ,$(SYNTH_DEFINES)) \
 	  $(addprefix --lib ,$(ASAP7_SS_LIBS) $(SRAM_LIBS)) \
 	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }
