@@ -60,7 +60,8 @@ def main():
         models.append(os.path.join(MODELS, "empty.v"))
     else:
         with open(os.environ.get("DESIGN_JSON", "design.json")) as handle:
-            sources = json.load(handle)["files"]
+            design = json.load(handle)
+        sources = [f"+define+{name}" for name in design.get("defines") or []] + design["files"]
         models = glob.glob(os.path.join(MODELS, "asap7sc7p5t_SEQ_*.v"))
     if not models or not macros:
         sys.exit(f"sim_inputs: cell models in {MODELS} or SRAM models in tb/macros missing")
