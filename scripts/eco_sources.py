@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-# usage: eco_sources.py [--define NAME] PATCH BUILD
+# usage: eco_sources.py [--define NAME] [--period PORT=NS] PATCH BUILD
 # Copies the RTL, testbench, test cases and model into BUILD/src, applies the
 # change's patch there and writes BUILD/design.json with every path pointing
-# into the copy, and with the define if one is given. The repository's own
+# into the copy, with the defines and clock periods of a grade if given. The repository's own
 # files are never patched.
 import argparse
 import filecmp
@@ -21,6 +21,7 @@ CASES = "tests/cases"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--period", action="append", default=[])
     parser.add_argument("patch")
     parser.add_argument("build")
     args = parser.parse_args()
@@ -99,6 +100,12 @@ def main():
     design["model"] = moved(design["model"])
     if args.define:
         design["defines"] = args.define
+    for setting in args.period:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            sys.exit(f"eco_sources: no clock {port} in design.json")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
     with open(os.path.join(build, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
