@@ -2,7 +2,7 @@
 Albion-ADE interface
 ====================
 
-The ports and ring registers of ``albion_ade`` are given here fully enough to verify the block from outside. The behaviour behind them is in the Albion-ADE specification.
+The ports and ring registers of ``albion_ade`` are given here fully enough to verify the block from outside. The behaviour behind them is in the Albion-ADE specification. What differs at the ports in the fast speed grade is given at the end, under Fast speed grade.
 
 Ports
 =====
@@ -304,3 +304,21 @@ The two domains see each other's resets through two-flop synchronizers.
      - Within four ``clk`` edges of ``ring_clk`` edge fall + 3.
 
 Each reset input must be held low for at least four ``ring_clk`` periods (40 ns, 45 ``clk`` periods), whether it is applied alone or with the other. The specification derives this length under Sizes and margins.
+
+Fast speed grade
+================
+
+The fast speed grade, signed off as the level ``albion_ade_fast``, has the ports, pin places, stream protocols, ring frames, registers, outcomes and reset sequence given above. ``clk`` runs at 1.28 GHz (781.25 ps). Apart from that period and the budgets below, the one difference at a port is the path of ``det_tready``. It drives only the load of the output register, through one gate to its enable or to the enable of its clock gate, and no longer pops the FIFO. Each detection is still transferred once, the stream runs at full rate while ``det_tready`` is held high, and ``det_tvalid`` with its word stays until a transfer. A holding entry behind the output register keeps one more detection than at 1.12 GHz, so the block takes six detections from CFAR before CFAR stops under back-pressure.
+
+Edge counts on ``clk`` are unchanged, so they take less time. The minimum length of each reset stays 40 ns, which is 52 ``clk`` periods in the grade. The port budgets outside the block keep their values in ps, and the block keeps what they leave of the 754.3 ps of a cycle after 27 ps of setup uncertainty.
+
+============================================================ ==================== ================== ==================
+ports                                                        outside              inside, 1.12 GHz   inside, fast grade
+============================================================ ==================== ================== ==================
+``csi_tvalid``, ``csi_tdata``, ``csi_tlast``, ``csi_tready`` 360 ps               505.9 ps           394.3 ps
+``det_tready``, ``det_tvalid``, ``det_tdata``, ``det_tlast`` 445 ps               420.9 ps           309.3 ps
+ring inputs and outputs, on ``ring_clk``                     4,500 ps             5,473 ps           5,473 ps
+scan pins 0 to 7, ``scan_en``, ``test_mode`` in ``func``     40% of the period    508.8 ps           441.8 ps
+============================================================ ==================== ================== ==================
+
+In ``func`` the scan and test pins on ``clk`` therefore have 312.5 ps outside the block in the grade, against 357.1 ps at 1.12 GHz. In ``shift`` both clocks run at 10 ns and every port keeps 4 ns each way, as at 1.12 GHz. The specification gives the grade's stages and budgets under Fast speed grade.

@@ -2,7 +2,7 @@
 Albion-ADE specification
 =========================
 
-Albion-ADE estimates angle and Doppler for Wi-Fi sensing in the access point SoC. It takes channel state information (CSI) from the channel estimator, removes static clutter, keeps the last 32 snapshots in a corner-turn buffer, forms a 32-bin Doppler DFT per antenna and tone, forms 16 angle beams over three six-element subarrays, sums beam power over subarrays and tones into a Doppler-by-beam map, and streams cell-averaging CFAR detections. It is one flat block, ``albion_ade``, implemented in ASAP7 at 1.12 GHz. Ports, registers and the outcome wherever requests meet are specified in the Albion-ADE interface document.
+Albion-ADE estimates angle and Doppler for Wi-Fi sensing in the access point SoC. It takes channel state information (CSI) from the channel estimator, removes static clutter, keeps the last 32 snapshots in a corner-turn buffer, forms a 32-bin Doppler DFT per antenna and tone, forms 16 angle beams over three six-element subarrays, sums beam power over subarrays and tones into a Doppler-by-beam map, and streams cell-averaging CFAR detections. It is one flat block, ``albion_ade``, implemented in ASAP7 at 1.12 GHz. A fast speed grade of the same block runs at 1.28 GHz and is signed off as the level ``albion_ade_fast`` (see Fast speed grade). Ports, registers and the outcome wherever requests meet are specified in the Albion-ADE interface document.
 
 Every figure in this document is either set by the block owner, and then cited from the Albion-ADE requirements by section, or derived here from such figures, from the kit's views or from a named run. The figures that the requirements set are collected under Targets. Figures that rest on the kit's fake SRAM views, which exist only as typical-corner models, are estimates.
 
@@ -190,7 +190,7 @@ Doppler store
 
 The store is one 1RW macro. Doppler passes write it and beam passes read it. The ping-pong halves let D(t+1) write its results into half ``(t+1) mod 2`` while half ``t mod 2`` keeps the results of D(t) for B(t), which comes after D(t+1).
 
-The last result of a Doppler pass leaves lane stage 8 nine cycles after its last issue (stages 0 to 3 in the broadcast unit, then 4 to 8 in the lane), and the store's pin registers take the word one cycle later, 10 cycles after the issue. When a beam pass follows a Doppler pass, the sequencer leaves the 16 cycles after the Doppler pass's last step empty (``DS_DRAIN_CYCLES``) and issues the first step of the beam pass in the cycle after them. Its read reaches the store's pin registers 18 cycles after the last Doppler issue, so no read can meet a write, and six cycles stay in hand for a fifth broadcast cycle. The wait runs alongside any B(0) hold for CFAR, and a held B(0) also starts no earlier, whenever ``map_free`` arrives. A beam pass issues its last read before the next Doppler pass issues its first step, and that pass writes nothing for 32 issue steps, so a beam read never meets the next pass's writes either.
+The last result of a Doppler pass leaves lane stage 8 nine cycles after its last issue (stages 0 to 3 in the broadcast unit, then 4 to 8 in the lane), and the store's pin registers take the word one cycle later, 10 cycles after the issue. When a beam pass follows a Doppler pass, the sequencer leaves the 16 cycles after the Doppler pass's last step empty (``DS_DRAIN_CYCLES``) and issues the first step of the beam pass in the cycle after them. Its read reaches the store's pin registers 18 cycles after the last Doppler issue, so no read can meet a write, and the last write could come seven cycles later without meeting the read. The wait runs alongside any B(0) hold for CFAR, and a held B(0) also starts no earlier, whenever ``map_free`` arrives. A beam pass issues its last read before the next Doppler pass issues its first step, and that pass writes nothing for 32 issue steps, so a beam read never meets the next pass's writes either.
 
 Map and CFAR
 ------------
@@ -541,3 +541,191 @@ A bit-exact reference model in Python (``model/``) writes stimulus and expected 
    * - ``ring``
      - Frames for other nodes and acknowledged frames passed on unchanged, reads and writes of every register, read-only and unused addresses, a refused commit, and the STATUS bits.
      - DR-13
+
+Fast speed grade
+================
+
+The fast speed grade is the same block closed at 1.28 GHz (781.25 ps), eight times the 160 Msps baseband rate, for SoCs that run the sensing path at that rate. It is signed off as a second level, ``albion_ade_fast``, against the locked sign-off limits of that level, and it is a drop-in for the 1.12 GHz macro. The top module ``albion_ade``, the ports, the die of 207.36 x 140.40 um, the pin places and the M7 reservation are those of release 1.2. The function is that of the design handed off at release 1.2, STATUS bit 5 included, and ``LANES`` stays 5. The targets are those under Targets, except for the three below (Albion-ADE architecture, section Fast speed grade). The 1.12 GHz base and its metal-only change stay as released.
+
+================================ ===================================================== ==========================================================
+target                           1.12 GHz                                              fast grade
+================================ ===================================================== ==========================================================
+core clock                       892.857 ps (1.12 GHz)                                 781.25 ps (1.28 GHz)
+SRAM power for the IR drop       4 mW per 256x128 or 64x256 macro, 2 mW per other one  4.58 mW and 2.29 mW, 8/7 of those
+outline                          about 3:2 at 53% starting utilization                 the die of the 1.12 GHz grade, with the starting utilization that the grade's netlist gives on it
+================================ ===================================================== ==========================================================
+
+Grade parameters
+----------------
+
+One RTL serves both grades. The define ``ADE_FAST``, which only the grade's design description sets, selects the grade at elaboration through the parameters of ``ade_pkg`` below. Without it every parameter keeps its 1.12 GHz value and no stage is added, so synthesis gives the netlists of release 1.2 byte for byte and the base and its metal-only change rebuild as released.
+
+======================= ======== ========== ==========================================================================
+parameter               1.12 GHz fast grade meaning
+======================= ======== ========== ==========================================================================
+``FAST_GRADE``          0        1          set by ``ADE_FAST``
+``LANE_PRODUCT_STAGES`` 1        2          register stages of the lane's complex products
+``POWER_SQUARE_STAGES`` 1        2          register stages of the power unit's squares
+``DET_OUTPUT_STAGE``    0        1          holding entry beside the detection output register
+``RESULT_STAGE``        8        9          lane result stage, ``7 + LANE_PRODUCT_STAGES``
+``BROADCAST_CYCLES``    4        4          read address register to lane operand register, 5 if the fifth cycle is used
+``DS_DRAIN_CYCLES``     16       16         empty cycles before a beam pass that follows a Doppler pass
+======================= ======== ========== ==========================================================================
+
+The grade's sources are made like those of the metal-only change. The saturation patch is applied to a copy of the RTL, testbench, cases and model in the build folder, with no fuzz and at no offset, and the copy stops on any hunk that does not apply at its own place. The copy's design description then sets ``ADE_FAST`` and a ``clk`` period of 0.78125 ns. The patch's lane flag samples the load of the stage named by ``RESULT_STAGE``, not a fixed index. With the split products, stage 8 holds the accumulators, and a flag on stage 8 would report a partial sum that clips (Albion-ADE design review, FG-2).
+
+Added stages
+------------
+
+The release 1.2 layout signed off with +32.0 ps of worst setup slack at SS (run record Releases, section Release 1.2). Its threshold voltage swap slows cells until their paths come near a guard of +25 ps (run record Leakage recovery), so many paths end close to that. At 781.25 ps each cycle is 111.6 ps shorter. The grade adds register stages on the tightest paths of that layout where the requirements allow latency:
+
+* Lane products. The four 16 x 12 bit products take two stages (5 and 6), and the real and imaginary sums, the accumulators and the result move to stages 7, 8 and 9. A lane takes one cycle more. A split that kept the latency freed no time at 1.12 GHz, because synthesis took it back in smaller half-products (run record Placed timing, RTL long paths, section Lanes, and Albion-ADE design review, FG-5).
+* Lane accumulators. Each stays one 36-bit Han-Carlson add with clear per cycle, as the requirements set it. Its augend passes the decoder of the rounding term and the first-step select. If placed timing needs it, the rounding term is selected one stage earlier and registered beside the sums (stage 7 in this grade), which adds no cycle (FG-6).
+* Power unit squares. ``Y_I^2`` and ``Y_Q^2`` take two stages, one cycle more before the subarray sum.
+* Detection output. A holding entry beside the output register takes the FIFO pop off the ``det_tready`` path (see Detection ready path).
+* CFAR. If placed timing needs it, the training sum gets one more stage, and CFAR then has seven. CFAR latency is not specified.
+* Broadcast. The path keeps four cycles. The fifth cycle that the requirements allow is used only if the M7 routes need it.
+
+Latencies
+---------
+
+Cycles are counted as under Pipeline and hazards. The sequencer issues a step in cycle 0, and a register at ``n`` holds that step's value in cycle ``n``. Figures in parentheses apply if the fifth broadcast cycle is used. In the power unit, lane ``k`` of a group follows lane 0 by ``k`` cycles, and the read and write of a map pair count from the result that completes the pair.
+
+======================================================== ============= ===============
+latency                                                  1.12 GHz      fast grade
+======================================================== ============= ===============
+read address register to lane operand register           4             4 (5)
+lane operand register to result register                 4             5
+issue to lane result register and ``res_valid``          9             10 (11)
+issue to the Doppler store's pin registers (write)       10            11 (12)
+lane result to the subarray sum                          4             5
+lane result to the pair's read at the map pins           5             6
+lane result to the pair's write at the map pins          8             9
+last issue of B(15) to ``map_done``                      20            22 (23)
+CFAR stages                                              6             6, or 7 if the sum stage is added
+issue to the lane saturation flag                        9             10 (11)
+issue to the sticky saturation bit, from a lane          10            11 (12)
+======================================================== ============= ===============
+
+Guards at the grade's latencies
+-------------------------------
+
+The added stages all lie behind the sequencer's issue. The pass schedule, the write stall at the issue and the corner-turn order therefore stay as in the 1.12 GHz grade, and the guards that rest on latencies are shown again below.
+
+Doppler store drain
+^^^^^^^^^^^^^^^^^^^
+
+The store's one port must take the last write of a Doppler pass before the first read of the beam pass that follows it. The table counts from the last issue of the Doppler pass.
+
+=============================================== ========== ========== ==========================
+event                                           1.12 GHz   fast grade fast, five broadcast cycles
+=============================================== ========== ========== ==========================
+last step at the broadcast stage                4          4          5
+last step at the lane operand register          5          5          6
+last result at the lane result register         9          10         11
+last word at the store's pin registers (write)  10         11         12
+drain counter above zero                        1 to 16    1 to 16    1 to 16
+first beam step issued                          17         17         17
+its read at the store's pin registers           18         18         18
+cycles in hand                                  7          6          5
+=============================================== ========== ========== ==========================
+
+The cycles in hand are those by which the last write could come later and still reach the pins before the read. The added lane stage takes one of them and a fifth broadcast cycle another, so ``DS_DRAIN_CYCLES`` stays 16 and the cube length does not change. The next Doppler pass writes nothing until 32 issue steps after its first, which no added stage shortens, so a beam read still cannot meet its writes. The store's assertion that no read meets a write checks the guard in every run.
+
+Map read-modify-write
+^^^^^^^^^^^^^^^^^^^^^
+
+A map pair is read at the map pins one cycle after its odd beam's subarray sum is complete and written three cycles after the read (a pair of tone 0 is only written). Pairs are at least six cycles apart, because a pair is six results and the serializer passes one result a cycle, so the next read reaches the pins at least three cycles after the write and two cycles stay in hand. The split squares lie before the pair is formed and move its read and write together, so these counts hold in both grades. A map word is read again only in the next tone's beam pass, about one beam pass (1,920 issue cycles at ``L = 5``) after its write, and by CFAR only after ``map_done``, which follows the last write. No read of a map word overtakes the write of the same word, and the order of the read-modify-write is that of the 1.12 GHz grade.
+
+Broadcast cycles
+^^^^^^^^^^^^^^^^
+
+The read address register is stage 0 and the lane operand register stage 4, so the path takes four cycles in both grades, the SRAM read included. If the fifth cycle is used it takes five, the most that the requirements allow (Known risks). The broadcast unit's assertion compares the command at its broadcast stage with the one issued ``BROADCAST_CYCLES`` cycles before, in every run.
+
+Write stall
+^^^^^^^^^^^
+
+Ingest raises the write request one cycle ahead, and the sequencer issues no step in that cycle, in both grades. The empty step then reaches the accumulators of every lane in the same cycle, 8 cycles after the cycle without an issue at 1.12 GHz and 9 in the fast grade (10 with a fifth broadcast cycle). The whole array therefore still stalls within one cycle of the request, and the added stages only move the cycle in which the accumulators hold.
+
+Saturation flag
+^^^^^^^^^^^^^^^
+
+Each lane's flag loads on the edge that loads its result register, 9 cycles after the issue at 1.12 GHz and 10 in the fast grade, and the sticky bit is set one cycle later. The power unit's flag loads with the subarray sum and with the map write, which the split squares move one cycle later together with the values that it reports. The status transfer counts ``ring_clk`` cycles, and its ``clk`` side only gets faster, so the ring shows the bit at most 16 ``ring_clk`` cycles after the sticky bit is set, as in the 1.12 GHz grade.
+
+CFAR and the B(0) hold
+^^^^^^^^^^^^^^^^^^^^^^
+
+``map_done`` comes 20 cycles after the last issue of B(15) at 1.12 GHz and 22 in the fast grade, and ``map_free`` falls in the next cycle. B(0) of the next cube looks at ``map_free`` only after D(0) and D(1), 3,328 issue cycles at ``L = 5``, so the hold acts on the right map in both grades. An added CFAR stage delays the detections by one cycle, not the map reads that set ``map_free``.
+
+Detection ready path
+--------------------
+
+At every edge with ``det_tvalid`` and ``det_tready`` high the sink takes the word, and in the next cycle the pins must show the next detection or ``det_tvalid`` low. The output register must therefore decide at that edge from ``det_tready`` of the same cycle. A copy of ``det_tready`` registered at the port is one cycle old at that edge. An output register that loads on it either keeps a word that the sink has taken for a second cycle, and the sink takes it again, or replaces a word that the sink has not taken. With the sink holding ``det_tready`` high, the first form sends every detection twice at half rate (Albion-ADE design review, DR-1 and FG-1). A skid buffer does not help, because it absorbs the beats that reach a slave after its registered ready falls, and it cannot undo a transfer that the sink has made.
+
+In both grades ``det_tready`` passes one gate, with the inverse of ``det_tvalid``, to the load of the output register. At 1.12 GHz it also pops the four-entry FIFO, and the path took 383 to 396 ps with two hold buffers (FG-1), more than the 309.3 ps that the port budget leaves at 781.25 ps. In the fast grade a two-entry output stage, the output register and one holding entry, stands between the FIFO and the pins. Its upstream ready is a register, the flag that the holding entry is empty, so the FIFO's pop, read index and count come from registers alone. ``det_tready`` reaches only the enable of the output register, or of its clock gate, and the next state of that flag. The output register takes its word from the holding entry while the entry is full and from the FIFO otherwise.
+
+The output register and its gate stand beside the east pins. The register's clock may arrive later than the other leaves of the tree, up to the mean arrival from which the port budgets are counted, because its own path to the pins is short. Its hold at FF is met without delay cells on this path.
+
+At the port nothing changes. Each detection is transferred once, the stream runs at full rate while ``det_tready`` is held high, and ``det_tvalid`` with its word stays until a transfer. The stream holds up to six detections between CFAR and the pins (four in the FIFO, one in the holding entry and one in the output register), one more than at 1.12 GHz.
+
+Budgets at 781.25 ps
+--------------------
+
+Each ``clk`` cycle gives 781.25 - 27 = 754.3 ps at SS, and the 5% derate applies to every cell and net delay as before. The budgets outside the block keep their values in ps, so the inside keeps what they leave of the 754.3 ps, derived as under Broadcast path and ports at SS. The SRAM figures are estimates.
+
+================================================================================================== ========== ==========
+item                                                                                               1.12 GHz   fast grade
+================================================================================================== ========== ==========
+cycle less 27 ps of setup uncertainty                                                              865.9 ps   754.3 ps
+CSI pins to the port registers (360 ps outside)                                                    505.9 ps   394.3 ps
+output registers to the detection pins, and ``det_tready`` to the output register (445 ps outside) 420.9 ps   309.3 ps
+rest of the SRAM cycle after the 240 ps access                                                     626 ps     514 ps
+ring pins (4.5 ns outside, on ``ring_clk``)                                                        5,473 ps   5,473 ps
+scan and test pins on ``clk`` in ``func`` (40% of the period outside)                              508.8 ps   441.8 ps
+``clk`` skew, 10% of the period                                                                    89 ps      78 ps
+``clk`` insertion delay                                                                            300 ps     300 ps
+================================================================================================== ========== ==========
+
+The insertion bound stays at 300 ps, because the cost of the derate on the tree (at most 30 ps) does not depend on the period.
+
+Throughput
+----------
+
+A lane or power unit stage delays results but adds no issue cycle, and ``DS_DRAIN_CYCLES`` stays 16, so the Cube length formula holds unchanged, 57,584 + ``w`` cycles at ``L = 5``. The throughput goal stays ``cube_cycles x L`` at most 290,000 at ``cube_hop`` = 1. At ``L = 5`` this allows an interval of 58,000 cycles, 368 cycles (1,840 in the goal's units) above the 57,632 measured at 1.12 GHz (run record Sign-off of the frozen RTL). Every cycle added to a cube's issue spends this margin, and one more cycle of drain would cost 15.
+
+The workload keeps one CSI beat per 7 cycles, which at 1.28 GHz is 182.9 Msps, faster than the 160 Msps source. A source at line rate offers one beat per 8 cycles and a snapshot every 1,024 cycles. With the rule of Cube length and throughput, the first new snapshot still commits just after D(15) and the second during B(14). The third is in progress when B(15) starts, about 90 cycles before it commits, and the ingest hold keeps back the fourth. Two snapshots (32 writes) then take issue cycles, against three at one beat per 7 cycles.
+
+=========================== ========== ==== ========== ============== =================== ====================
+CSI rate                    snapshot   w    interval   interval x 5   margin to 290,000   time per cube
+=========================== ========== ==== ========== ============== =================== ====================
+one beat per 7 cycles       896        48   57,632     288,160        1,840 (368 cycles)  45.0 us
+one beat per 8 cycles       1,024      32   57,616     288,080        1,920 (384 cycles)  45.0 us
+=========================== ========== ==== ========== ============== =================== ====================
+
+Both intervals are estimates. The grade's workload run measures FIGURE cube_cycles at one beat per 7 cycles, and the grade's run record gives it. A cube takes 51.5 us at 1.12 GHz.
+
+Reset length of the grade
+-------------------------
+
+The reset minimum stays four ``ring_clk`` periods (40 ns), because the ring's needs set it (see Reset length under Sizes and margins). The core's needs count ``clk`` periods and shrink with the period, to 1.6 ns for the core synchronizer. In ``clk`` periods the minimum is 40 / 0.78125 = 51.2, so a reset must be held for 52 ``clk`` periods, against 45 at 1.12 GHz. The valid bits of the added stages and the flag of the holding entry are control registers and reset on the same edge as the others, and the reset sequence of the interface document holds edge for edge.
+
+Power and IR drop
+-----------------
+
+The grade's power and IR drop are estimated by scaling the figures of release 1.2 with the clock. That block took 69.66 mW at TT in the workload run, 0.94 mW of it leakage (Albion-ADE integration, section IR drop and power). The dynamic 68.72 mW rises by 8/7 to about 78.5 mW, so the grade takes about 79.5 mW, a little more with the added stages. The sign-off IR check adds 4.58 mW to each 256x128 or 64x256 macro and 2.29 mW to each smaller one, 27.48 mW in all against 24 mW at 1.12 GHz (FG-4).
+
+The static drop scales with the current. From 9.67 mV on VDD and 8.25 mV on VSS it rises to about 11.0 mV (1.58%) and 9.4 mV (1.35%) at 0.70 V, within the 14.0 mV (2%) of the requirements, and the share left for the top level falls to about 3.0 mV and 4.6 mV. These figures are estimates, because they rest on the SRAMs' typical views and on a scaling. The grade's sign-off measures them.
+
+Floorplan of the grade
+----------------------
+
+The grade keeps the die (207.36 x 140.40 um) and core (203.04 x 136.08 um) of the 1.12 GHz grade, its pin places and its M7 reservation, which the top level sees. The macro places, slice sites, spare groups and chain plan of the base are the starting point, and they change only where the grade's paths or congestion call for it.
+
+The outline governs. The grade's starting utilization is its synthesized cell area plus the 8,157 um2 of macros over the 27,630 um2 core, counted as under RTL freeze. It is measured from the grade's synthesis, given by the grade's run record and held by the grade's floorplan check. The 53% of the requirements stays the base's figure. At 53% the core would leave 127 um2 of cells above the base's 6,359 um2, less than the added stages and the upsizing at the shorter period need (FG-3).
+
+Verification of the grade
+-------------------------
+
+The grade runs the twelve testbench runs of the metal-only change, with its seven saturation cases, at 0.78125 ns, and ``signoff run signoff/albion_ade_fast.toml`` runs them on its RTL and netlists. The RTL assertions check the broadcast latency, the write stall, that no Doppler store read meets a write, and the sharing of the map port, in every run.
+
+The testbench's sink holds were sized for the five detections that the output register and FIFO hold at 1.12 GHz (run record Testbench coverage and mutants). With the holding entry the grade holds six. Each hold of the ``random`` run then stops CFAR one detection later in a cube, and the sink of the ``backpressure`` run, which stops with six beats of a cube left, no longer stalls CFAR on the last detection. An added CFAR stage would move the end flag within these stalls as well. The cases that these holds were built to reach, and the mutants that they catch, may go unexercised in the grade, and the grade's coverage and mutant figures show whether they do.
