@@ -130,3 +130,83 @@ The spare cell plan and the saturation status, with the metal-only change that a
      - minor
      - The specification gives the chain lengths with the spare flops (section Test).
      - ``check-scan`` through every chain, chain rules of ``check-floorplan-final``
+
+Fast speed grade
+================
+
+The fast speed grade was reviewed before the RTL of its added stages was written, by a reader who had no part in it. The review worked from the Albion-ADE requirements, the Albion-ADE architecture (section Fast speed grade) with a first review of that section, the whole specification with its new section Fast speed grade, the interface document and the RTL of release 1.2. Rows FG-1 to FG-7 come from the first review and are restated here. Rows FG-8 to FG-13 come from this one. It recomputed and found within budget the cycle of 754.25 ps after the setup uncertainty, the budgets inside the ports (394.25 ps on CSI, 309.25 ps on the detection stream, 441.75 ps on the scan pins in ``func`` and 5,473 ps on the ring), the 514 ps left of the SRAM cycle after an access of 239.8 ps, and the Doppler store drain. The last Doppler word reaches the store's pin registers 11 cycles after the last issue (12 with a fifth broadcast cycle) and the first beam read 18 cycles after it, which leaves 6 or 5 cycles in hand with ``DS_DRAIN_CYCLES`` at 16. A map pair is read 6 and written 9 cycles after the result that completes it, pairs are at least six cycles apart, two cycles stay in hand, and a map word is read again no sooner than 1,920 cycles after its write (from B(14) to B(15)). The broadcast path takes four or five cycles, the accumulators hold 9 cycles after an empty issue cycle, and ``map_done`` comes 22 cycles after the last issue of B(15), against at least 3,344 cycles before B(0) of the next cube can wait for ``map_free``. A cycle model of the pass schedule and the ingest rules, written for this review and not kept, gave the measured 57,632 cycles at one beat per 7 cycles and 57,616 at one beat per 8 (``w`` of 48 and 32), which is 288,160 and 288,080 in the units of the throughput goal. The reset minimum of 40 ns is 51.2 ``clk`` periods, and the power estimate of about 79.5 mW gives about 11.0 mV of drop on VDD and 9.4 mV on VSS inside the block. No stage of the grade, the ``det_tready`` path or its hold was timed, because the grade has no netlist yet. The scan chain lengths, the SLVT share, congestion and the clock tree of the grade were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - FG-1
+     - The plan first registered ``det_tready`` at the port behind a skid buffer. With the sink holding ``det_tready`` high, the output register acts on the ready of the edge before, so detection A stays on the pins for a second cycle with valid and ready high and is taken twice, and the stream runs at half rate. A skid buffer holds the beats that reach a slave after its registered ready falls and cannot undo a transfer that the sink has made. The path took 383 to 396 ps at 1.12 GHz, more than the 309.25 ps left at 781.25 ps.
+     - serious
+     - ``det_tready`` stays combinational through one gate to the enable of the output register or of its clock gate. A two-entry output stage with a registered upstream ready takes the FIFO pop off the path. The output register stands beside the east pins, its clock arrives no later than the mean arrival that the port budgets count from, and its hold at FF is met without delay cells on the path. A placed trial of this path comes before the rest of the grade.
+     - ``backpressure`` and ``random`` (each detection counted once against the model), the placed trial, sign-off setup and hold at ``det_tready``
+   * - FG-2
+     - The grade's parameters are in ``ade_pkg``, ``ade_lane`` and ``ade_power``, which the saturation patch also edits, and the copy let a moved hunk apply with fuzz unreported. The lane flag sampled ``stage_load[8]``, which in the grade loads the accumulators. Sixteen snapshots of +32767 and then sixteen of -32767 at ``doppler_shift`` 13 clip the partial sum at step 15 and end at 0, so the flag would set bit 5 for a result that never saturates.
+     - serious
+     - The patch applies exactly, with no fuzz and at no offset, and the copy stops on any hunk that does not. The lane flag samples the stage named by ``RESULT_STAGE``. At the default define every netlist is that of release 1.2 byte for byte. The grade is one RTL with a define, not a second patch.
+     - byte comparison of the base and change netlists with release 1.2, the change's sign-off with its frozen table, the twelve runs on the grade with ``sat_partial``
+   * - FG-3
+     - The fixed core of 203.04 x 136.08 um leaves about 127 um2 of cells above the base's 6,359 um2 at 53% starting utilization, and 404 um2 at 54%. The split lane products alone add about 240 um2 at five lanes, before the output stage, the split squares and the upsizing at the shorter period, so a floorplan check at 53% fails the grade.
+     - moderate
+     - The outline governs. The grade's starting utilization is measured from its synthesis, reported in its run record and held by its own floorplan check. The 53% stays the base's figure.
+     - the grade's floorplan check, its routed design with no overflow and no DRC violation
+   * - FG-4
+     - The plan scaled the power by 8/7, but the grade's limits kept 4 and 2 mW for the SRAMs. The IR check would then add 24 mW where the plan counts on about 27.4 mW.
+     - moderate
+     - The grade's limits take 4.58 mW for each 256x128 or 64x256 macro and 2.29 mW for each smaller one.
+     - sign-off ``ir`` of ``albion_ade_fast``
+   * - FG-5
+     - The plan offered a split of the lane products that keeps the latency. That form was built and placed three times at 1.12 GHz, and its worst lane had 3.6 ps against 16.6 ps for the unsplit form, at 1,300 more cells, because synthesis took the freed time back in smaller half-products.
+     - moderate
+     - The products take two stages and the lane one more cycle of latency. The specification states the guards again at the new latencies.
+     - placed timing of the lane stages, the broadcast latency assertion and the Doppler store's read and write assertion in every run
+   * - FG-6
+     - The plan said that the accumulators' operands come straight from registers. The augend passes the decoder of the rounding term and the select by the first step.
+     - minor
+     - The specification says so, and the rounding term is registered at stage 7 if placed timing needs it.
+     - placed timing of the accumulator paths
+   * - FG-7
+     - The margin of 1,840 is in the goal's units (cycles times lanes), which is 368 cycles of cube interval. A minimum of 40 ns is 51.2 ``clk`` periods at 1.28 GHz, so a count of whole periods needs 52.
+     - minor
+     - The specification gives both figures in their units.
+     - ``workload`` (FIGURE cube_cycles), ``min_reset``
+   * - FG-8
+     - The integration notes leave the top level 4.33 mV on VDD and 5.75 mV on VSS at 99.5 mA, so a top grid built to that share reaches 14.0 mV together with the block's 9.67 and 8.25 mV. The grade draws about 113.6 mA (79.5 mW at 0.70 V). The same top grid then drops about 4.94 and 6.56 mV and the block about 11.04 and 9.42 mV, which is 15.98 mV (2.28%) on each rail. The grade is therefore not a drop-in for a top level that used its share, although the specification calls it one.
+     - moderate
+     - The supply share is listed among what differs at the boundary in the grade. The top level's drop to the block's M9 pins must stay within 14.0 mV less the grade's measured drop, about 2.96 mV on VDD and 4.58 mV on VSS at 113.6 mA (26 and 40 milliohm, against 43.5 and 57.8 milliohm at 1.12 GHz), and a top level that takes the grade must check its supply network again.
+     - sign-off ``ir`` of ``albion_ade_fast`` (``ir_drop_mv``), with the grade's share taken from it into the integration notes
+   * - FG-9
+     - The run record Placed timing, RTL long paths (section Results) gives, on the four-lane netlist at 1.12 GHz with ideal clocks, the ingest difference at +19.6 ps and the CFAR scale products (``s4_low``) at +37.1 ps, both tighter than the lane accumulators (+74.6 ps) that the grade treats. The same placement at 781.25 ps leaves them at -92.0 and -74.5 ps. The grade's list of paths comes from the layout of release 1.2 after the threshold voltage swap, which moved cells to RVT until their paths reached a guard of +25 ps (run record Leakage recovery), so it does not rank paths by depth. It names neither group, since its CFAR row covers the training sum only, and it gives no rule for a group that the grade's own placement finds short.
+     - moderate
+     - Stages are chosen from a placed trial of the grade's own netlist at 781.25 ps, before any threshold voltage swap. Every path group that is short there gets a stage where the specification leaves its latency free, or, where the latency is fixed (the accumulators, the subarray sum of the power unit, the sequencer's issue loop and the ``det_tready`` path), is closed by sizing and SLVT within the 28% limit. The specification lists each added stage and the latency that it moves before the grade's RTL is frozen.
+     - place-stage timing of the grade (the placed trial), sign-off setup at SS of ``albion_ade_fast``, ``check-vt``
+   * - FG-10
+     - The ``backpressure`` run stops the sink with six beats of a cube left, so that the output register and the FIFO take five and CFAR stalls on the last detection with the end of the cube in its last stage. In the grade the holding entry takes the sixth, CFAR pushes its last detection and finishes, and the stall that the run was built to reach never happens. The holds of the ``random`` run at nine, eight and seven detections left move one detection later in the same way. The specification leaves the loss to the grade's coverage and mutant figures, where it shows only as a survivor after the RTL is written.
+     - moderate
+     - The testbench's holds are counted from the detections held between CFAR and the pins, five at 1.12 GHz and six in the grade. The grade's sources take a test change, applied to the copy as the saturation patch is, that holds the sink with seven beats left at the end and ten, nine and eight in the tail holds, so that the grade reaches the same CFAR stalls.
+     - ``backpressure`` and ``random`` on the grade, with coverage of CFAR stalled on a cube's last detection, and the mutant run of ``albion_ade_fast``
+   * - FG-11
+     - Group g ends with step 31 in cycle n and group g+1 starts in cycle n+1, so the accumulator takes acc(n) + p in cycle n and 2^(s-1) + p in cycle n+1. The choice between the accumulator's own value and the rounding term is made in the accumulate cycle, because acc(n) exists only then. Selecting the rounding term one stage earlier, as the specification puts it, can take only the decoder of 2^(s-1) out of the loop. The 2:1 select, or a mask of the accumulator, stays in it.
+     - minor
+     - The decoded rounding term and the first-step flag may be registered at stage 7. The select of the augend stays in the accumulate cycle and is counted in its placed timing.
+     - placed timing of the accumulator paths, every bench run against the model
+   * - FG-12
+     - The specification calls 4.58 mW 8/7 of 4 mW, which is 4.571 mW (2.29 mW is 2.286 mW rounded). The 69.66 mW of release 1.2 already holds the 24 mW that sign-off adds to the SRAMs (the sign-off power report gives the SRAMs 49.06 mW, 25.06 mW from their views and 24 mW added), so the grade's 79.5 mW already holds the 27.48 mW. Read as written, the added power comes on top, about 107 mW, and 9.67 mV scaled by 107 / 69.66 is 14.85 mV, over the limit. The budget tables also give 508.8 ps inside the scan pins at 1.12 GHz, where 892.857 - 27 - 357.143 is 508.7 ps.
+     - minor
+     - 4.58 and 2.29 mW are given as the figures of the grade's locked limits, at or above 8/7 of the requirements' (4.571 and 2.286 mW). The power estimate is split into the cells, the SRAMs as their views give them and the power that sign-off adds, the last 27.48 mW inside the 79.5 mW. The tables give 508.7 ps.
+     - sign-off ``power`` and ``ir`` of ``albion_ade_fast`` (``power_mw``, ``macro_power_mw``, ``ir_drop_mv``)
+   * - FG-13
+     - The grade's reset minimum is given as 40 ns and as 52 ``clk`` periods. A reset held for 40.0 ns, the length at which ``min_reset`` drives each reset, lasts 51.2 periods. It meets the first rule and breaks the second, so the run tests a length that the specification also calls too short. The 1.12 GHz text has the same pair (40 ns and 45 periods for 44.8).
+     - minor
+     - The minimum is stated once, as four ``ring_clk`` periods (40 ns). The ``clk`` figure is given only as what a source that counts ``clk`` periods must hold, 52 in the grade and 45 at 1.12 GHz.
+     - ``min_reset`` on the grade at 40 ns, alone and together
