@@ -134,7 +134,7 @@ The spare cell plan and the saturation status, with the metal-only change that a
 Fast speed grade
 ================
 
-The fast speed grade was reviewed before the RTL of its added stages was written, by a reader who had no part in it. The review worked from the Albion-ADE requirements, the Albion-ADE architecture (section Fast speed grade) with a first review of that section, the whole specification with its new section Fast speed grade, the interface document and the RTL of release 1.2. Rows FG-1 to FG-7 come from the first review and are restated here. Rows FG-8 to FG-13 come from this one. It recomputed and found within budget the cycle of 754.25 ps after the setup uncertainty, the budgets inside the ports (394.25 ps on CSI, 309.25 ps on the detection stream, 441.75 ps on the scan pins in ``func`` and 5,473 ps on the ring), the 514 ps left of the SRAM cycle after an access of 239.8 ps, and the Doppler store drain. The last Doppler word reaches the store's pin registers 11 cycles after the last issue (12 with a fifth broadcast cycle) and the first beam read 18 cycles after it, which leaves 6 or 5 cycles in hand with ``DS_DRAIN_CYCLES`` at 16. A map pair is read 6 and written 9 cycles after the result that completes it, pairs are at least six cycles apart, two cycles stay in hand, and a map word is read again no sooner than 1,920 cycles after its write (from B(14) to B(15)). The broadcast path takes four or five cycles, the accumulators hold 9 cycles after an empty issue cycle, and ``map_done`` comes 22 cycles after the last issue of B(15), against at least 3,344 cycles before B(0) of the next cube can wait for ``map_free``. A cycle model of the pass schedule and the ingest rules, written for this review and not kept, gave the measured 57,632 cycles at one beat per 7 cycles and 57,616 at one beat per 8 (``w`` of 48 and 32), which is 288,160 and 288,080 in the units of the throughput goal. The reset minimum of 40 ns is 51.2 ``clk`` periods, and the power estimate of about 79.5 mW gives about 11.0 mV of drop on VDD and 9.4 mV on VSS inside the block. No stage of the grade, the ``det_tready`` path or its hold was timed, because the grade has no netlist yet. The scan chain lengths, the SLVT share, congestion and the clock tree of the grade were not checked.
+The fast speed grade was reviewed while the RTL of its added stages was being written and before it was committed, by a reader who had no part in it. The review worked from the Albion-ADE requirements, the Albion-ADE architecture (section Fast speed grade) with a first review of that section, the whole specification with its new section Fast speed grade, the interface document and the RTL of release 1.2. Rows FG-1 to FG-7 come from the first review and are restated here. Rows FG-8 to FG-13 come from this one. It recomputed and found within budget the cycle of 754.25 ps after the setup uncertainty, the budgets inside the ports (394.25 ps on CSI, 309.25 ps on the detection stream, 441.75 ps on the scan pins in ``func`` and 5,473 ps on the ring), the 514 ps left of the SRAM cycle after an access of 239.8 ps, and the Doppler store drain. The last Doppler word reaches the store's pin registers 11 cycles after the last issue (12 with a fifth broadcast cycle) and the first beam read 18 cycles after it, which leaves 6 or 5 cycles in hand with ``DS_DRAIN_CYCLES`` at 16. A map pair is read 6 and written 9 cycles after the result that completes it, pairs are at least six cycles apart, two cycles stay in hand, and a map word is read again no sooner than 1,920 cycles after its write (from B(14) to B(15)). The broadcast path takes four or five cycles, the accumulators hold 9 cycles after an empty issue cycle, and ``map_done`` comes 22 cycles after the last issue of B(15), against at least 3,344 cycles before B(0) of the next cube can wait for ``map_free``. A cycle model of the pass schedule and the ingest rules, written for this review and not kept, gave the measured 57,632 cycles at one beat per 7 cycles and 57,616 at one beat per 8 (``w`` of 48 and 32), which is 288,160 and 288,080 in the units of the throughput goal. The reset minimum of 40 ns is 51.2 ``clk`` periods, and the power estimate of about 79.5 mW gives about 11.0 mV of drop on VDD and 9.4 mV on VSS inside the block. No stage of the grade, the ``det_tready`` path or its hold was timed, because the grade has no netlist yet. The scan chain lengths, the SLVT share, congestion and the clock tree of the grade were not checked.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +210,5 @@ The fast speed grade was reviewed before the RTL of its added stages was written
      - minor
      - The minimum is stated once, as four ``ring_clk`` periods (40 ns). The ``clk`` figure is given only as what a source that counts ``clk`` periods must hold, 52 in the grade and 45 at 1.12 GHz.
      - ``min_reset`` on the grade at 40 ns, alone and together
+
+The findings were then settled before the grade's RTL was committed. FG-8, FG-11, FG-12 and FG-13 are fixed in the specification's text (Fast speed grade, sections Added stages, Reset length of the grade and Power and IR drop), and the grade's supply share is given in the integration notes. FG-9 is answered by the placed trial of the grade's own netlist before any threshold voltage swap (run record Fast speed grade). FG-10 is fixed in the RTL rather than in the testbench, which the grade runs unchanged: the holding entry takes one of the FIFO's places, so the stream holds five detections as at 1.12 GHz.

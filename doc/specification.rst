@@ -580,7 +580,7 @@ Added stages
 The release 1.2 layout signed off with +32.0 ps of worst setup slack at SS (run record Releases, section Release 1.2). Its threshold voltage swap slows cells until their paths come near a guard of +25 ps (run record Leakage recovery), so many paths end close to that. At 781.25 ps each cycle is 111.6 ps shorter. The grade adds register stages on the tightest paths of that layout where the requirements allow latency:
 
 * Lane products. The four 16 x 12 bit products take two stages (5 and 6), and the real and imaginary sums, the accumulators and the result move to stages 7, 8 and 9. A lane takes one cycle more. A split that kept the latency freed no time at 1.12 GHz, because synthesis took it back in smaller half-products (run record Placed timing, RTL long paths, section Lanes, and Albion-ADE design review, FG-5).
-* Lane accumulators. Each stays one 36-bit Han-Carlson add with clear per cycle, as the requirements set it. Its augend passes the decoder of the rounding term and the first-step select. If placed timing needs it, the rounding term is selected one stage earlier and registered beside the sums (stage 7 in this grade), which adds no cycle (FG-6).
+* Lane accumulators. Each stays one 36-bit Han-Carlson add with clear per cycle, as the requirements set it. Its augend passes the decoder of the rounding term and the first-step select. Only the decoder can leave the loop, because the accumulator's own value exists only in the accumulate cycle, so the select is counted in the accumulate cycle's timing. If placed timing needs it, the decoded term and the first-step flag are registered beside the sums (stage 7 in this grade), which adds no cycle (FG-6, FG-11). The placed trial of the grade's netlist gave the accumulators enough slack without it (run record Fast speed grade).
 * Power unit squares. ``Y_I^2`` and ``Y_Q^2`` take two stages, one cycle more before the subarray sum.
 * Detection output. A holding entry beside the output register takes the FIFO pop off the ``det_tready`` path (see Detection ready path).
 * CFAR. If placed timing needs it, the training sum gets one more stage, and CFAR then has seven. CFAR latency is not specified.
@@ -662,11 +662,13 @@ Detection ready path
 
 At every edge with ``det_tvalid`` and ``det_tready`` high the sink takes the word, and in the next cycle the pins must show the next detection or ``det_tvalid`` low. The output register must therefore decide at that edge from ``det_tready`` of the same cycle. A copy of ``det_tready`` registered at the port is one cycle old at that edge. An output register that loads on it either keeps a word that the sink has taken for a second cycle, and the sink takes it again, or replaces a word that the sink has not taken. With the sink holding ``det_tready`` high, the first form sends every detection twice at half rate (Albion-ADE design review, DR-1 and FG-1). A skid buffer does not help, because it absorbs the beats that reach a slave after its registered ready falls, and it cannot undo a transfer that the sink has made.
 
-In both grades ``det_tready`` passes one gate, with the inverse of ``det_tvalid``, to the load of the output register. At 1.12 GHz it also pops the four-entry FIFO, and the path took 383 to 396 ps with two hold buffers (FG-1), more than the 309.3 ps that the port budget leaves at 781.25 ps. In the fast grade a two-entry output stage, the output register and one holding entry, stands between the FIFO and the pins. Its upstream ready is a register, the flag that the holding entry is empty, so the FIFO's pop, read index and count come from registers alone. ``det_tready`` reaches only the enable of the output register, or of its clock gate, and the next state of that flag. The output register takes its word from the holding entry while the entry is full and from the FIFO otherwise.
+In both grades ``det_tready`` passes one gate, with the inverse of ``det_tvalid``, to the load of the output register. At 1.12 GHz it also pops the four-entry FIFO, and the path took 383 to 396 ps with two hold buffers (FG-1), more than the 309.3 ps that the port budget leaves at 781.25 ps. In the fast grade a two-entry output stage, the output register and one holding entry, stands between the FIFO and the pins. Its upstream ready is a register, the flag that the holding entry is empty, so the FIFO's pop, read index and count come from registers alone. ``det_tready`` reaches only the enable of the output register's clock gate and the next state of that flag. The gate also opens during reset, so that the output register resets with the rest of the core. The output register takes its word from the holding entry while the entry is full and from the FIFO otherwise.
 
 The output register and its gate stand beside the east pins. The register's clock may arrive later than the other leaves of the tree, up to the mean arrival from which the port budgets are counted, because its own path to the pins is short. Its hold at FF is met without delay cells on this path.
 
-At the port nothing changes. Each detection is transferred once, the stream runs at full rate while ``det_tready`` is held high, and ``det_tvalid`` with its word stays until a transfer. The stream holds up to six detections between CFAR and the pins (four in the FIFO, one in the holding entry and one in the output register), one more than at 1.12 GHz.
+The holding entry takes one of the FIFO's four places. The FIFO's ready to CFAR counts the entries in the FIFO and the holding entry together, so the stream holds five detections between CFAR and the pins, as at 1.12 GHz, and CFAR stalls at the same detection when the sink stops (Albion-ADE design review, FG-10).
+
+At the port nothing changes. Each detection is transferred once, the stream runs at full rate while ``det_tready`` is held high, and ``det_tvalid`` with its word stays until a transfer.
 
 Budgets at 781.25 ps
 --------------------
@@ -681,7 +683,7 @@ CSI pins to the port registers (360 ps outside)                                 
 output registers to the detection pins, and ``det_tready`` to the output register (445 ps outside) 420.9 ps   309.3 ps
 rest of the SRAM cycle after the 240 ps access                                                     626 ps     514 ps
 ring pins (4.5 ns outside, on ``ring_clk``)                                                        5,473 ps   5,473 ps
-scan and test pins on ``clk`` in ``func`` (40% of the period outside)                              508.8 ps   441.8 ps
+scan and test pins on ``clk`` in ``func`` (40% of the period outside)                              508.7 ps   441.8 ps
 ``clk`` skew, 10% of the period                                                                    89 ps      78 ps
 ``clk`` insertion delay                                                                            300 ps     300 ps
 ================================================================================================== ========== ==========
@@ -707,14 +709,14 @@ Both intervals are estimates. The grade's workload run measures FIGURE cube_cycl
 Reset length of the grade
 -------------------------
 
-The reset minimum stays four ``ring_clk`` periods (40 ns), because the ring's needs set it (see Reset length under Sizes and margins). The core's needs count ``clk`` periods and shrink with the period, to 1.6 ns for the core synchronizer. In ``clk`` periods the minimum is 40 / 0.78125 = 51.2, so a reset must be held for 52 ``clk`` periods, against 45 at 1.12 GHz. The valid bits of the added stages and the flag of the holding entry are control registers and reset on the same edge as the others, and the reset sequence of the interface document holds edge for edge.
+The reset minimum stays four ``ring_clk`` periods (40 ns), because the ring's needs set it (see Reset length under Sizes and margins). The core's needs count ``clk`` periods and shrink with the period, to 1.6 ns for the core synchronizer. The minimum is stated once, as 40 ns. A source that counts ``clk`` periods must hold the reset for 52 of them (40 / 0.78125 = 51.2), against 45 at 1.12 GHz (Albion-ADE design review, FG-13). The valid bits of the added stages and the flag of the holding entry are control registers and reset on the same edge as the others, and the reset sequence of the interface document holds edge for edge.
 
 Power and IR drop
 -----------------
 
-The grade's power and IR drop are estimated by scaling the figures of release 1.2 with the clock. That block took 69.66 mW at TT in the workload run, 0.94 mW of it leakage (Albion-ADE integration, section IR drop and power). The dynamic 68.72 mW rises by 8/7 to about 78.5 mW, so the grade takes about 79.5 mW, a little more with the added stages. The sign-off IR check adds 4.58 mW to each 256x128 or 64x256 macro and 2.29 mW to each smaller one, 27.48 mW in all against 24 mW at 1.12 GHz (FG-4).
+The grade's power and IR drop are estimated by scaling the figures of release 1.2 with the clock. That block took 69.66 mW at TT in the workload run, 0.94 mW of it leakage (Albion-ADE integration, section IR drop and power). The dynamic 68.72 mW rises by 8/7 to about 78.5 mW, so the grade takes about 79.5 mW, a little more with the added stages. The sign-off IR check adds 4.58 mW to each 256x128 or 64x256 macro and 2.29 mW to each smaller one, 27.48 mW in all against 24 mW at 1.12 GHz (FG-4). These are the locked limits' figures, at or above 8/7 of the requirements' 4 and 2 mW (4.571 and 2.286 mW). The 69.66 mW of release 1.2 already includes the 24 mW that the check adds, so the grade's 79.5 mW includes its 27.48 mW and nothing is added on top (FG-12).
 
-The static drop scales with the current. From 9.67 mV on VDD and 8.25 mV on VSS it rises to about 11.0 mV (1.58%) and 9.4 mV (1.35%) at 0.70 V, within the 14.0 mV (2%) of the requirements, and the share left for the top level falls to about 3.0 mV and 4.6 mV. These figures are estimates, because they rest on the SRAMs' typical views and on a scaling. The grade's sign-off measures them.
+The static drop scales with the current. From 9.67 mV on VDD and 8.25 mV on VSS it rises to about 11.0 mV (1.58%) and 9.4 mV (1.35%) at 0.70 V, within the 14.0 mV (2%) of the requirements, and the share left for the top level falls to about 3.0 mV and 4.6 mV. A top level built to the 1.12 GHz grade's share (4.33 mV on VDD and 5.75 mV on VSS at 99.5 mA) would drop about 4.9 and 6.6 mV at the grade's 113.6 mA, 16.0 mV in all on each rail, so the grade is a drop-in at the pins but not for a supply network that used its share. The integration notes give the grade's share, and the top level must check its network again (FG-8). These figures are estimates, because they rest on the SRAMs' typical views and on a scaling. The grade's sign-off measures them.
 
 Floorplan of the grade
 ----------------------
@@ -728,4 +730,4 @@ Verification of the grade
 
 The grade runs the twelve testbench runs of the metal-only change, with its seven saturation cases, at 0.78125 ns, and ``signoff run signoff/albion_ade_fast.toml`` runs them on its RTL and netlists. The RTL assertions check the broadcast latency, the write stall, that no Doppler store read meets a write, and the sharing of the map port, in every run.
 
-The testbench's sink holds were sized for the five detections that the output register and FIFO hold at 1.12 GHz (run record Testbench coverage and mutants). With the holding entry the grade holds six. Each hold of the ``random`` run then stops CFAR one detection later in a cube, and the sink of the ``backpressure`` run, which stops with six beats of a cube left, no longer stalls CFAR on the last detection. An added CFAR stage would move the end flag within these stalls as well. The cases that these holds were built to reach, and the mutants that they catch, may go unexercised in the grade, and the grade's coverage and mutant figures show whether they do.
+The testbench's sink holds were sized for the five detections that the output register and FIFO hold at 1.12 GHz (run record Testbench coverage and mutants). The grade holds five as well, because the holding entry takes one of the FIFO's places, so the ``random`` holds and the ``backpressure`` sink, which stops with six beats of a cube left, stall CFAR at the same detections as at 1.12 GHz (FG-10).
