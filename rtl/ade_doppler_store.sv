@@ -118,6 +118,23 @@ module ade_doppler_store
     @(posedge clk) disable iff (!rst_n || !checks_on)
     word_done |-> !rd_req
   );
+
+  // no read before the last write of a Doppler pass
+  // Words complete in bin order, so a pass is written once its bin 31 word is.
+  logic pass_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_written <= 1'b1;
+    end else if (word_done) begin
+      pass_written <= word_bin == 5'(BINS - 1);
+    end
+  end
+
+  a_read_after_pass : assert property (
+    @(posedge clk) disable iff (!rst_n || !checks_on)
+    rd_req |-> pass_written
+  );
 `endif
 
 endmodule

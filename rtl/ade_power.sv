@@ -91,21 +91,79 @@ module ade_power
   logic [3:0]          square_tone;
   logic [4:0]          square_bin;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= queue_en[0];
+  if (POWER_SQUARE_STAGES == 1) begin : g_square
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        square_valid <= 1'b0;
+      end else begin
+        square_valid <= queue_en[0];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    square_i <= SQUARE_W'(head_i * head_i);
-    square_q <= SQUARE_W'(head_q * head_q);
-    square_beam <= queue_beam;
-    square_subarray <= queue_subarray;
-    square_tone <= queue_tone;
-    square_bin <= queue_bin;
+    always_ff @(posedge clk) begin
+      square_i <= SQUARE_W'(head_i * head_i);
+      square_q <= SQUARE_W'(head_q * head_q);
+      square_beam <= queue_beam;
+      square_subarray <= queue_subarray;
+      square_tone <= queue_tone;
+      square_bin <= queue_bin;
+    end
+  end else begin : g_square_split
+    // byte products, with head = 256 * upper + lower and the upper byte signed
+    localparam int BYTE_W = SAMPLE_W / 2;
+    localparam int CROSS_W = 2 * BYTE_W + 1;
+
+    logic signed [BYTE_W-1:0] upper_i;
+    logic signed [BYTE_W-1:0] upper_q;
+    logic signed [BYTE_W:0]   lower_i;
+    logic signed [BYTE_W:0]   lower_q;
+
+    assign upper_i = head_i[SAMPLE_W-1:BYTE_W];
+    assign upper_q = head_q[SAMPLE_W-1:BYTE_W];
+    assign lower_i = {1'b0, head_i[BYTE_W-1:0]};
+    assign lower_q = {1'b0, head_q[BYTE_W-1:0]};
+
+    // upper squared in bits 30:16 and lower squared in bits 15:0, which do not overlap
+    logic                      byte_valid;
+    logic [SQUARE_W-1:0]       outer_i;
+    logic [SQUARE_W-1:0]       outer_q;
+    logic signed [CROSS_W-1:0] cross_i;
+    logic signed [CROSS_W-1:0] cross_q;
+    logic [3:0]                byte_beam;
+    logic [1:0]                byte_subarray;
+    logic [3:0]                byte_tone;
+    logic [4:0]                byte_bin;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        byte_valid <= 1'b0;
+        square_valid <= 1'b0;
+      end else begin
+        byte_valid <= queue_en[0];
+        square_valid <= byte_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      outer_i <= {(SQUARE_W-SAMPLE_W)'(upper_i * upper_i), SAMPLE_W'(lower_i * lower_i)};
+      outer_q <= {(SQUARE_W-SAMPLE_W)'(upper_q * upper_q), SAMPLE_W'(lower_q * lower_q)};
+      cross_i <= CROSS_W'(upper_i * lower_i);
+      cross_q <= CROSS_W'(upper_q * lower_q);
+      byte_beam <= queue_beam;
+      byte_subarray <= queue_subarray;
+      byte_tone <= queue_tone;
+      byte_bin <= queue_bin;
+    end
+
+    // the square is at most 2^30, so the sum taken modulo 2^31 is exact
+    always_ff @(posedge clk) begin
+      square_i <= outer_i + {{(SQUARE_W-CROSS_W-BYTE_W-1){cross_i[CROSS_W-1]}}, cross_i, (BYTE_W+1)'(0)};
+      square_q <= outer_q + {{(SQUARE_W-CROSS_W-BYTE_W-1){cross_q[CROSS_W-1]}}, cross_q, (BYTE_W+1)'(0)};
+      square_beam <= byte_beam;
+      square_subarray <= byte_subarray;
+      square_tone <= byte_tone;
+      square_bin <= byte_bin;
+    end
   end
 
   // subarray power, at most 2^31
@@ -280,6 +338,34 @@ module ade_power
   a_queue_drained : assert property (
     @(posedge clk) disable iff (!rst_n || !checks_on)
     beam_result |-> (queue_en >> 1) == '0
+  );
+
+  // a pair holds its address and sums until its write reaches the pins
+  a_pair_spacing : assert property (
+    @(posedge clk) disable iff (!rst_n || !checks_on)
+    pair_issue |-> !rmw_pins && !rmw_macro && !rmw_stage
+  );
+
+  // A pair owes the write of its word from the cycle after its read slot at the pins until the
+  // write is at the pins. No read of that word may reach the pins meanwhile.
+  logic [255:0] write_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_owed <= '0;
+    end else begin
+      if (map_ce && map_we) begin
+        write_owed[map_addr] <= 1'b0;
+      end
+      if (rmw_pins) begin
+        write_owed[pair_addr] <= 1'b1;
+      end
+    end
+  end
+
+  a_map_order : assert property (
+    @(posedge clk) disable iff (!rst_n || !checks_on)
+    map_ce && !map_we |-> !write_owed[map_addr]
   );
 `endif
 

@@ -349,6 +349,13 @@ module ade_sequencer
     @(posedge clk) disable iff (!rst_n || !checks_on)
     ct_wr_req |-> !ct_rd_req && !ds_rd_req && !cmd.valid
   );
+
+  // drain wait against the lane latency
+  // The last word of a Doppler pass reaches the store's pin registers BROADCAST_CYCLES + RESULT_STAGE - 2
+  // cycles after the pass's last issue, and the beam pass's first read DS_DRAIN_CYCLES + 2 cycles after it.
+  initial begin
+    a_drain_covers_lanes : assert (DS_DRAIN_CYCLES + 2 > BROADCAST_CYCLES + RESULT_STAGE - 2);
+  end
 `endif
 
 endmodule

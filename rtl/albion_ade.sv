@@ -293,6 +293,7 @@ module albion_ade
   ade_det_out u_det_out (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .push       (det_push),
     .word       (det_word),
     .last       (det_last),
@@ -312,5 +313,22 @@ module albion_ade
 
   // scan outputs are driven once the chains are stitched
   assign scan_out = '0;
+
+`ifndef SYNTHESIS
+  // checks wait until reset has acted
+  logic checks_on;
+
+  ade_check_start u_check_start (
+    .clk       (clk),
+    .checks_on (checks_on)
+  );
+
+  // fixed latency, issue of a group's last step to its lane results
+  // The Doppler-store drain wait in the sequencer rests on this figure.
+  a_result_arrives : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !checks_on)
+    res_valid == $past(seq_cmd.valid && seq_cmd.last, BROADCAST_CYCLES + RESULT_STAGE - 3)
+  );
+`endif
 
 endmodule
