@@ -11,7 +11,14 @@ ROUTE_THREADS ?= 8
 SIGNOFF ?= signoff
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-export FLOW_BLOCK = $(BLOCK)
+# Flow settings are read from flow/$(FLOW_LEVEL). A level with a folder of
+# its own there, such as the fast grade, sources the base's files and adds to
+# them, and FLOW_PIN_DEF gives it the pins of another level's floorplan.
+FLOW_LEVEL ?= $(BLOCK)
+FLOW_PIN_DEF ?=
+level_files = $(if $(filter-out $(BLOCK),$(FLOW_LEVEL)),$(1:%=flow/$(FLOW_LEVEL)/%.tcl))
+export FLOW_BLOCK = $(FLOW_LEVEL)
+export FLOW_PIN_DEF
 export FLOW_BUILD = $(LAYOUT)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC = $(SYNTH_SDC)
@@ -28,17 +35,17 @@ layout: gds
 # layout stages
 # Each stage keeps the checksums of its inputs and runs again only when one of
 # them changes in content, not when a file is merely touched.
-FLOW_COMMON = flow/lib.tcl flow/$(BLOCK)/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON = flow/lib.tcl flow/$(BLOCK)/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(call level_files,setup)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) flow/floorplan.tcl \
-  flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl
+  flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl $(call level_files,floorplan) $(FLOW_PIN_DEF)
 SCAN_INPUTS = $(LAYOUT)/floorplan/$(BLOCK).odb $(FLOW_COMMON) flow/scan.tcl
 PLACE_INPUTS = $(LAYOUT)/scan/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/place.tcl flow/$(BLOCK)/slices.tcl \
-  flow/spares.tcl flow/$(BLOCK)/spares.tcl
+  flow/spares.tcl flow/$(BLOCK)/spares.tcl $(call level_files,slices spares)
 STITCH_INPUTS = $(LAYOUT)/place/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/stitch.tcl
 CTS_INPUTS = $(LAYOUT)/stitch/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
-  flow/chains.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl
+  flow/chains.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl $(call level_files,clock eco)
 ROUTE_INPUTS = $(LAYOUT)/cts/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
-  flow/$(BLOCK)/eco.tcl
+  flow/$(BLOCK)/eco.tcl $(call level_files,eco)
 LEAKAGE_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/leakage.tcl
 FINISH_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(LAYOUT)/leakage/swaps.tsv $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl \
   flow/finish.tcl
@@ -169,13 +176,91 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt
 	  || { tail -n 20 $(ECO_BUILD)/finish/gds.log; exit 1; }
 	grep 'ERROR\|WARNING' $(ECO_BUILD)/finish/gds.log || true
 
+# fast speed grade
+# The same RTL with the grade's define and the saturation patch, closed at
+# 1.28 GHz on the base's outline, pins and M7 reservation. Its constraints are
+# the base's with the core period replaced, and its stages are the base's, run
+# by a second make on the grade's folder, netlist and constraints.
+FAST_BLOCK = albion_ade_fast
+FAST_BUILD = build/$(FAST_BLOCK)
+FAST_DEFINES = ADE_FAST
+FAST_PERIOD_NS = 0.78125
+FAST_PERIOD_PS = 781.25
+FAST_SDC = $(FAST_BUILD)/constraints/$(BLOCK).sdc
+FAST_SHIFT_SDC = $(FAST_BUILD)/constraints/$(BLOCK)_shift.sdc
+# The outline is the base's, so the grade's starting utilization is measured
+# (55.4% with its added stages) and held under a ceiling, not at 53%.
+FAST_UTILIZATION_MAX = 0.56
+
+# The scan budgets are 40% of the core period, 357.143 ps in the base.
+$(FAST_SDC): constraints/$(BLOCK).sdc constraints/$(FAST_BLOCK)_additions.sdc scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py --append constraints/$(FAST_BLOCK)_additions.sdc $< $@ \
+	  892.857=$(FAST_PERIOD_PS):4 357.143=312.5:3
+
+$(FAST_SHIFT_SDC): constraints/$(BLOCK)_shift.sdc scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py $< $@ 892.857=$(FAST_PERIOD_PS):3
+
+$(FAST_BUILD)/design.json: $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_sources.py
+	python3 scripts/eco_sources.py $(addprefix --define ,$(FAST_DEFINES)) --period clk=$(FAST_PERIOD_NS) \
+	  $(ECO_PATCH) $(FAST_BUILD)
+
+fast_files = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(FAST_BUILD)/design.json)
+FAST_PIN_DEF = $(LAYOUT)/floorplan/$(BLOCK).def
+fast_make = $(MAKE) --no-print-directory LAYOUT=$(FAST_BUILD) FLOW_LEVEL=$(FAST_BLOCK) FLOW_PIN_DEF=$(FAST_PIN_DEF) \
+  SYNTH_DIR=$(FAST_BUILD)/synth SYNTH_DEFINES="$(FAST_DEFINES)" SYNTH_SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
+  RTL_FILES="$(fast_files)" EQUIV_DIR=$(FAST_BUILD)/equiv VIEW_BUILD=$(FAST_BUILD) CLK_PERIOD_PS=$(FAST_PERIOD_PS) \
+  UTILIZATION_MAX=$(FAST_UTILIZATION_MAX) RESET_X_DESIGN=$(FAST_BUILD)/design.json \
+  LEAKAGE_LIMIT_UW= FIGURES_AREA_LIMIT_UM2= \
+  PORT_HOLD_SPEF=build/signoff/$(FAST_BLOCK)/parasitics/FF.spef
+
+FAST_TARGETS = synth equiv floorplan scan place stitch cts route vt-swap finish gds check-floorplan equiv-place views \
+  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
+  netlist-figures leakage check-port-hold check-spares check-drop-in path-groups clean-layout
+.PHONY: fast-sources fast-sdc $(FAST_TARGETS:%=fast-%) fast-pictures fast-early fast-signoff-ci fast-checks \
+  fast-check-drop-in-placed fast-bench-random
+fast-sources: $(FAST_BUILD)/design.json
+fast-sdc: $(FAST_SDC) $(FAST_SHIFT_SDC)
+
+$(FAST_TARGETS:%=fast-%): fast-%: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_PIN_DEF)
+	$(fast_make) $*
+
+fast-pictures: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_PIN_DEF)
+	$(fast_make) $(foreach stage,floorplan place route finish,$(FAST_BUILD)/$(stage)/$(BLOCK).png)
+
+fast-early: fast-place
+	$(SIGNOFF) run signoff/$(FAST_BLOCK).toml --early $(FAST_BUILD)/place/$(BLOCK).def
+
+fast-signoff-ci: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC)
+	$(SIGNOFF) run signoff/$(FAST_BLOCK).toml --only lock,design,bench --out build/signoff/ci_fast
+
+fast-check-drop-in: $(LAYOUT)/final.def
+
+# the project checks on the grade's layout and views, and its pins, outline
+# and reservation against those of the base
+fast-checks: $(LAYOUT)/final.def $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_PIN_DEF)
+	$(fast_make) -k $(LAYOUT_CHECKS) check-drop-in check-views
+
+# the same comparison on the placed designs, for CI
+fast-check-drop-in-placed: $(LAYOUT)/place/$(BLOCK).def fast-place
+	$(fast_make) check-drop-in CHECK_DEF=$(FAST_BUILD)/place/$(BLOCK).def \
+	  DROP_IN_REFERENCE=$(LAYOUT)/place/$(BLOCK).def CHECKS=$(FAST_BUILD)/place
+
+fast-bench-random: $(FAST_BUILD)/design.json
+	$(MAKE) bench-random BENCH_DESIGN=$< BENCH_TB=$(FAST_BUILD)/src/tb/albion_ade_tb.sv \
+	  BENCH_RANDOM=$(FAST_BUILD)/bench_random
+
 # floorplan and scan targets
 # CI holds the placed design to them, and the checks hold the final DEF. The
 # M7 reservation is check_m7.tcl's, run here on the placed design and by
 # check-m7 on the final DEF.
+# A level whose outline is fixed by another, such as the fast grade, has a
+# ceiling on its starting utilization (UTILIZATION_MAX) in place of the target.
+UTILIZATION_MAX ?=
+
 # $(call check_floorplan,DEF,LOG)
 check_floorplan = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(LAYOUT)/floorplan/$(BLOCK).def \
-  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
+  CHECK_UTILIZATION_MAX=$(UTILIZATION_MAX) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
   status=$$?; grep '^pass\|^FAIL\|^note\|passed,\|rror' $(2); exit $$status
 
 check-floorplan: $(LAYOUT)/floorplan/$(BLOCK).def $(LAYOUT)/place/$(BLOCK).def
@@ -208,22 +293,34 @@ signoff-ci:
 eco-signoff-ci: $(ECO_BUILD)/design.json
 	$(SIGNOFF) run signoff/$(ECO_BLOCK).toml --only lock,design,bench --out build/signoff/ci_eco
 
-# whole sign-off: every stage to GDS, the sign-off command and the project's checks
+# whole sign-off: every level to GDS, the sign-off command and the project's checks
 .PHONY: signoff
-signoff: gds eco-gds pictures views
+signoff: gds eco-gds fast-gds pictures fast-pictures views fast-views
 	$(SIGNOFF) run signoff/$(BLOCK).toml; status=$$?; \
 	  $(SIGNOFF) run signoff/$(ECO_BLOCK).toml || status=1; \
+	  $(SIGNOFF) run signoff/$(FAST_BLOCK).toml || status=1; \
 	  $(MAKE) -k checks || status=1; \
-	  $(MAKE) -k eco-checks || status=1; exit $$status
+	  $(MAKE) -k eco-checks || status=1; \
+	  $(MAKE) -k fast-checks || status=1; exit $$status
 
 equiv-place: $(LAYOUT)/place/$(BLOCK).v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_DIR=$(LAYOUT)/place/equiv
 
-ci: model-test signoff-ci eco-signoff-ci place check-floorplan early equiv-place
+ci: model-test signoff-ci eco-signoff-ci fast-signoff-ci place check-floorplan early equiv-place fast-place \
+  fast-check-floorplan fast-check-drop-in-placed fast-early fast-equiv-place
 
 clean-layout:
 	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \
 	  $(LAYOUT)/leakage $(LAYOUT)/finish $(LAYOUT)/final.* $(LAYOUT)/klayout.lyt
+
+# worst setup path of each datapath group on a saved stage
+PATH_GROUPS_STAGE ?= place
+
+.PHONY: path-groups
+path-groups: $(LAYOUT)/$(PATH_GROUPS_STAGE)/$(BLOCK).odb scripts/path_groups.tcl
+	FLOW_STAGE=$(PATH_GROUPS_STAGE) $(PNR) scripts/path_groups.tcl > $(LAYOUT)/$(PATH_GROUPS_STAGE)/path_groups.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/$(PATH_GROUPS_STAGE)/path_groups.log; exit 1; }
+	grep '^groups:' $(LAYOUT)/$(PATH_GROUPS_STAGE)/path_groups.log
 
 # reference model self-test
 .PHONY: model-test
@@ -306,6 +403,15 @@ check-floorplan-final: $(CHECK_DEF) $(LAYOUT)/floorplan/$(BLOCK).def
 	@mkdir -p $(CHECKS)
 	$(call check_floorplan,$<,$(CHECKS)/floorplan.log)
 
+# outline, pins and M7 reservation of a drop-in level against the base's
+DROP_IN_REFERENCE ?= build/$(BLOCK)/final.def
+
+.PHONY: check-drop-in
+check-drop-in: $(CHECK_DEF) $(DROP_IN_REFERENCE) scripts/check_drop_in.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_drop_in.py $(DROP_IN_REFERENCE) $< > $(CHECKS)/drop_in.log; \
+	  status=$$?; cat $(CHECKS)/drop_in.log; exit $$status
+
 check-clocks: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
 	CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=ss \
@@ -335,9 +441,12 @@ check-port-hold: $(CHECK_DEF)
 # hold buffers by class and the scan_en and test_mode trees of the final netlist
 FIGURES_NETLIST ?= $(LAYOUT)/final.v
 
+# The cell area ceiling is the 1.12 GHz grade's; empty reports the area only.
+FIGURES_AREA_LIMIT_UM2 ?= 7600
+
 netlist-figures: $(FIGURES_NETLIST) scripts/netlist_figures.py
 	@mkdir -p $(CHECKS)
-	python3 scripts/netlist_figures.py $< > $(CHECKS)/netlist_figures.log; \
+	FIGURES_AREA_LIMIT_UM2=$(FIGURES_AREA_LIMIT_UM2) python3 scripts/netlist_figures.py $< > $(CHECKS)/netlist_figures.log; \
 	  status=$$?; cat $(CHECKS)/netlist_figures.log; exit $$status
 
 # hand-off views
@@ -391,6 +500,7 @@ $(VIEWS)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 # Every part runs, and the target fails if any part failed.
 CHECK_VIEWS ?= $(VIEWS)
 CHECK_VIEW_PARTS = layout constraints models netlist shift
+CLK_PERIOD_PS ?= 892.857
 
 check-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_FILES))
 	@mkdir -p $(CHECK_VIEWS)/work
@@ -398,7 +508,7 @@ check-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_FILES))
 	  log=$(CHECK_VIEWS)/work/check_$$part.log; \
 	  case $$part in netlist|shift) run="$(PNR)";; *) run="$(OPENROAD) -no_splash -exit";; esac; \
 	  FLOW_BUILD=$(VIEW_BUILD) CHECK_STAGE_LOG=$(VIEW_BUILD)/finish/$(if $(filter $(ECO_BUILD),$(VIEW_BUILD)),eco,finish).log \
-	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_PART=$$part $$run scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_PART=$$part CHECK_CLK_PS=$(CLK_PERIOD_PS) $$run scripts/check_views.tcl > $$log 2>&1 || status=1; \
 	  grep '^pass\|^FAIL\|passed,\|rror' $$log; \
 	done; exit $$status
 

@@ -3,15 +3,6 @@
 # that make exports
 source [file join [file dirname [info script]] check_lib.tcl]
 
-# limits in ps, the same at both corners
-# Skew may reach 10% of the core period, as the specification sets it. At
-# 300 ps of insertion the 5% derates on both branches cost at most 30 ps,
-# about the setup uncertainty.
-set limits {
-  clk {skew 89 insertion 300}
-  ring_clk {skew 89 insertion 300}
-}
-
 set corner [flow::env CHECK_CORNER]
 set corner_names {ss SS ff FF}
 if {![dict exists $corner_names $corner]} {
@@ -31,6 +22,15 @@ foreach lib $design(libs) {
 }
 read_sdc $design(sdc)
 set_propagated_clock [all_clocks]
+
+# limits in ps, the same at both corners
+# Skew may reach 10% of the core period of the constraints, as the
+# specification sets it, in whole ps. At 300 ps of insertion the 5% derates on
+# both branches cost at most 30 ps, about the setup uncertainty.
+set skew_limit [expr {int(0.1 * [get_property [get_clocks clk] period])}]
+set limits [list \
+  clk [list skew $skew_limit insertion 300] \
+  ring_clk [list skew $skew_limit insertion 300]]
 
 # Derates are taken off, so that the figures are those of the tree itself.
 unset_timing_derate

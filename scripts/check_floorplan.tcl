@@ -49,9 +49,17 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check utilization [near $utilization $design(utilization) 0.01] [format \
-  "cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core, target %.0f%%" \
-  $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $design(utilization)}]]
+set ceiling [expr {[info exists ::env(CHECK_UTILIZATION_MAX)] ? $::env(CHECK_UTILIZATION_MAX) : ""}]
+if {$ceiling eq ""} {
+  check utilization [near $utilization $design(utilization) 0.01] [format \
+    "cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core, target %.0f%%" \
+    $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $design(utilization)}]]
+} else {
+  # a level on another level's outline, held to a ceiling
+  check utilization [expr {$utilization <= $ceiling}] [format \
+    "cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core, at most %.1f%%" \
+    $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $ceiling}]]
+}
 
 # macros
 proc macro {master name} {

@@ -563,9 +563,10 @@ if {$part eq "models"} {
 
 if {$part eq "constraints"} {
   # clocks, test controls and ports of each mode
-  # The periods and the test control values are the specification's.
+  # The periods and the test control values are the specification's, with
+  # the core period of the level (CHECK_CLK_PS).
   foreach {mode file periods controls} [list \
-      func $top.sdc {clk 892.857 ring_clk 10000} {scan_en 0 test_mode 0} \
+      func $top.sdc [list clk [flow::env CHECK_CLK_PS] ring_clk 10000] {scan_en 0 test_mode 0} \
       shift ${top}_shift.sdc {clk 10000 ring_clk 10000} {scan_en 1 test_mode 1}] {
     set handle [open [file join $views $file]]
     set text [string map [list \\\n ""] [read $handle]]

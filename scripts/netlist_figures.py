@@ -9,7 +9,9 @@ import sys
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 SHIFT_LIMIT = 500
 HOLD_LIMIT = 2000
-AREA_LIMIT = 7600.0
+# The cell area ceiling is the 1.12 GHz grade's. A level with no ceiling (an
+# empty FIGURES_AREA_LIMIT_UM2) has its area reported only.
+AREA_LIMIT = os.environ.get("FIGURES_AREA_LIMIT_UM2", "7600")
 SPARE = re.compile(r"spare_(\d+)_[a-z0-9]+_\d+$")
 BLOCKS = set()
 TREE_PORTS = ("scan_en", "test_mode")
@@ -396,10 +398,15 @@ def main():
         verdict = "pass" if count <= limit else "FAIL"
         status |= count > limit
         print(f"{verdict}  netlist-figures: {label} {count}, at most {limit}")
-    verdict = "pass" if area["design"] <= AREA_LIMIT else "FAIL"
-    status |= area["design"] > AREA_LIMIT
-    print(f"{verdict}  netlist-figures: cell area without spares, fill and taps {area['design']:.1f} um2, "
-          f"at most {AREA_LIMIT:.0f} um2")
+    if AREA_LIMIT == "":
+        print(f"note  netlist-figures: cell area without spares, fill and taps {area['design']:.1f} um2, "
+              f"reported, no ceiling for this level")
+    else:
+        limit = float(AREA_LIMIT)
+        verdict = "pass" if area["design"] <= limit else "FAIL"
+        status |= area["design"] > limit
+        print(f"{verdict}  netlist-figures: cell area without spares, fill and taps {area['design']:.1f} um2, "
+              f"at most {limit:.0f} um2")
     return status
 
 
