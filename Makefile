@@ -295,10 +295,15 @@ eco-signoff-ci: $(ECO_BUILD)/design.json
 
 # whole sign-off: every level to GDS, the sign-off command and the project's checks
 .PHONY: signoff
+# The three sign-off runs go side by side, each with its log, shown in turn.
+SIGNOFF_LEVELS = $(BLOCK) $(ECO_BLOCK) $(FAST_BLOCK)
+
 signoff: gds eco-gds fast-gds pictures fast-pictures views fast-views
-	$(SIGNOFF) run signoff/$(BLOCK).toml; status=$$?; \
-	  $(SIGNOFF) run signoff/$(ECO_BLOCK).toml || status=1; \
-	  $(SIGNOFF) run signoff/$(FAST_BLOCK).toml || status=1; \
+	@mkdir -p build/signoff
+	status=0; pids=; for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	  $(MAKE) -k checks || status=1; \
 	  $(MAKE) -k eco-checks || status=1; \
 	  $(MAKE) -k fast-checks || status=1; exit $$status

@@ -18,6 +18,25 @@ albion_ade,setup_slack_ns,0.032048
 albion_ade,synth_cells,42645
 albion_ade,timed_endpoints,43040
 albion_ade,wire_length_um,280746
+albion_ade_fast,bench_cube_cycles,57632
+albion_ade_fast,bench_hop32_cube_cycles,81444
+albion_ade_fast,bench_lanes,5
+albion_ade_fast,bench_steady_from_ns,113015
+albion_ade_fast,bench_steady_to_ns,158040
+albion_ade_fast,cell_area_um2,8580.5
+albion_ade_fast,core_area_um2,27629.7
+albion_ade_fast,cube_lane_cycles,288160
+albion_ade_fast,die_area_um2,29113.3
+albion_ade_fast,excepted_endpoints,1612
+albion_ade_fast,exceptions,20
+albion_ade_fast,hold_slack_ns,0.010378
+albion_ade_fast,max_delays_ns,10.7812
+albion_ade_fast,period_ns,0.78125
+albion_ade_fast,power_mw,83.4043
+albion_ade_fast,setup_slack_ns,0.028861
+albion_ade_fast,synth_cells,46739
+albion_ade_fast,timed_endpoints,48570
+albion_ade_fast,wire_length_um,296834
 albion_ade_sat,bench_cube_cycles,57632
 albion_ade_sat,bench_hop32_cube_cycles,81444
 albion_ade_sat,bench_lanes,5
