@@ -324,10 +324,27 @@ module albion_ade
   );
 
   // fixed latency, issue of a group's last step to its lane results
-  // The Doppler-store drain wait in the sequencer rests on this figure.
+  // The Doppler-store drain wait in the sequencer rests on this figure. The check starts once the
+  // whole latency lies after the release of a core reset, since the issue is unknown before it.
+  localparam int RESULT_LATENCY = BROADCAST_CYCLES + RESULT_STAGE - 3;
+
+  bit          core_reset_seen = 1'b0;
+  int unsigned cycles_out_of_reset = 0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (core_rst_n !== 1'b1 || !core_reset_seen) begin
+      cycles_out_of_reset <= 0;
+    end else if (cycles_out_of_reset < RESULT_LATENCY) begin
+      cycles_out_of_reset <= cycles_out_of_reset + 1;
+    end
+  end
+
   a_result_arrives : assert property (
     @(posedge clk) disable iff (!core_rst_n || !checks_on)
-    res_valid == $past(seq_cmd.valid && seq_cmd.last, BROADCAST_CYCLES + RESULT_STAGE - 3)
+    cycles_out_of_reset == RESULT_LATENCY |-> res_valid == $past(seq_cmd.valid && seq_cmd.last, RESULT_LATENCY)
   );
 `endif
 
