@@ -280,3 +280,33 @@ The hand-off views are written from the layout of the metal-only change (``make 
 The base holds 45 groups of spare cells, 952 cells of 104.25 um2, on a grid of 27 um over the core and three groups in each channel between the corner-turn macros. Each group has two inverters, two buffers, four NAND2, four NOR2, two AND-OR and two OR-AND gates (LVT), two scan flops on ``clk`` and two HB3 delay cells (RVT), and a tie cell that holds every spare input low. The seven groups near the ring node have a third flop, on ``ring_clk``. The spare flops hang on their clock trees and sit in the scan chains. Every standard cell of the core lies within 17.4 um of a group (``make check-spares``).
 
 The change took 33 gates and 9 flops, in the groups beside the lanes' result stages, the power unit, the configuration crossing and the ring node (run record Metal-only change: STATUS bit 5). 777 spare gates and 88 spare flops remain for later changes, every group still holds a tie, and the groups of the channels, the ingest end and the CFAR are untouched.
+
+Fast speed grade
+================
+
+The fast speed grade ``albion_ade_fast`` is the same block closed at 1.28 GHz (specification, Fast speed grade). Its views are written by ``make fast-views`` into ``build/albion_ade_fast/views/``, with the same files and names as those of the 1.12 GHz macro, and the figures below come from its sign-off and project checks on the working build (run record Fast speed grade).
+
+The outline, the LEF's pins with their layers and places, the supply pins on M9 and the M7 reservation equal those of the 1.12 GHz macro, as the drop-in check holds them, so the grade takes the macro's place at the top level unchanged. The ports, their functions and the reset sequence are the same. A port sees two differences. ``clk`` runs at 781.25 ps, and ``det_tready`` reaches only the clock gate of the detection output register, which holds the stream's behaviour at the pins as it was.
+
+======== =========== ====== ==================== ========= =============================
+clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
+======== =========== ====== ==================== ========= =============================
+clk      781.25      SS     238.0 to 266.9       28.9      243.1
+clk                  FF     144.8 to 163.9       19.1      148.6
+======== =========== ====== ==================== ========= =============================
+
+The port budgets outside the block keep their values in ps (CSI 360, detections 445, ring 4,500), so the block's inside takes what they leave of the shorter cycle. The scan and test inputs on ``clk`` keep 40% of the period outside, 312.5 ps. The registers on port paths lie within 11.7 ps of the mean arrival at SS and 8.4 ps at FF. The least hold at FF is +51.6 ps at the CSI inputs, +37.7 ps at ``det_tready``, +23.2 ps at the ring inputs and +26.8 ps at ``scan_in``, and the block's least hold at FF is +10.4 ps.
+
+The timing models are written as for the 1.12 GHz macro. Their minimum period of ``clk`` is 756.1 ps at SS and 498.1 ps at FF, and their slacks at 22 port checks stay within 3.1 ps (SS) and 1.2 ps (FF) of the flat block's (read-back of the views). Their other arcs are in the models and are not repeated here.
+
+The grade takes 83.40 mW at TT in its workload run, about 119.1 mA at 0.70 V, against 69.66 mW for the 1.12 GHz macro. Of this, 56.00 mW is in the SRAMs, with 4.58 mW per 256x128 or 64x256 macro and 2.29 mW per smaller one added for the IR check, and 0.92 mW is leakage. These are estimates, for the reasons under Estimates.
+
+============================== =============== ===============
+figure                         VDD             VSS
+============================== =============== ===============
+static drop of the block       11.1 mV (1.58%) 9.41 mV (1.34%)
+limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
+left for the top level         2.9 mV (0.42%)  4.59 mV (0.66%)
+============================== =============== ===============
+
+A top level whose supply network used the 1.12 GHz macro's share (4.33 and 5.75 mV at 99.5 mA) would drop about 5.2 and 6.9 mV at the grade's current, more than the grade leaves it, so the grade is a drop-in at the pins and not for such a network, which must be checked again (design review, FG-8).

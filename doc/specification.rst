@@ -583,8 +583,8 @@ The release 1.2 layout signed off with +32.0 ps of worst setup slack at SS (run 
 * Lane accumulators. Each stays one 36-bit Han-Carlson add with clear per cycle, as the requirements set it. Its augend passes the decoder of the rounding term and the first-step select. Only the decoder can leave the loop, because the accumulator's own value exists only in the accumulate cycle, so the select is counted in the accumulate cycle's timing. If placed timing needs it, the decoded term and the first-step flag are registered beside the sums (stage 7 in this grade), which adds no cycle (FG-6, FG-11). The placed trial of the grade's netlist gave the accumulators enough slack without it (run record Fast speed grade).
 * Power unit squares. ``Y_I^2`` and ``Y_Q^2`` take two stages, one cycle more before the subarray sum.
 * Detection output. A holding entry beside the output register takes the FIFO pop off the ``det_tready`` path (see Detection ready path).
-* CFAR. If placed timing needs it, the training sum gets one more stage, and CFAR then has seven. CFAR latency is not specified.
-* Broadcast. The path keeps four cycles. The fifth cycle that the requirements allow is used only if the M7 routes need it.
+* CFAR. A stage on the training sum was held in reserve for placed timing, which did not need it (run record Fast speed grade), so CFAR keeps six stages. CFAR latency is not specified.
+* Broadcast. The path keeps four cycles. The fifth cycle that the requirements allow was held in reserve for the M7 routes, which did not need it.
 
 Latencies
 ---------
@@ -602,7 +602,7 @@ lane result to the subarray sum                          4             5
 lane result to the pair's read at the map pins           5             6
 lane result to the pair's write at the map pins          8             9
 last issue of B(15) to ``map_done``                      20            22 (23)
-CFAR stages                                              6             6, or 7 if the sum stage is added
+CFAR stages                                              6             6
 issue to the lane saturation flag                        9             10 (11)
 issue to the sticky saturation bit, from a lane          10            11 (12)
 ======================================================== ============= ===============
@@ -704,7 +704,7 @@ one beat per 7 cycles       896        48   57,632     288,160        1,840 (368
 one beat per 8 cycles       1,024      32   57,616     288,080        1,920 (384 cycles)  45.0 us
 =========================== ========== ==== ========== ============== =================== ====================
 
-Both intervals are estimates. The grade's workload run measures FIGURE cube_cycles at one beat per 7 cycles, and the grade's run record gives it. A cube takes 51.5 us at 1.12 GHz.
+The grade's workload run measured FIGURE cube_cycles of 57,632 at one beat per 7 cycles, equal to the 1.12 GHz grade's (run record Fast speed grade). The interval at one beat per 8 cycles is an estimate, because no committed run applies that rate. A cube takes 51.5 us at 1.12 GHz.
 
 Reset length of the grade
 -------------------------
@@ -714,7 +714,7 @@ The reset minimum stays four ``ring_clk`` periods (40 ns), because the ring's ne
 Power and IR drop
 -----------------
 
-The grade's power and IR drop are estimated by scaling the figures of release 1.2 with the clock. That block took 69.66 mW at TT in the workload run, 0.94 mW of it leakage (Albion-ADE integration, section IR drop and power). The dynamic 68.72 mW rises by 8/7 to about 78.5 mW, so the grade takes about 79.5 mW, a little more with the added stages. The sign-off IR check adds 4.58 mW to each 256x128 or 64x256 macro and 2.29 mW to each smaller one, 27.48 mW in all against 24 mW at 1.12 GHz (FG-4). These are the locked limits' figures, at or above 8/7 of the requirements' 4 and 2 mW (4.571 and 2.286 mW). The 69.66 mW of release 1.2 already includes the 24 mW that the check adds, so the grade's 79.5 mW includes its 27.48 mW and nothing is added on top (FG-12).
+The grade's power and IR drop are estimated by scaling the figures of release 1.2 with the clock. That block took 69.66 mW at TT in the workload run, 0.94 mW of it leakage (Albion-ADE integration, section IR drop and power). The dynamic 68.72 mW rises by 8/7 to about 78.5 mW, so the grade takes about 79.5 mW, a little more with the added stages. The grade's sign-off measured 83.40 mW and an IR drop of 1.58% on VDD and 1.34% on VSS (run record Fast speed grade). The sign-off IR check adds 4.58 mW to each 256x128 or 64x256 macro and 2.29 mW to each smaller one, 27.48 mW in all against 24 mW at 1.12 GHz (FG-4). These are the locked limits' figures, at or above 8/7 of the requirements' 4 and 2 mW (4.571 and 2.286 mW). The 69.66 mW of release 1.2 already includes the 24 mW that the check adds, so the grade's 79.5 mW includes its 27.48 mW and nothing is added on top (FG-12).
 
 The static drop scales with the current. From 9.67 mV on VDD and 8.25 mV on VSS it rises to about 11.0 mV (1.58%) and 9.4 mV (1.35%) at 0.70 V, within the 14.0 mV (2%) of the requirements, and the share left for the top level falls to about 3.0 mV and 4.6 mV. A top level built to the 1.12 GHz grade's share (4.33 mV on VDD and 5.75 mV on VSS at 99.5 mA) would drop about 4.9 and 6.6 mV at the grade's 113.6 mA, 16.0 mV in all on each rail, so the grade is a drop-in at the pins but not for a supply network that used its share. The integration notes give the grade's share, and the top level must check its network again (FG-8). These figures are estimates, because they rest on the SRAMs' typical views and on a scaling. The grade's sign-off measures them.
 

@@ -27,8 +27,11 @@ metal-only change, slew miss  9478470        sign-off, 1 item fails +32.0       
 metal-only change, repeaters  9a76a49        sign-off, SIGNOFF PASS +32.0       0        +10.2        none     0       7,565 (+104)    eco_saturation.rst
 release 1.2, base             78bff0f        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
 release 1.2, change           78bff0f        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+fast grade, released RTL      bc8dde6        place                  -7.1        -24.3    not run      not run  not run 7,718           fast_grade.rst
+fast grade, added stages      333c636        place                  -7.3        -7.3     not run      not run  not run 8,426           fast_grade.rst
+fast grade                    1bc9fdd        sign-off, SIGNOFF PASS +28.9       0        +10.4        none     0       8,476 (+105)    fast_grade.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
-The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
+The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
 
-Other records: ``power_recovery_rtl.rst`` (the assertion start in one module and the hold buffer figures), ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants, random start states and testbench changes), ``views.rst`` (the hand-off views and their read-back), ``closure.rst`` (the worst paths at sign-off and the findings of the layout review), ``synthesis.rst`` (cell counts and the lane count), ``eco_saturation.rst`` (the metal-only change: cones, spares, routing and its failures), ``saturation_tests.rst`` (the tests of STATUS bit 5 in the metal-only change's patch, its bench, coverage and mutant figures, and the faults they were seen to fail on).
+Other records: ``power_recovery_rtl.rst`` (the assertion start in one module and the hold buffer figures), ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants, random start states and testbench changes), ``views.rst`` (the hand-off views and their read-back), ``closure.rst`` (the worst paths at sign-off and the findings of the layout review), ``synthesis.rst`` (cell counts and the lane count), ``eco_saturation.rst`` (the metal-only change: cones, spares, routing and its failures), ``fast_grade.rst`` (the fast speed grade at 1.28 GHz: its placed trial, added stages, routed layout, sign-off and project checks), ``saturation_tests.rst`` (the tests of STATUS bit 5 in the metal-only change's patch, its bench, coverage and mutant figures, and the faults they were seen to fail on).

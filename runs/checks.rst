@@ -210,3 +210,18 @@ Open
 The reset check applies both resets together from all X and does not repeat each reset alone, which the testbench's reset runs cover with known values. The scan check proves shift only, not capture.
 
 The netlist figures rely on the names that the flow gives (``hold*`` for the hold repair and ``*_buffer`` for the port buffers), so a hold buffer under another name would not be counted. The leakage check takes Liberty's leakage at SS alone, in which fill and decaps have none, and the SRAM leakage that it prints rests on the kit's abstract views and is an estimate. The port hold check runs only after a sign-off run, whose FF parasitics it reads, and it does not check that these were extracted from the DEF that it reads. It times FF alone.
+
+Fast speed grade
+================
+
+``make fast-checks`` runs every check above on the fast grade's layout, with the grade's RTL, netlist, parasitics and views, and adds the drop-in check. Three checks take the grade's own figures: the clock check holds skew to 10% of the ``clk`` period that the constraints give (89 ps in the base, 78 ps in the grade), the floorplan check holds the grade's starting utilization under a ceiling of 56% in place of the base's 53% target (``UTILIZATION_MAX``), and the read-back of the views expects the grade's period (``CLK_PERIOD_PS``). The cell area ceiling of the netlist figures and the leakage ceiling are the 1.12 GHz grade's targets, so the grade's area and leakage are reported without them.
+
+===================== ====================================================== ===========================================
+target                input                                                  rule
+===================== ====================================================== ===========================================
+check-drop-in         DEF and the base's ``final.def``                       units, die area, every pin (net, direction, use, layer shapes, status, place and orientation, supply pins included) and every M7 blockage equal to the base's
+===================== ====================================================== ===========================================
+
+The drop-in check (``scripts/check_drop_in.py``) compares the two DEFs as text. It was seen to fail on copies of the grade's floorplan DEF with one pin moved by 288 nm (``csi_tdata[16]``), one pin on M6 in place of M4 (``det_tvalid``), one pin removed (``ring_in_valid``), one pin turned to FS, and the die 1.08 um taller with one reservation blockage moved, and it stops with a FAIL line on a missing file. The floorplan check failed on the grade with the ceiling set to 53%, and the read-back of the views failed on the grade's views with the base's period of 892.857 ps.
+
+On the grade's layout at commit 1bc9fdd the drop-in check gave ``pass units``, ``pass outline: DIEAREA ( 0 0 ) ( 207360 140400 )``, ``pass pins: 226 pins against 226`` and ``pass M7 blockages: 1080 against 1080 in the reference, every one the same``. The other results are in the run record Fast speed grade.
