@@ -295,14 +295,17 @@ eco-signoff-ci: $(ECO_BUILD)/design.json
 
 # whole sign-off: every level to GDS, the sign-off command and the project's checks
 .PHONY: signoff
-# The three sign-off runs go side by side, each with its log, shown in turn.
+# The base and the change are signed off side by side, then the fast grade alone, each with its
+# log, shown in turn. Three runs side by side ran out of memory on a machine of 47 GB.
 SIGNOFF_LEVELS = $(BLOCK) $(ECO_BLOCK) $(FAST_BLOCK)
 
 signoff: gds eco-gds fast-gds pictures fast-pictures views fast-views
 	@mkdir -p build/signoff
-	status=0; pids=; for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
+	status=0; \
+	  $(SIGNOFF) run signoff/$(BLOCK).toml > build/signoff/$(BLOCK).log 2>&1 & base=$$!; \
+	  $(SIGNOFF) run signoff/$(ECO_BLOCK).toml > build/signoff/$(ECO_BLOCK).log 2>&1 || status=1; \
+	  wait $$base || status=1; \
+	  $(SIGNOFF) run signoff/$(FAST_BLOCK).toml > build/signoff/$(FAST_BLOCK).log 2>&1 || status=1; \
 	  for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	  $(MAKE) -k checks || status=1; \
 	  $(MAKE) -k eco-checks || status=1; \
