@@ -4,7 +4,7 @@ Albion-ADE integration
 
 ``albion_ade`` is delivered to the chip's top level as a hard macro of 207.36 x 140.40 um in ASAP7. It uses M1 to M7 for signals and M8 and M9 for power, and it keeps every third M7 track free across the whole block for the top level's radio-control routes. Its function is given in the Albion-ADE specification and its ports in the Albion-ADE interface document.
 
-Unless a section names another run, every figure below comes from the working build of commit 78bff0f, whose final DEFs the release 1.2 run rebuilt byte for byte (run record Releases, Release 1.2). Its layout is that of the metal-only change (see Saturation status and spare cells) on the base of release 1.2, which carries the spare cells. The sign-off run of that layout was recorded and gave SIGNOFF PASS with 29 checks passed, and the worst slack, mean clock arrival, IR drop and power figures are its own. The other figures come from the project's checks and the read-back of the views on the same layout.
+Unless a section names another run, every figure below comes from the working build of commit 78bff0f, whose final DEFs the release 1.2 run rebuilt byte for byte (run record Releases, Release 1.2). The release 1.3 run, on another machine, rebuilt final DEFs byte for byte equal to those of a rebuild of 78bff0f on that machine, with the same sign-off figures (run record Releases, Release 1.3). Its layout is that of the metal-only change (see Saturation status and spare cells) on the base of release 1.2, which carries the spare cells. The sign-off run of that layout was recorded and gave SIGNOFF PASS with 29 checks passed, and the worst slack, mean clock arrival, IR drop and power figures are its own. The other figures come from the project's checks and the read-back of the views on the same layout.
 
 Views
 =====
@@ -284,7 +284,7 @@ The change took 33 gates and 9 flops, in the groups beside the lanes' result sta
 Fast speed grade
 ================
 
-The fast speed grade ``albion_ade_fast`` is the same block closed at 1.28 GHz (specification, Fast speed grade). Its views are written by ``make fast-views`` into ``build/albion_ade_fast/views/``, with the same files and names as those of the 1.12 GHz macro, and the figures below come from its sign-off and project checks on the working build (run record Fast speed grade).
+The fast speed grade ``albion_ade_fast`` is the same block closed at 1.28 GHz (specification, Fast speed grade). Its views are written by ``make fast-views`` into ``build/albion_ade_fast/views/``, with the same files and names as those of the 1.12 GHz macro, and the figures below come from its sign-off and project checks on the working build (run record Fast speed grade). The release 1.3 run at commit f65a397 gave the same figures (run record Releases, section Release 1.3).
 
 The outline, the LEF's pins with their layers and places, the supply pins on M9 and the M7 reservation equal those of the 1.12 GHz macro, as the drop-in check holds them, so the grade takes the macro's place at the top level unchanged. The ports, their functions and the reset sequence are the same. A port sees two differences. ``clk`` runs at 781.25 ps, and ``det_tready`` reaches only the clock gate of the detection output register, which holds the stream's behaviour at the pins as it was.
 

@@ -131,4 +131,4 @@ The threshold voltage swap left fewer SLVT cells than in the base (758 against 1
 Not done
 ========
 
-The grade took one routed layout; no second attempt was needed. The fifth broadcast cycle, a CFAR stage and a registered rounding term were not needed. The grade's random start states (``make fast-bench-random``) ran in the release run only. The finish-stage groups of ``scripts/path_groups.tcl`` are not used here, because that script times a stage's database with its own estimate and is meant for placement.
+The grade took one routed layout; no second attempt was needed. The fifth broadcast cycle, a CFAR stage and a registered rounding term were not needed. The grade's random start states (``make fast-bench-random``) ran in the release 1.3 run only, where they passed 60 of 60 (run record Releases, section Release 1.3). The finish-stage groups of ``scripts/path_groups.tcl`` are not used here, because that script times a stage's database with its own estimate and is meant for placement.
