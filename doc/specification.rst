@@ -728,6 +728,6 @@ The outline governs. The grade's starting utilization is its synthesized cell ar
 Verification of the grade
 -------------------------
 
-The grade runs the twelve testbench runs of the metal-only change, with its seven saturation cases, at 0.78125 ns, and ``signoff run signoff/albion_ade_fast.toml`` runs them on its RTL and netlists. The RTL assertions check the broadcast latency, the write stall, that no Doppler store read meets a write, and the sharing of the map port, in every run.
+The grade runs the twelve testbench runs of the metal-only change, with its seven saturation cases, at 0.78125 ns, and ``signoff run signoff/albion_ade_fast.toml`` runs them on its RTL and netlists. The RTL assertions check the broadcast latency, the write stall, that no Doppler store read meets a write, the sharing of the map port, and that each lane's result register keeps its value in every cycle in which its stage clock gate is shut, in every run. The last of these holds in both grades.
 
 The testbench's sink holds were sized for the five detections that the output register and FIFO hold at 1.12 GHz (run record Testbench coverage and mutants). The grade holds five as well, because the holding entry takes one of the FIFO's places, so the ``random`` holds and the ``backpressure`` sink, which stops with six beats of a cube left, stall CFAR at the same detections as at 1.12 GHz (FG-10).

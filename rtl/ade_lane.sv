@@ -71,6 +71,24 @@ module ade_lane
     );
   end
 
+`ifndef SYNTHESIS
+  // checks wait until reset has acted
+  logic checks_on;
+
+  ade_check_start u_check_start (
+    .clk       (clk),
+    .checks_on (checks_on)
+  );
+
+  // The result register loads only when the last step of an enabled result
+  // reaches it, and holds its value in every other functional cycle, where its
+  // clock gate is shut.
+  a_result_held : assert property (
+    @(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
+    !stage_load[RESULT_STAGE] |=> res_data === $past(res_data) && tag_out === $past(tag_out)
+  );
+`endif
+
   // coefficient table, W(m) = exp(-j*2*pi*m/32) at a scale of 2048 with +1.0 held at 2047
   logic signed [COEF_W-1:0] table_i;
   logic signed [COEF_W-1:0] table_q;
