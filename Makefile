@@ -295,17 +295,16 @@ eco-signoff-ci: $(ECO_BUILD)/design.json
 
 # whole sign-off: every level to GDS, the sign-off command and the project's checks
 .PHONY: signoff
-# The base and the change are signed off side by side, then the fast grade alone, each with its
-# log, shown in turn. Three runs side by side ran out of memory on a machine of 47 GB.
+# The three levels are signed off one at a time, each with its log, shown in turn. Three runs side
+# by side ran out of memory on a machine of 47 GB, and two came within a few hundred MB of it.
 SIGNOFF_LEVELS = $(BLOCK) $(ECO_BLOCK) $(FAST_BLOCK)
 
 signoff: gds eco-gds fast-gds pictures fast-pictures views fast-views
 	@mkdir -p build/signoff
 	status=0; \
-	  $(SIGNOFF) run signoff/$(BLOCK).toml > build/signoff/$(BLOCK).log 2>&1 & base=$$!; \
-	  $(SIGNOFF) run signoff/$(ECO_BLOCK).toml > build/signoff/$(ECO_BLOCK).log 2>&1 || status=1; \
-	  wait $$base || status=1; \
-	  $(SIGNOFF) run signoff/$(FAST_BLOCK).toml > build/signoff/$(FAST_BLOCK).log 2>&1 || status=1; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml > build/signoff/$$level.log 2>&1 || status=1; \
+	  done; \
 	  for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	  $(MAKE) -k checks || status=1; \
 	  $(MAKE) -k eco-checks || status=1; \
