@@ -33,6 +33,7 @@ fast grade                    1bc9fdd        sign-off, SIGNOFF PASS +28.9       
 release 1.3, base             f65a397        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
 release 1.3, change           f65a397        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
 release 1.3, fast grade       f65a397        release, SIGNOFF PASS  +28.9       0        +10.4        none     0       8,476 (+105)    release.rst
+result register hold, grade   ed8b6b0        sign-off, SIGNOFF PASS +28.9       0        +10.4        none     0       8,476 (+105)    fast_grade.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.

@@ -128,6 +128,17 @@ hand-off views                                  34 read-back items passed
 
 The threshold voltage swap left fewer SLVT cells than in the base (758 against 1,773), because the swap stage's guard of +25 ps let it take most of the SLVT cells that synthesis had placed at 781.25 ps back to LVT and RVT, and the leakage fell below the base's for that reason.
 
+Result register hold
+====================
+
+The grade's sign-off runs, in the working build at 1bc9fdd and in the release 1.3 run, left one mutant of the default draw alive outside the control logic: survivor 14, the enable of lane 2's result-stage clock gate (``g_lane[2].u_lane.g_gate[9].u_gate``) stuck at 1 at the gate cell's ``ENA`` pin. The result register then loads in every cycle, but the Doppler store and the power unit take the lanes' results only in the cycles that the result valid flag marks, so no output of the block changes. No test at the ports can reach it, and the sign-off command's proof that a mutant changes no output did not decide it (its help says that on a large design that analysis may not finish). The testbench of the grade is the released one and stays unchanged. The check of the clock gate's purpose is therefore an RTL assertion, in ``rtl/ade_lane.sv`` under ``ifndef SYNTHESIS`` like the others: ``a_result_held`` requires that the result data and tag keep their values in every functional cycle after one in which the result stage's load (``stage_load[RESULT_STAGE]``) was low, which is what the clock gate is there for. It holds in both grades.
+
+The saturation patch's lane hunks moved down by the 18 added lines, and their text is unchanged. ``scripts/eco_sources.py`` stops on any offset, so the patch now carries the new line numbers, and its copy of the lane equals the released patched lane with the same block added.
+
+The assertion was seen to fail on a bad input: with every lane's result-stage gate enabled in all cycles (a copy of the grade's patched lane), the grade's ``workload`` run from random start state 1 ran to its end with ``BENCH PASS`` but exited with status 1, because ``a_result_held`` had failed in all five lanes (752,382 failures, the first at simulation time 26,093,014). Unchanged, the twelve runs from start state 1 passed 12 of 12 on each level (``make -j 6 fast-bench-random BENCH_STARTS=1``, and ``bench-random`` and ``eco-bench-random`` alike), and the four-state reset check passed on the RTL of each level. The synthesized netlists and final DEFs of the base, the change and the grade are byte for byte those of the release 1.3 run (``cmp``).
+
+The sign-off command's mutant check reads the RTL as Yosys reads it, without assertions, so the assertion cannot catch a mutant there. ``make signoff`` on the working build of this change (commit ed8b6b0, with the sign-off runs side by side as at f65a397) gave SIGNOFF PASS on all three levels (29, 30 and 29 passed) with the same draws and survivors as the release 1.3 run: survivor 14 of the grade stays, 29 of 30 and 17 of 20 caught, and the base's and the change's draws keep their three control survivors. Every project check passed on the three layouts. The assertion guards the clock gate's purpose in the project's own simulations (the testbench runs, the random start states and the four-state reset check), and survivor 14 stays a listed miss of the sign-off check.
+
 Not done
 ========
 
