@@ -102,6 +102,11 @@ cube_lane_cycles                         288,160 (57,632 x 5), 45.0 us a cube
 
 The five worst setup paths at SS all lie in the lane products' two stages (``scripts/worst_paths.py`` on the sign-off run), the worst from ``g_lane[1].u_lane.g_product.partial_ii_carry[1]`` to ``product_ii[27]`` at +28.9 ps. The five worst hold paths at FF are shift paths between the detection output register's bits (``det_tdata[6]`` to ``det_tdata[7]``, +10.4 ps) and one from ``u_cfg_sync.clutter_clear`` into lane 0 (+10.8 ps). The ``det_tready`` path is not among the 15 worst setup paths of the sign-off report. The sign-off equivalence of the RTL (rtl check) passed with 55 of 35,944 compare points, the power unit's split square terms, resting on 20,000 random cycles and not on a proof. The equivalence of the synthesized and placed netlists (equiv check and ``make fast-equiv-place``) is a full proof.
 
+.. image:: fast_grade_layout.png
+   :alt: routed layout of albion_ade_fast on the base's outline, with the corner-turn SRAMs along the south edge
+
+The picture is the grade's final layout, ``build/albion_ade_fast/final.def``, drawn by ``make fast-pictures FLOW_IMAGE_WIDTH=560`` from a build whose final DEF is byte for byte the one signed off in release 1.3 (run record Releases, section Release 1.3).
+
 Project checks
 ==============
 
