@@ -37,12 +37,16 @@ synthesize = mkdir -p $(1); \
 	  || { tail -n 30 $(1)/synth.log; exit 1; }; \
 	grep 'FLOW-040\|PROOF-001' $(1)/synth.log
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
-	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
-
 # synthesis of the metal-only change's patched RTL
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/albion_ade.v
+
+# A level that lays out the change's netlist, such as the square derivative,
+# names the change's folder in SYNTH_DIR and has no synthesis rule of its own.
+ifneq ($(SYNTH_NETLIST),$(ECO_SYNTH_NETLIST))
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+endif
 
 $(ECO_SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(ECO_BUILD)/design.json
 	$(call synthesize,$(ECO_SYNTH_DIR),$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json))
