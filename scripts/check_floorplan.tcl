@@ -15,8 +15,16 @@ set core_height [flow::um [$core dy]]
 
 # outline
 set aspect [expr {$core_width / $core_height}]
-check aspect [near $aspect $design(aspect) 0.05] [format "core %.2f x %.2f um, %.3f against %.2f" \
+check aspect [near $aspect $design(aspect) $design(aspect_tolerance)] [format "core %.2f x %.2f um, %.3f against %.2f" \
   $core_width $core_height $aspect $design(aspect)]
+
+if {$design(aspect) == 1.0} {
+  set die_width [flow::um [$die dx]]
+  set die_height [flow::um [$die dy]]
+  check square [near [expr {$die_width / $die_height}] 1.0 $design(aspect_tolerance)] [format \
+    "die %.2f x %.2f um, %.1f um2, sides within %.1f%%" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {100 * $design(aspect_tolerance)}]]
+}
 
 # starting utilization, from the floorplan's own netlist without taps
 set macro_area 0
@@ -51,9 +59,11 @@ close $handle
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set ceiling [expr {[info exists ::env(CHECK_UTILIZATION_MAX)] ? $::env(CHECK_UTILIZATION_MAX) : ""}]
 if {$ceiling eq ""} {
-  check utilization [near $utilization $design(utilization) 0.01] [format \
-    "cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core, target %.0f%%" \
-    $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $design(utilization)}]]
+  check utilization [near $utilization $design(utilization) $design(utilization_tolerance)] [format \
+    "cells %.0f um2 and macros %.0f um2 fill %.2f%% of the core, target %.1f to %.1f%%" \
+    $cell_area $macro_area [expr {100 * $utilization}] \
+    [expr {100 * ($design(utilization) - $design(utilization_tolerance))}] \
+    [expr {100 * ($design(utilization) + $design(utilization_tolerance))}]]
 } else {
   # a level on another level's outline, held to a ceiling
   check utilization [expr {$utilization <= $ceiling}] [format \
@@ -75,16 +85,16 @@ proc edges {inst} {
   return [list [flow::um [$box xMin]] [flow::um [$box yMin]] [flow::um [$box xMax]] [flow::um [$box yMax]]]
 }
 set names {
-  clutter fakeregfile_128x64 u_ingest.u_clutter MY
-  b0h0 fakeram_256x128 u_corner_turn.u_ct_b0h0 MY
-  b1h0 fakeram_256x128 u_corner_turn.u_ct_b1h0 R0
-  b0h1 fakeram_256x128 u_corner_turn.u_ct_b0h1 MY
-  b1h1 fakeram_256x128 u_corner_turn.u_ct_b1h1 R0
-  doppler fakeram7_64x256 u_doppler_store.u_doppler MX
-  map fakeram_256x64 u_power.u_map R0
+  clutter fakeregfile_128x64 u_ingest.u_clutter
+  b0h0 fakeram_256x128 u_corner_turn.u_ct_b0h0
+  b1h0 fakeram_256x128 u_corner_turn.u_ct_b1h0
+  b0h1 fakeram_256x128 u_corner_turn.u_ct_b0h1
+  b1h1 fakeram_256x128 u_corner_turn.u_ct_b1h1
+  doppler fakeram7_64x256 u_doppler_store.u_doppler
+  map fakeram_256x64 u_power.u_map
 }
 set found 1
-foreach {key master name orient} $names {
+foreach {key master name} $names {
   set inst [macro $master $name]
   if {$inst eq ""} {
     check "macro $key" 0 "no $master named *$name*"
@@ -93,6 +103,11 @@ foreach {key master name orient} $names {
   }
   set macros($key) $inst
   set box($key) [edges $inst]
+  if {![dict exists $design(macro_orients) $key]} {
+    check "orientation $key" 0 "[$inst getOrient], no orientation set for $key"
+    continue
+  }
+  set orient [dict get $design(macro_orients) $key]
   check "orientation $key" [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], expected $orient"
 }
 
@@ -120,9 +135,48 @@ if {$found} {
     check "channel $label" [expr {[near $width $design(channel) 0.001] && $level}] \
       [format "%.3f um between %s and %s, at one height: %s" $width $west_key $east_key [expr {$level ? "yes" : "no"}]]
   }
-  set doppler_ok [expr {[lindex $box(doppler) 0] > [lindex $box(b1h1) 2]
-                        && [near [lindex $box(doppler) 3] [lindex $box(b1h1) 3] $lift]}]
-  check "place doppler" $doppler_ok "east of the bank with its top level with the bank's"
+  switch $design(doppler_place) {
+    beside_banks {
+      set doppler_ok [expr {[lindex $box(doppler) 0] > [lindex $box(b1h1) 2]
+                            && [near [lindex $box(doppler) 3] [lindex $box(b1h1) 3] $lift]}]
+      check "place doppler" $doppler_ok "east of the bank with its top level with the bank's"
+    }
+    east_edge {
+      lassign $box(doppler) x1 y1 x2 y2
+      set bank_top [tcl::mathfunc::max {*}[lmap key {b0h0 b1h0 b0h1 b1h1} {lindex $box($key) 3}]]
+      set floor [expr {$bank_top + 2 * $design(keepout) - $lift}]
+      set orient [$macros(doppler) getOrient]
+      set doppler_ok [expr {[near $x2 $east 0.001] && $y1 >= $floor && $orient eq "R0"}]
+      check "place doppler" $doppler_ok [format \
+        "%s, expected R0, east side %.3f against the core's %.3f, bottom %.3f against at least %.3f" \
+        $orient $x2 $east $y1 $floor]
+
+      # pin channel in front of its west edge
+      set crossing {}
+      foreach key [array names macros] {
+        if {$key eq "doppler"} {
+          continue
+        }
+        lassign $box($key) left bottom right top
+        set halo [$macros($key) getHalo]
+        if {$halo ne "NULL"} {
+          set left [expr {$left - [flow::um [$halo xMin]]}]
+          set bottom [expr {$bottom - [flow::um [$halo yMin]]}]
+          set right [expr {$right + [flow::um [$halo xMax]]}]
+          set top [expr {$top + [flow::um [$halo yMax]]}]
+        }
+        if {$left < $x1 && $x1 - $design(channel) < $right && $bottom < $y2 && $y1 < $top} {
+          lappend crossing $key
+        }
+      }
+      check "doppler channel" [expr {[llength $crossing] == 0}] [format \
+        "%.2f um west of the Doppler store over its height, %s" $design(channel) \
+        [expr {[llength $crossing] ? "crossed by [join [lsort $crossing] {, }] or its keep-out" : "clear of every macro and keep-out"}]]
+    }
+    default {
+      check "place doppler" 0 "no rule for the Doppler store's place $design(doppler_place)"
+    }
+  }
   check "place map" [expr {[near [lindex $box(map) 2] $east 0.001] && [near [lindex $box(map) 1] $south $lift]}] \
     "flush with the south-east corner of the core"
 
@@ -156,12 +210,9 @@ if {$found} {
 }
 
 # pins
-set sides {
-  west {clk rst_n csi_*}
-  east {det_* ring_clk ring_rst_n ring_in_* ring_out_*}
-  south {scan_en test_mode scan_in* scan_out*}
-}
+set top_level [[$tech findLayer M7] getRoutingLevel]
 set wrong {}
+set wrong_layers {}
 set counted 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -169,7 +220,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set expected ""
-  foreach {side patterns} $sides {
+  foreach {side patterns} $design(pin_sides) {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set expected $side
@@ -192,9 +243,24 @@ foreach bterm [$block getBTerms] {
   if {$expected eq "" || $side ne $expected} {
     lappend wrong "$name on $side, expected [expr {$expected eq {} ? {no side} : $expected}]"
   }
+
+  # A pin off every edge is held to the layer of the side it belongs to.
+  set layer_side [expr {$side eq "none" ? $expected : $side}]
+  set layer [expr {[dict exists $design(pin_layers) $layer_side] ? [dict get $design(pin_layers) $layer_side] : "none"}]
+  foreach bpin [$bterm getBPins] {
+    foreach pin_shape [$bpin getBoxes] {
+      set shape_layer [$pin_shape getTechLayer]
+      if {[$shape_layer getName] ne $layer || [$shape_layer getRoutingLevel] >= $top_level} {
+        lappend wrong_layers "$name on [$shape_layer getName], expected $layer ($layer_side side)"
+      }
+    }
+  }
 }
 check "pin sides" [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : "$counted signal pins on their edges"}]
+check "pin layers" [expr {[llength $wrong_layers] == 0}] [expr {[llength $wrong_layers]
+  ? [join [lrange $wrong_layers 0 9] {; }]
+  : "$counted signal pins on [join [lmap {side layer} $design(pin_layers) {string cat $side " " $layer}] {, }], none on M7 or above"}]
 
 # supplies and layers
 set supply_layers {}
@@ -215,7 +281,6 @@ check "supply pins" [expr {$supply_layers eq "M9"}] "on $supply_layers"
 
 set top_signal [lindex [split $design(signal_layers) -] 1]
 set top_clock [lindex [split $design(clock_layers) -] 1]
-set top_level [[$tech findLayer M7] getRoutingLevel]
 check "routing layers" [expr {[[$tech findLayer $top_signal] getRoutingLevel] <= $top_level
                               && [[$tech findLayer $top_clock] getRoutingLevel] <= $top_level}] \
   "signals $design(signal_layers), clocks $design(clock_layers)"

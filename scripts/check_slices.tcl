@@ -51,4 +51,77 @@ check "sliced registers on site" [expr {[llength $moved] == 0}] \
   [format "%d beyond %.1f um, worst %.3f um%s" [llength $moved] $limit $worst \
      [expr {[llength $moved] ? ": [join [lrange $moved 0 4] {, }]" : ""}]]
 
+# macros, keep-outs and the Doppler store's pin channel
+set blocked {}
+set doppler ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set halo [$inst getHalo]
+  set keepout $outline
+  if {$halo ne "NULL"} {
+    set keepout [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+  lappend blocked "inside $name" $outline "in the keep-out of $name" $keepout
+  if {[string match *u_doppler_store.u_doppler* $name]} {
+    set doppler $inst
+  }
+}
+
+# The pins of the Doppler store's view are on its west edge, so MY and R180
+# turn them east.
+set channel_ok 1
+if {$doppler eq ""} {
+  set channel_ok 0
+  set channel_note "no Doppler store in the layout"
+} else {
+  set box [$doppler getBBox]
+  set width [flow::dbu $design(channel)]
+  switch [$doppler getOrient] {
+    R0 - MX {
+      lappend blocked "in the Doppler store's pin channel" \
+        [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    MY - R180 {
+      lappend blocked "in the Doppler store's pin channel" \
+        [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+    }
+    default {
+      set channel_ok 0
+      set channel_note "Doppler store turned to [$doppler getOrient], its pin channel unknown"
+    }
+  }
+}
+
+set judged 0
+set offenders {}
+foreach site $sites {
+  lassign $site name x y
+  if {![dict exists $instances $name]} {
+    continue
+  }
+  set master [[dict get $instances $name] getMaster]
+  set x1 [flow::dbu $x]
+  set y1 [flow::dbu $y]
+  set x2 [expr {$x1 + [$master getWidth]}]
+  set y2 [expr {$y1 + [$master getHeight]}]
+  incr judged
+  foreach {place area} $blocked {
+    lassign $area left bottom right top
+    if {$x1 < $right && $left < $x2 && $y1 < $top && $bottom < $y2} {
+      lappend offenders "$name at $x $y $place"
+      break
+    }
+  }
+}
+set listed [expr {[llength $offenders] ? ": [join [lrange $offenders 0 4] {; }]" : ""}]
+check "sites clear of macros" [expr {$channel_ok && $judged > 0 && [llength $offenders] == 0}] [expr {$channel_ok
+  ? "$judged sites judged, [llength $offenders] inside a macro, its keep-out or the Doppler store's pin channel$listed"
+  : $channel_note}]
+
 finish

@@ -187,13 +187,13 @@ if {$part eq "layout"} {
       [expr {$height / double($units)}] $die_width $die_height]
 
   # pins and sides
-  # The CSI stream, clk and rst_n are on the west edge, the detection stream
-  # and the ring on the east edge, scan and test on the south edge, and the
-  # supplies on M9 over the block.
-  set sides {
-    clk west rst_n west csi_* west
-    det_* east ring_* east
-    scan_* south test_mode south
+  # Each signal pin is on the edge and layer that the level's settings give
+  # its side, and the supplies are on M9 over the block.
+  set sides {}
+  dict for {side patterns} $design(pin_sides) {
+    foreach pattern $patterns {
+      lappend sides $pattern $side
+    }
   }
   set found [dict create]
   set shapes [dict create]
@@ -238,7 +238,7 @@ if {$part eq "layout"} {
         break
       }
     }
-    set layer [expr {$side in {west east} ? "M4" : "M5"}]
+    set layer [expr {[dict exists $design(pin_layers) $side] ? [dict get $design(pin_layers) $side] : ""}]
     if {$side eq "" || $side ni $edges || $layers ne $layer} {
       lappend misplaced "$name on $layers at [lsort -unique $edges]"
     }

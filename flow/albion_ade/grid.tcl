@@ -35,4 +35,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $design(keepout)
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+pdngen {*}$design(pdngen_options)

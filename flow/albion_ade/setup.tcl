@@ -45,6 +45,38 @@ set design(tap) TAPCELL_ASAP7_75t_L
 set design(tap_distance) 25
 set design(supplies) {VDD VSS}
 
+# The floorplan check holds the core to the aspect and starting utilization
+# within these tolerances.
+set design(aspect_tolerance) 0.05
+set design(utilization_tolerance) 0.01
+
+# macro orientations, and where the Doppler store stands: beside the banks,
+# its top level with theirs (beside_banks), or on the east edge above them
+# (east_edge)
+set design(macro_orients) {
+  clutter MY b0h0 MY b1h0 R0 b0h1 MY b1h1 R0 doppler MX map R0
+}
+set design(doppler_place) beside_banks
+
+# pins by side, and the layer of each side
+set design(pin_sides) {
+  west {clk rst_n csi_*}
+  east {det_* ring_clk ring_rst_n ring_in_* ring_out_*}
+  south {scan_en test_mode scan_in* scan_out*}
+}
+set design(pin_layers) {west M4 east M4 south M5}
+
+# The lanes span the core from its west edge to the east side of the Doppler
+# store (doppler_east) or to the west side of the store's pin channel
+# (pin_channel).
+set design(lanes_east) doppler_east
+
+# spare grid, columns and rows at 27 um about the middle of the core
+set design(spare_grid) {8 6}
+
+# options of the grid's build
+set design(pdngen_options) {}
+
 # M8 and M9 have no values in the platform's RC file. They get M7's sheet
 # resistance at their 40 nm minimum width, so that grid analysis can run.
 set design(upper_layer_rc) {M8 0.01 M9 0.01}

@@ -52,15 +52,30 @@ set broadcast_top [expr {$broadcast_bottom + 8 * $word_pitch}]
 
 # lane accumulators
 # The lanes stand side by side in the north band, from the west edge to the
-# east side of the Doppler store. Each has an I and a Q column, bit 0 at the
-# bottom and two rows per bit.
+# east side of the Doppler store, or, where the store stands on the east edge
+# level with them, to the west side of its pin channel (design(lanes_east)).
+# Each has an I and a Q column, bit 0 at the bottom and two rows per bit.
 set accumulators [flow::find_indexed {^g_lane\[([0-9]+)\]\.u_lane\.acc_([iq])\[([0-9]+)\](?:\$|$)}]
 set lanes [expr {[dict size $accumulators] / 72}]
 if {$lanes == 0 || [dict size $accumulators] != 72 * $lanes} {
   flow::fail "found [dict size $accumulators] accumulator flops, expected 72 for each lane"
 }
 set lanes_west [flow::um [[$block getCoreArea] xMin]]
-set lane_width [expr {([flow::um [[$doppler getBBox] xMax]] - $lanes_west) / $lanes}]
+switch $design(lanes_east) {
+  doppler_east {
+    set lanes_east [flow::um [[$doppler getBBox] xMax]]
+  }
+  pin_channel {
+    if {[$doppler getOrient] ni {R0 MX}} {
+      flow::fail "the Doppler store's pins face east, so its pin channel is not on its west side"
+    }
+    set lanes_east [expr {[flow::um [[$doppler getBBox] xMin]] - $design(channel)}]
+  }
+  default {
+    flow::fail "unknown design(lanes_east) $design(lanes_east)"
+  }
+}
+set lane_width [expr {($lanes_east - $lanes_west) / $lanes}]
 set column_offset 3.24
 set bit_pitch [expr {2 * $row_height}]
 set lane_bottom [expr {$broadcast_top + $row_height}]

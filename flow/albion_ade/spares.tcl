@@ -56,9 +56,9 @@ foreach {west east} {u_corner_turn.u_ct_b0h0 u_corner_turn.u_ct_b1h0 u_corner_tu
 }
 
 # grid groups
-# Centres start on a 27 um grid of 8 columns and 6 rows about the middle of
-# the core. A centre that would move more than 13.5 um lies deep in a macro
-# and is dropped.
+# Centres start on a 27 um grid about the middle of the core, of the columns
+# and rows that design(spare_grid) gives (8 and 6 in the base). A centre that
+# would move more than 13.5 um lies deep in a macro and is dropped.
 set lines [spares::row_lines]
 set core [$block getCoreArea]
 set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -66,10 +66,11 @@ set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set pitch [flow::dbu 27.0]
 set centers {}
 set dropped 0
-for {set row 0} {$row < 6} {incr row} {
-  for {set column 0} {$column < 8} {incr column} {
-    set x [expr {round($core_x + ($column - 3.5) * $pitch)}]
-    set y [expr {round($core_y + ($row - 2.5) * $pitch)}]
+lassign $design(spare_grid) grid_columns grid_rows
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
+    set x [expr {round($core_x + ($column - ($grid_columns - 1) / 2.0) * $pitch)}]
+    set y [expr {round($core_y + ($row - ($grid_rows - 1) / 2.0) * $pitch)}]
     set point [spares::nearest $lines $x $y $spare_clear [flow::dbu 13.5]]
     if {$point eq {}} {
       incr dropped
