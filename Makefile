@@ -250,6 +250,47 @@ fast-bench-random: $(FAST_BUILD)/design.json
 	$(MAKE) bench-random BENCH_DESIGN=$< BENCH_TB=$(FAST_BUILD)/src/tb/albion_ade_tb.sv \
 	  BENCH_RANDOM=$(FAST_BUILD)/bench_random
 
+# square derivative
+# The 1.12 GHz netlist of the metal-only change, the saturation patch
+# synthesized at the default define, laid out again on a square outline with
+# the CSI pins south, the detection and ring pins north and the scan pins
+# west. It lays out the change's synthesized netlist itself, so its design
+# description, RTL and testbench are the change's, and its stages are the
+# base's, run by a second make on its own folder and floorplan. Its leakage is
+# reported beside the change's, without the base's ceiling.
+SQUARE_BLOCK = albion_ade_square
+SQUARE_BUILD = build/$(SQUARE_BLOCK)
+eco_files = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(ECO_BUILD)/design.json)
+square_make = $(MAKE) --no-print-directory LAYOUT=$(SQUARE_BUILD) FLOW_LEVEL=$(SQUARE_BLOCK) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_files)" EQUIV_DIR=$(SQUARE_BUILD)/equiv VIEW_BUILD=$(SQUARE_BUILD) \
+  RESET_X_DESIGN=$(ECO_BUILD)/design.json PORT_HOLD_SPEF=build/signoff/$(SQUARE_BLOCK)/parasitics/FF.spef \
+  LEAKAGE_LIMIT_UW=
+
+SQUARE_TARGETS = equiv floorplan scan place stitch cts route vt-swap finish gds check-floorplan equiv-place views \
+  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
+  netlist-figures leakage check-port-hold check-spares path-groups maps clean-layout
+.PHONY: $(SQUARE_TARGETS:%=square-%) square-pictures square-early square-signoff-ci square-checks
+
+$(SQUARE_TARGETS:%=square-%): square-%: $(ECO_SYNTH_NETLIST)
+	$(square_make) $*
+
+square-pictures: $(ECO_SYNTH_NETLIST)
+	$(square_make) $(foreach stage,floorplan place route finish,$(SQUARE_BUILD)/$(stage)/$(BLOCK).png)
+
+square-early: square-place
+	$(SIGNOFF) run signoff/$(SQUARE_BLOCK).toml --early $(SQUARE_BUILD)/place/$(BLOCK).def
+
+# The derivative's design description and testbench are the change's own
+# files, so its design and bench checks are the change's, which
+# eco-signoff-ci runs; CI adds the derivative's lock check.
+square-signoff-ci:
+	$(SIGNOFF) run signoff/$(SQUARE_BLOCK).toml --only lock --out build/signoff/ci_square
+
+# the project checks on the derivative's layout and views
+square-checks: $(ECO_SYNTH_NETLIST)
+	$(square_make) -k $(LAYOUT_CHECKS) check-views
+
 # floorplan and scan targets
 # CI holds the placed design to them, and the checks hold the final DEF. The
 # M7 reservation is check_m7.tcl's, run here on the placed design and by
@@ -283,6 +324,19 @@ $(LAYOUT)/%/$(BLOCK).png: $(LAYOUT)/%/$(BLOCK).def scripts/layout_picture.tcl
 $(ECO_BUILD)/finish/$(BLOCK).png: $(ECO_BUILD)/final.def scripts/layout_picture.tcl
 	$(call draw_layout,$<,$@)
 
+# placement density and routing congestion maps of a saved stage
+MAPS_STAGE ?= place
+
+.PHONY: maps
+maps: $(LAYOUT)/$(MAPS_STAGE)/$(BLOCK).def scripts/maps.tcl scripts/maps.py
+	rm -rf $(LAYOUT)/$(MAPS_STAGE)/maps
+	@mkdir -p $(LAYOUT)/$(MAPS_STAGE)/maps
+	FLOW_DEF=$< MAPS_DIR=$(LAYOUT)/$(MAPS_STAGE)/maps QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui \
+	  scripts/maps.tcl > $(LAYOUT)/$(MAPS_STAGE)/maps/maps.log 2>&1 \
+	  && grep -q '^maps: written' $(LAYOUT)/$(MAPS_STAGE)/maps/maps.log \
+	  || { tail -n 20 $(LAYOUT)/$(MAPS_STAGE)/maps/maps.log; exit 1; }
+	python3 scripts/maps.py $(LAYOUT)/$(MAPS_STAGE)/maps
+
 # sign-off checks run in CI
 early: $(LAYOUT)/place/$(BLOCK).def
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $<
@@ -295,11 +349,11 @@ eco-signoff-ci: $(ECO_BUILD)/design.json
 
 # whole sign-off: every level to GDS, the sign-off command and the project's checks
 .PHONY: signoff
-# The three levels are signed off one at a time, each with its log, shown in turn. Three runs side
+# The four levels are signed off one at a time, each with its log, shown in turn. Three runs side
 # by side ran out of memory on a machine of 47 GB, and two came within a few hundred MB of it.
-SIGNOFF_LEVELS = $(BLOCK) $(ECO_BLOCK) $(FAST_BLOCK)
+SIGNOFF_LEVELS = $(BLOCK) $(ECO_BLOCK) $(FAST_BLOCK) $(SQUARE_BLOCK)
 
-signoff: gds eco-gds fast-gds pictures fast-pictures views fast-views
+signoff: gds eco-gds fast-gds square-gds pictures fast-pictures square-pictures views fast-views square-views
 	@mkdir -p build/signoff
 	status=0; \
 	  for level in $(SIGNOFF_LEVELS); do \
@@ -308,13 +362,15 @@ signoff: gds eco-gds fast-gds pictures fast-pictures views fast-views
 	  for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	  $(MAKE) -k checks || status=1; \
 	  $(MAKE) -k eco-checks || status=1; \
-	  $(MAKE) -k fast-checks || status=1; exit $$status
+	  $(MAKE) -k fast-checks || status=1; \
+	  $(MAKE) -k square-checks || status=1; exit $$status
 
 equiv-place: $(LAYOUT)/place/$(BLOCK).v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_DIR=$(LAYOUT)/place/equiv
 
 ci: model-test signoff-ci eco-signoff-ci fast-signoff-ci place check-floorplan early equiv-place fast-place \
-  fast-check-floorplan fast-check-drop-in-placed fast-early fast-equiv-place
+  fast-check-floorplan fast-check-drop-in-placed fast-early fast-equiv-place square-signoff-ci square-place \
+  square-check-floorplan square-early square-equiv-place
 
 clean-layout:
 	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \
