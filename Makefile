@@ -283,9 +283,10 @@ square-early: square-place
 
 # The derivative's design description and testbench are the change's own
 # files, so its design and bench checks are the change's, which
-# eco-signoff-ci runs; CI adds the derivative's lock check.
-square-signoff-ci:
-	$(SIGNOFF) run signoff/$(SQUARE_BLOCK).toml --only lock --out build/signoff/ci_square
+# eco-signoff-ci runs. CI adds the derivative's lock check, with its design
+# check again, because a run that finds no lock judges nothing and fails.
+square-signoff-ci: $(ECO_BUILD)/design.json
+	$(SIGNOFF) run signoff/$(SQUARE_BLOCK).toml --only lock,design --out build/signoff/ci_square
 
 # the project checks on the derivative's layout and views
 square-checks: $(ECO_SYNTH_NETLIST)
