@@ -212,3 +212,70 @@ The fast speed grade was reviewed while the RTL of its added stages was being wr
      - ``min_reset`` on the grade at 40 ns, alone and together
 
 The findings were then settled before the grade's RTL was committed. FG-8, FG-11, FG-12 and FG-13 are fixed in the specification's text (Fast speed grade, sections Added stages, Reset length of the grade and Power and IR drop), and the grade's supply share is given in the integration notes. FG-9 is answered by the placed trial of the grade's own netlist before any threshold voltage swap (run record Fast speed grade). FG-10 is fixed in the RTL rather than in the testbench, which the grade runs unchanged: the holding entry takes one of the FIFO's places, so the stream holds five detections as at 1.12 GHz.
+
+Square derivative
+=================
+
+The plan's section Square derivative and the limits of ``albion_ade_square`` were reviewed before any work on them by one reader with no part in them, against the requirements, the plan, the released specification and floorplan scripts and the macro LEFs. That review recomputed and found right the outline (24,193 um2 of core at 60%, a side of 155.52 um, a die of 25,548.8 um2), the macros' share of the core (33.7% against 29.5%), the pin counts against their edges, the M7 straps on free tracks at the base's 2.16 um margin, the routing over each channel and a spare grid of 6 x 6 groups at 27 um. Rows SQ-1 to SQ-6 come from it, and the plan was fixed as they say.
+
+The specification's section Square derivative was then reviewed in one round by another reader with no part in it, from the requirements, the plan and that section, with the macro LEFs, the locked limits and the floorplan settings and scripts. It recomputed and found right the outline and utilization, the free widths of the south band (8.91 um for ingest and 26.57 um for the power unit), the seven macro places, the lane width of 21.65 um with lane 4's Q column 7.6 um west of the store's pin channel, the region areas and densities, the pin counts, the 833 reserved M7 tracks of 2,498, the strap pitch of 5.376 um as 28 M7 pitches of 0.192 um, the port budgets inside the block (505.9 ps CSI, 420.9 ps detections, 5,473 ps ring), 26 grid and 6 channel spare groups of about 75 um2, the slice sites clear of every macro, keep-out and the pin channel, and the Doppler store's pin rows. It found every port register within about 22 um of its pin and the distances between units no longer than in the base, and could show no failure of the clock, reservation, slice or spare limits. Rows SR-1 to SR-4 come from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SQ-1
+     - The first floorplan put every unit except ingest and the channel logic above the banks. That band, 155.52 x 70.44 um, holds 8,461 um2 after the Doppler store and the map with their keep-outs, against 7,669 um2 of placed cells in the release, of which at most about 1,500 um2 belongs to ingest, read staging and the write path. About 73% local density remained above the banks, while the south band east of the banks held no unit.
+     - serious
+     - The map returns to the south-east corner as in the base, with the power unit in front of its pins and CFAR above it. The north edge keeps the detection output and the ring node. Each region is sized from the placed area of its units in the release before the floorplan script is written.
+     - placed density map and picture of each trial, global route with no overflow, floorplan check
+   * - SQ-2
+     - With the map on the north edge, a Doppler store level with the lanes had to start at y 64.6 um or lower, so 20.5 um of it stood beside the banks with its pins facing a gap of 18.95 um less the ingest gap. The 14.04 um channel rule then left at most 4.9 um for ingest and the 37 south pins.
+     - serious
+     - The same move as SQ-1. The store stands on the east edge wholly above the banks' keep-outs, at y 86.16 um, unrotated, its pins facing west toward the broadcast stage.
+     - the floorplan script stops on a pin channel under 14.04 um or one that holds another macro or keep-out, placed timing of the store's read paths
+   * - SQ-3
+     - The base's slice script spans the lanes from the west edge to the east side of the Doppler store. With the store flush with the east edge that gives 31.1 um lanes, and lane 4's I and Q columns land inside the store and lane 3's Q column in its pin channel.
+     - moderate
+     - The lanes end at the west side of the store's pin channel, found from the store's place (``design(lanes_east)``), 108.23 um, so a lane is 21.65 um wide. The slice check fails a site inside a macro, its keep-out or the store's pin channel.
+     - slice check on the routed database, seen to fail on a site inside a keep-out
+   * - SQ-4
+     - The base rounds each side up to the 1.08 um grid. Rounded up, 155.54 um becomes 156.60 um (59.2%, a die of 25,895.2 um2), so a script that derives the core from the utilization misses the locked die area goal.
+     - minor
+     - The core is set to 155.52 x 155.52 um, the nearest grid step (60.02%), in the level's settings, and the specification says why.
+     - sign-off goal on ``die_area_um2``, floorplan check of the starting utilization within 59.5 to 60.5%
+   * - SQ-5
+     - The plan said no macro rotates because its pins lie on M4 one per track. Only the Doppler store's do (48 nm apart). The register file's lie 144 nm and the banks' 288 nm apart.
+     - minor
+     - The store cannot rotate for that reason. The register file and banks stay unrotated to keep the mirrored pairs, channels and read staging in the base's bit order.
+     - floorplan check of the macro orientations
+   * - SQ-6
+     - The plan said the data flow runs across the M7 direction and the broadcast loses more of M7. M7 is vertical in the kit, so south-to-north flow runs along it, and the broadcast's arrangement is the base's, where that path had +432 ps of placed slack.
+     - minor
+     - The risks are the density above the banks and the narrower lane columns, which global route over the lanes judges.
+     - congestion map of each trial, sign-off routing
+   * - SR-1
+     - The south-east region holds 2,825 um2 of free area for about 2,650 um2 of the power unit and CFAR. At the placement density of 62% about 900 um2 must leave, and the region opens north only through the 7.9 um between the banks' east keep-out and the Doppler store's pin channel. The overflow lands in the pin channel, whose rows in front of the store are 12.96 um wide against 16.52 um in the base's Doppler gap, among the store's read staging, and splits CFAR by about 80 um, worth about 20 ps of wire on the CFAR window sums and the power unit's squares.
+     - moderate
+     - The floorplan stays as planned, because the placed trials bear out neither the density nor the delay. CFAR spread into the pin channel, over the store and into the middle band's east end, and the 5.4 um bins of the first trial's placement peaked at 78.9% with none over 80%. Its placed slack at SS was +96.4 ps on the CFAR window sums and +54.2 ps on the rest of CFAR (base +102.6 and +42.9 ps), and +43.7 ps on the power unit's squares (base +56.2 ps). Raising the store to the north-east corner would have given CFAR 775 um2 but taken the store's read pins 22.6 um from the broadcast stage. The specification states the store's pin channel as 14.04 um between the lanes and the store.
+     - placed density map, CFAR and power unit path groups at placement, sign-off setup
+   * - SR-2
+     - The requirements share the 2% drop between the levels, and the base leaves the top level 4.33 mV on VDD and 5.75 mV on VSS. The derivative's estimate of 11.05 and 9.42 mV leaves only 2.95 and 4.58 mV, so a top level built to the base's share would drop 15.4 and 15.2 mV. The estimate also averaged the power over the core, although the 24 mW of SRAM power stays on macro area of the same size, so the standard cells' power density rises by 22%, not 14%.
+     - moderate
+     - The specification gives the estimate as a range of 11.0 to 11.75 mV on VDD, and the integration notes give the derivative's measured drop and the share left for the top level.
+     - sign-off IR check of each rail, the share in the integration notes with block drop and share at most 14.0 mV on each rail
+   * - SR-3
+     - The region table counted the ring node and the configuration synchronizers in the north-east region, but the ring pins, beside which their port registers stand, lie over x 54.1 to 108.2 um in the middle band, so two densities rested on a wrong assignment.
+     - minor
+     - Both units are counted in the middle band, which holds 3,246 um2 (43%), and the north-east region 728 um2 (44%).
+     - cell area by region on the placed trial, floorplan check of the pin sides
+   * - SR-4
+     - The plan put the ``clk`` tree's root buffer near the core's middle, while the specification left it where the tree builder puts it, near the south pin. From the pin to the middle of the core is about 143 um either way, and the base kept only 33 to 40 ps of the 300 ps insertion limit at SS.
+     - minor
+     - The specification states where the builder places the root and its first branches. The tree is judged by the clock check, not by the root's place.
+     - clock check of skew and insertion at SS and FF on the routed database

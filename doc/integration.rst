@@ -310,3 +310,53 @@ left for the top level         2.9 mV (0.42%)  4.59 mV (0.66%)
 ============================== =============== ===============
 
 A top level whose supply network used the 1.12 GHz macro's share (4.33 and 5.75 mV at 99.5 mA) would drop about 5.2 and 6.9 mV at the grade's current, more than the grade leaves it, so the grade is a drop-in at the pins and not for such a network, which must be checked again (design review, FG-8).
+
+Square derivative
+=================
+
+The square derivative ``albion_ade_square`` is the 1.12 GHz macro with STATUS bit 5 on a square outline for a second SoC, with the PHY to its south and the host interconnect to its north (specification, Square derivative). Its netlist is the metal-only change's synthesized netlist, so its ports, function, constraints, port budgets, modes, test protocol and reset sequence are those given above. Its views are written by ``make square-views`` into ``build/albion_ade_square/views/``, with the same files and names as those of the 1.12 GHz macro, and ``make square-checks`` reads them back. The figures below come from its sign-off with ``--record`` and its project checks on the working build at commit 447a625 (run record Square derivative).
+
+The top level sees four differences: the outline, the pin places, the M7 reservation's track count and the supply current. The die is 159.84 x 159.84 um, with the core 2.16 um inside it on every side and the origin at the lower-left corner. The block must be placed in R0 or MX, as the 1.12 GHz macro, because its reserved tracks are counted from its west edge.
+
+================================================= ========== ===== ==================
+pins                                              edge       layer span (um)
+================================================= ========== ===== ==================
+``csi_tdata``, ``csi_tvalid``, ``csi_tlast``,     south      M5    x 10.57 to 13.84
+``csi_tready``
+``rst_n``                                         south      M5    x 18.92
+``clk``                                           south      M5    x 19.40
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      north      M5    x 56.36 to 67.88
+``ring_out_*``
+``det_tdata``, ``det_tvalid``, ``det_tlast``,     north      M5    x 110.41 to 116.75
+``det_tready``
+``scan_in``, ``scan_out``, ``scan_en``,           west       M4    y 38.89 to 120.20
+``test_mode``
+``VDD``, ``VSS``                                  over block M9    14 and 15 straps
+================================================= ========== ===== ==================
+
+The signal pins have the macro's shape, 0.084 um deep and 0.024 um wide, and the spans are those of their centres. The supply pins are vertical M9 straps 1.6 um wide at a pitch of 10.752 um, ``VSS`` from x = 3.360 um and ``VDD`` from x = 8.736 um, running from the core's bottom to y = 157.689 um. The layers are used as in the 1.12 GHz macro, except that the pins of the south and north edges are on M5 and those of the west edge on M4, and that the grid's straps on M5 to M8 run to the core's edges.
+
+The M7 tracks lie at x = 0.016 + 0.064 n um for n = 0 to 2497. Every third one is reserved, 833 tracks at x = 0.016 + 0.192 k um for k = 0 to 832, the last at 159.760 um. The LEF blocks M7 from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 159.808 um to the east edge. The project's M7 check found no metal on or beside any reserved track among 9,015 M7 shapes.
+
+======== =========== ====== ==================== ========= =============================
+clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
+======== =========== ====== ==================== ========= =============================
+clk      892.857     SS     253.0 to 272.7       19.7      255.0
+clk                  FF     149.8 to 164.6       14.9      156.2
+ring_clk 10,000      SS     73.3 to 77.2         3.9       72.7
+ring_clk             FF     43.3 to 46.5         3.1       43.8
+======== =========== ====== ==================== ========= =============================
+
+The least hold at FF is +24.9 ps at the CSI inputs (``csi_tdata[30]``), +36.5 ps at ``det_tready``, +12.3 ps at the ring inputs (``ring_in_data[14]``) and +22.8 ps at ``scan_in`` (``scan_in[6]``). The block's least hold at FF is +9.4 ps, on a shift path inside lane 3, and its worst setup at SS +35.6 ps. The timing models give a minimum period of ``clk`` of 866.0 ps at SS and 553.5 ps at FF, and of ``ring_clk`` of 922.3 ps and 446.3 ps, and their slacks at 22 port checks stay within 6.2 ps (SS) and 1.4 ps (FF) of the flat block's.
+
+The derivative takes 70.00 mW at TT in its workload run, about 100.0 mA at 0.70 V, of which 49.06 mW is in the SRAMs, 4.33 mW in the clock network and 0.94 mW is leakage. These are estimates, for the reasons under Estimates. The worst static drop of both rails lies at the clutter register file in the south-west corner, as in the 1.12 GHz macro.
+
+============================== =============== ===============
+figure                         VDD             VSS
+============================== =============== ===============
+static drop of the block       9.75 mV (1.39%) 8.29 mV (1.18%)
+limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
+left for the top level         4.25 mV (0.61%) 5.71 mV (0.82%)
+============================== =============== ===============
+
+The share left for the top level is 0.08 mV less on VDD and 0.04 mV less on VSS than the 1.12 GHz macro's, at about the same current (design review, SR-2).

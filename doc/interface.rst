@@ -322,3 +322,8 @@ scan pins 0 to 7, ``scan_en``, ``test_mode`` in ``func``     40% of the period  
 ============================================================ ==================== ================== ==================
 
 In ``func`` the scan and test pins on ``clk`` therefore have 312.5 ps outside the block in the grade, against 357.1 ps at 1.12 GHz. In ``shift`` both clocks run at 10 ns and every port keeps 4 ns each way, as at 1.12 GHz. The specification gives the grade's stages and budgets under Fast speed grade.
+
+Square derivative
+=================
+
+The square derivative, signed off as the level ``albion_ade_square``, is the 1.12 GHz macro with STATUS bit 5 on a square outline for a second SoC. Its ports, their functions, the stream protocols, the ring frames, the registers with STATUS bit 5, the outcomes, the reset sequence and the port budgets are those given above for the 1.12 GHz macro, because its netlist is the metal-only change's synthesized netlist. Only where the pins lie differs. The CSI stream, ``clk`` and ``rst_n`` enter on the south edge, the detection stream and the ring on the north edge, and the scan and test pins on the west edge. The integration notes give the outline, the pin places and the supply pins (Albion-ADE integration, section Square derivative).

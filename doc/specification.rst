@@ -731,3 +731,97 @@ Verification of the grade
 The grade runs the twelve testbench runs of the metal-only change, with its seven saturation cases, at 0.78125 ns, and ``signoff run signoff/albion_ade_fast.toml`` runs them on its RTL and netlists. The RTL assertions check the broadcast latency, the write stall, that no Doppler store read meets a write, the sharing of the map port, and that each lane's result register keeps its value in every cycle in which its stage clock gate is shut, in every run. The last of these holds in both grades.
 
 The testbench's sink holds were sized for the five detections that the output register and FIFO hold at 1.12 GHz (run record Testbench coverage and mutants). The grade holds five as well, because the holding entry takes one of the FIFO's places, so the ``random`` holds and the ``backpressure`` sink, which stops with six beats of a cube left, stall CFAR at the same detections as at 1.12 GHz (FG-10).
+
+Square derivative
+=================
+
+The square derivative, ``albion_ade_square``, is the 1.12 GHz block with STATUS bit 5 laid out again for a second SoC, whose radio subsystem gives it a square slot with the PHY to the south and the host interconnect to the north (Albion-ADE architecture, section Square derivative). It is the same netlist as the metal-only change. The saturation patch is applied to a copy of the RTL without the fuzz, synthesized at the default define and 1.12 GHz, and the derivative lays out that synthesized netlist itself, so the two are one file. Its design description, RTL and testbench are the change's. The outline, the pin sides and the physical design that follows from them are new. Every other target under Targets holds unchanged, and the base, the metal-only change and the fast grade stay as released.
+
+Outline of the derivative
+-------------------------
+
+The outline is a square at 60% starting utilization, counted as under RTL freeze: (6,359 + 8,157) / 0.60 = 24,193 um2 of core, a side of 155.54 um. The side is set to 155.52 um, 144 steps of the 1.08 um grid and the nearest step, because rounded up as in the base it would be 156.60 um (59.2%) and the die would miss the locked area goal (Albion-ADE design review, SQ-4). The floorplan script takes the core size from the level's settings and does not derive it. The die adds the base's 2.16 um on each side.
+
+============ ================ ================ ============
+outline      width (um)       height (um)      area (um2)
+============ ================ ================ ============
+core         155.52           155.52           24,186.5
+die          159.84           159.84           25,548.8
+============ ================ ================ ============
+
+The starting utilization is (6,359 + 8,157) / 24,186.5 = 60.02%, and the derivative's floorplan reads 60.0% from its own netlist (14,517 um2 with the patch's cells). The die is 12.2% smaller than the base's 29,113.3 um2. The macros take 33.7% of the core against 29.5% in the base, and the floorplan check holds the outline square within 0.5% and the starting utilization within 59.5 to 60.5%.
+
+Pins of the derivative
+----------------------
+
+======== ============================================ ===== ======== ==========================================
+edge     ports                                        layer pins     place
+======== ============================================ ===== ======== ==========================================
+south    ``csi_*``, ``clk``, ``rst_n``                M5    37       in front of the ingest gap
+north    ``ring_*``                                   M5    100      over the east half of the lanes
+north    ``det_*``                                    M5    67       east of the ring pins, over the Doppler store's column
+west     ``scan_*``, ``test_mode``                    M4    20       above the clutter register file
+======== ============================================ ===== ======== ==========================================
+
+No pin lies on M7, because of the reservation, and the supply pins are on M9 as in the base. The south range holds 185 M5 tracks for its 37 pins, the ring range 1,127 for 100 and the detection range 1,030 for 67. The pin placer orders the pins within each range.
+
+Floorplan of the derivative
+---------------------------
+
+Data flows from south to north. The south band keeps the base's arrangement west of the map: the clutter register file flush with the south-west corner, the ingest gap, and the four corner-turn macros as two mirrored pairs facing channels A and B, with read staging in bit order in the channels. The broadcast stage sits just north of the banks, centred on them as in the base, and the lanes stand above it as bit-sliced columns. Because the banks, the broadcast stage and the lanes keep their base arrangement, the broadcast path meets the reserved M7 tracks as it does in the base. M7 runs north and south in the kit, so the data flow runs along it (SQ-6).
+
+Each region was sized from the placed area of its units in the change's final layout of release 1.3 (``scripts/unit_areas.py`` on ``build/albion_ade_sat/final.v``). That netlist names the registers of each unit but not most of its logic, so every unnamed cell is given to the unit of the nearest named cell in its fan-out. The free area of a region is its area less the macros and their keep-outs, in core coordinates.
+
+====================== ========================================== ============ ================================= ============ ==========
+region                 extent (um)                                free (um2)   units                             cells (um2)  density
+====================== ========================================== ============ ================================= ============ ==========
+west column            x 0 to 17.27, y 0 to 84, beside the        1,030        ingest                            566          55%
+                       register file
+channels A and B       11.88 um of rows each, y 0 to 84           1,996        corner-turn read staging          285          14%
+south-east             x 112.23 to 155.52, y 0 to 85.08, beside   2,825        power unit, CFAR                  2,644        94%
+                       and above the map
+middle band            x 0 to 108.23, y 85.08 to 155.52           7,624        broadcast stage, five lanes,      3,246        43%
+                                                                               sequencer, ring node,
+                                                                               configuration synchronizers
+north-east             the Doppler store's pin channel, and       1,640        Doppler store logic, detection    728          44%
+                       x 108.23 to 155.52 above the store                      output
+====================== ========================================== ============ ================================= ============ ==========
+
+The south-east region cannot hold all of CFAR at the placement density of 62%, and the other regions have room to spare. The region opens north only through the 7.9 um between the banks' east keep-out and the Doppler store's pin channel, so the placer spreads CFAR through that mouth into the pin channel, over the store and into the east end of the middle band. The placed density map and the CFAR paths' placed slack judge the result (run record Square derivative, design review SR-1).
+
+Macros of the derivative
+------------------------
+
+================ ================ ================= =======================================================
+macro            orientation      lower left (um)   reason
+================ ================ ================= =======================================================
+u_clutter        MY               0, 0              pins east, toward ingest
+u_ct_b0h0        MY               17.27, 0          pins east into channel A
+u_ct_b1h0        R0               48.03, 0          pins west into channel A
+u_ct_b0h1        MY               64.75, 0          pins east into channel B
+u_ct_b1h1        R0               95.51, 0          pins west into channel B
+u_map            R0               138.80, 0         flush with the south-east corner, pins west toward the power unit
+u_doppler        R0               122.27, 86.16     flush with the east edge above the banks' keep-outs, pins west toward the broadcast stage
+================ ================ ================= =======================================================
+
+Coordinates are core coordinates of the macro's place before the script lifts it by less than one M4 pitch to put its pins on tracks. No macro is rotated by 90 degrees. The Doppler store cannot be, because its data pins lie 48 nm apart on M4, one per track. The register file and the corner-turn macros could be, since their pins lie 144 nm and 288 nm apart, but they stay unrotated so that the mirrored pairs, their channels and the read staging keep the base's bit order (SQ-5). The map returns to the south-east corner as in the base, with the power unit in front of its pins, and the Doppler store stands above it on the east edge (SQ-1, SQ-2). Unmirrored, the store's read pins lie within 12.3 um of its bottom, level with the broadcast stage, and its write pins above them level with the lanes. Its bottom is two keep-outs above the banks' tops, so its pin channel is clear of them.
+
+The south band's free width is 155.52 - (8.36 + 94.96 + 16.72) = 35.48 um. Ingest takes a quarter of it, 8.91 um, by the base's rule, which with the column above the register file gives it the density of the table. The power unit's gap in front of the map takes the other 26.57 um, more than a channel, and the floorplan script stops if the gap in front of the map's pins or the Doppler store's pin channel is narrower than 14.04 um or holds another macro or keep-out.
+
+Slices, spares, chains and clock of the derivative
+--------------------------------------------------
+
+The slice script places the read staging and the broadcast stage by the base's rules. The lanes end at the west side of the Doppler store's pin channel, found from the store's place: 122.27 - 14.04 = 108.23 um, so a lane is 21.65 um wide against 33.5 um in the base, and lane 4's Q column lies 7.6 um west of the channel (SQ-3). The slice check fails any scripted site inside a macro, a keep-out or the store's pin channel.
+
+The spare grid keeps the base's 27 um pitch about the core's middle with 6 columns and 6 rows, the base's channel groups in channels A and B, and the base's group contents. At placement every standard cell lies within 19.7 um of a group, against 30 um allowed.
+
+The chains keep the base's plan: eight chains on ``clk`` and one on ``ring_clk``, stitched by location after placement and ordered again by leaf driver once the tree is built, with no chain ending on a synchronizer's first stage.
+
+``clk`` enters on the south edge in front of the ingest gap. The tree builder places its root buffer near the pin, at the foot of channel A, and its first branch buffers above the banks near the core's middle, so the trunk runs about 85 um north before it branches (SR-4). The clock check holds skew and insertion at SS and FF on the routed database. ``ring_clk`` enters on the north edge with the ring pins. The SRAMs' clock pins hang on the register tree as in the base.
+
+Power grid and reservation of the derivative
+--------------------------------------------
+
+The grid is the base's, with the same layers, widths, pitches and offsets from the core's corner, so its M7 straps keep to free tracks on this outline too. One M7 track in three is reserved across the die: 833 tracks on the 159.84 um width. On this outline the last M8 strap ends 3.0 um below the core's top edge, and the grid's trim step cut the M7 straps back to that strap's edge, which left its vias without the enclosure that rule V7.M7.EN.1 asks. The derivative's grid is therefore built without the trim step, so every strap runs to the core's edges. The base keeps its trimmed grid.
+
+The static IR drop was estimated from the base's 9.67 mV on VDD and 8.25 mV on VSS (1.38% and 1.18%) with the same 69.66 mW in a core 12.5% smaller. With the grid's pitch unchanged, the drop of the standard cells rises with their power density, by 14% averaged over the core and by up to 22% over the area outside the macros, to between 11.0 and 11.75 mV (1.6 to 1.7%) on VDD and 9.4 to 10.0 mV on VSS, within the 14.0 mV of the requirements. The worst drop of both rails lies at the clutter register file, whose place and power are those of the base, and the derivative's sign-off measured 9.75 mV (1.39%) on VDD and 8.29 mV (1.18%) on VSS there, close to the base (run record Square derivative). The top level's share is given in the integration notes (SR-2).
