@@ -100,7 +100,7 @@ equivalence                                  placed and final netlists proven   
 
 The worst setup paths at SS run from CFAR's training sums to its high threshold (+35.6 ps) and through lane 1's and lane 4's products (+36.3 and +39.2 ps). The worst hold paths at FF are lane shift paths between sample registers (+9.4 ps in lane 3). The project checks (``make square-checks``) passed on the final layout: floorplan (35 checks, among them the square within 0.5%, the starting utilization within 59.5 to 60.5%, the pin sides and layers, the macro places and the store's pin channel), slices, M7, clocks, scan shift through all nine chains, reset, SLVT share, hold buffers and cell area, port hold, spares, and the read-back of the views (34 items). The placed and final netlists were proven equal to the change's patched RTL by ``make square-equiv-place`` and ``make square-equiv EQUIV_NETLIST=build/albion_ade_square/final.v``.
 
-The leakage check runs without the base's ceiling of 278.7 uW on the derivative, whose target is to report it. The derivative leaks 28.5 uW more than the change, because its routed paths leave 2,518 cells in SLVT against 1,773, most of them in the narrower lanes, which the swap by slack may not raise. The rtl check of sign-off rests 600 of 31,688 compare points (lane products) on 20,000 random cycles, as for the change, and the mutant check leaves the change's three control survivors (91, 98 and 108). DRC judged 52 of the die's 256 windows and left 36,058 markers in 12 rules that stock blocks also break unjudged. A second DRC run on the same layout with ``--only drc --seed 2`` drew 52 other windows and passed, with 35,631 markers unjudged, so 104 of the 256 windows have been judged.
+The leakage check runs without the base's ceiling of 278.7 uW on the derivative, whose target is to report it. The derivative leaks 28.5 uW more than the change, because its routed paths leave 2,518 cells in SLVT against 1,773, most of them in the narrower lanes, which the swap by slack may not raise. The rtl check of sign-off rests 600 of 31,688 compare points (lane products) on 20,000 random cycles, as for the change, and the mutant check leaves the change's three control survivors (91, 98 and 108). DRC judged 52 of the die's 256 windows and left 36,058 markers in 12 rules that stock blocks also break unjudged. A second DRC run on the same layout with ``--only drc --seed 2`` drew 52 windows by another seed and passed, with 35,631 markers unjudged, so up to 104 of the 256 windows have been judged.
 
 Checks seen to fail
 ===================
