@@ -36,6 +36,10 @@ release 1.3, fast grade       f65a397        release, SIGNOFF PASS  +28.9       
 result register hold, grade   ed8b6b0        sign-off, SIGNOFF PASS +28.9       0        +10.4        none     0       8,476 (+105)    fast_grade.rst
 square, first trial           before 447a625 sign-off, 1 item fails +38.0       0        +9.7         none     6       7,584 (+75)     square.rst
 square derivative             447a625        sign-off, SIGNOFF PASS +35.6       0        +9.4         none     0       7,586 (+75)     square.rst
+release 1.4, base             106a6a3        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.4, change           106a6a3        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.4, fast grade       106a6a3        release, SIGNOFF PASS  +28.9       0        +10.4        none     0       8,476 (+105)    release.rst
+release 1.4, square           106a6a3        release, SIGNOFF PASS  +35.6       0        +9.4         none     0       7,586 (+75)     release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The square derivative's first trial had the base's trimmed grid and was not committed in that form. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
