@@ -24,6 +24,72 @@ module ade_corner_turn
   assign slot = wr_req ? wr_slot : rd_slot;
   assign tone = wr_req ? wr_tone : rd_tone;
 
+`ifdef ADE_WIDE_BANKS
+  // The wide-bank derivative holds each bank in one 256x256 macro.
+  // macro pin registers, one set per bank
+  logic [1:0]        macro_ce;
+  logic [1:0]        macro_we;
+  logic [1:0][7:0]   macro_addr;
+  logic [WORD_W-1:0] macro_wdata;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!rst_n) begin
+        macro_ce[bank] <= 1'b0;
+        macro_we[bank] <= 1'b0;
+      end else begin
+        macro_ce[bank] <= access && slot[4] == bank[0];
+        macro_we[bank] <= wr_req;
+      end
+      macro_addr[bank] <= {slot[3:0], tone};
+    end
+  end
+
+  // write data loaded every cycle, shared by both banks
+  always_ff @(posedge clk) begin
+    macro_wdata <= wr_data;
+  end
+
+  // macros
+  logic [1:0][WORD_W-1:0] macro_rdata;
+
+  ade_sram_256x256 u_ct_b0 (
+    .clk   (clk),
+    .ce    (macro_ce[0]),
+    .we    (macro_we[0]),
+    .addr  (macro_addr[0]),
+    .wdata (macro_wdata),
+    .rdata (macro_rdata[0])
+  );
+
+  ade_sram_256x256 u_ct_b1 (
+    .clk   (clk),
+    .ce    (macro_ce[1]),
+    .we    (macro_we[1]),
+    .addr  (macro_addr[1]),
+    .wdata (macro_wdata),
+    .rdata (macro_rdata[1])
+  );
+
+  // bank of the read, one copy for each half of the word
+  logic [1:0] read_bank;
+  logic [1:0] macro_bank;
+
+  always_ff @(posedge clk) begin
+    read_bank <= {2{slot[4]}};
+    macro_bank <= read_bank;
+  end
+
+  // read staging with bank select
+  // rd_stage is kept flat under this name because the floorplan places its bits by name.
+  logic [WORD_W-1:0] rd_stage;
+
+  always_ff @(posedge clk) begin
+    rd_stage[HALF_W-1:0] <= macro_bank[0] ? macro_rdata[1][HALF_W-1:0] : macro_rdata[0][HALF_W-1:0];
+    rd_stage[WORD_W-1:HALF_W] <= macro_bank[1] ? macro_rdata[1][WORD_W-1:HALF_W] : macro_rdata[0][WORD_W-1:HALF_W];
+  end
+
+`else
   // macro pin registers, one set per macro, indexed [bank][half]
   logic [1:0][1:0]      macro_ce;
   logic [1:0][1:0]      macro_we;
@@ -107,6 +173,7 @@ module ade_corner_turn
     rd_stage[WORD_W-1:HALF_W] <= macro_bank[1] ? macro_rdata[1][1] : macro_rdata[0][1];
   end
 
+`endif
   assign rd_word = rd_stage;
 
 `ifndef SYNTHESIS

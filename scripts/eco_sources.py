@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-# usage: eco_sources.py [--define NAME] [--period PORT=NS] PATCH BUILD
+# usage: eco_sources.py [--define NAME] [--period PORT=NS] [--add-file AFTER=PATH] [--macro OLD=NEW] PATCH BUILD
 # Copies the RTL, testbench, test cases and model into BUILD/src, applies the
 # change's patch there and writes BUILD/design.json with every path pointing
 # into the copy, with the defines and clock periods of a grade if given. The repository's own
-# files are never patched.
+# files are never patched. A level with other memories adds its RTL files
+# after a listed one and replaces macros in the copy's design description, so
+# that the committed description, which the patch edits, stays as released.
 import argparse
 import filecmp
 import json
@@ -22,6 +24,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--period", action="append", default=[])
+    parser.add_argument("--add-file", action="append", default=[])
+    parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("patch")
     parser.add_argument("build")
     args = parser.parse_args()
@@ -91,6 +95,16 @@ def main():
     def moved(path):
         return os.path.join(source, path)
 
+    for setting in args.add_file:
+        after, path = setting.split("=")
+        if after not in design["files"] or path in design["files"] or not os.path.isfile(path):
+            sys.exit(f"eco_sources: cannot add {path} after {after}")
+        design["files"].insert(design["files"].index(after) + 1, path)
+    for setting in args.macro:
+        old, new = setting.split("=")
+        if design["macros"].count(old) != 1:
+            sys.exit(f"eco_sources: no macro {old} in design.json")
+        design["macros"][design["macros"].index(old)] = new
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [moved(path) for path in design["inc"]]
     bench = design["bench"]
@@ -110,6 +124,7 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
     defines = f", defines {' '.join(args.define)}" if args.define else ""
+    defines += "".join(f", {setting.split('=')[1]} for {setting.split('=')[0]}" for setting in args.macro)
     print(f"eco_sources: {patch} applied to {source}, {len(design['files'])} RTL files{defines}")
 
 
