@@ -52,9 +52,15 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# effort of the build, the default unless a level names one
+set options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  lappend options -effort $::env(SYNTH_EFFORT)
+}
+
 file mkdir $out_dir/reports
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize {*}$options -stages $out_dir/stages
 
 write_netlist $out_dir/albion_ade.v
 file copy -force $::env(SYNTH_SDC) $out_dir/albion_ade.sdc

@@ -22,6 +22,8 @@ endif
 # synthesis
 # SYNTH_DEFINES names the defines of a grade, none for the 1.12 GHz grade.
 SYNTH_DEFINES ?=
+# SYNTH_EFFORT names the synthesis effort of a level, empty for the default.
+SYNTH_EFFORT ?=
 SYNTH_DIR = build/albion_ade/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/albion_ade.v
 SYNTH_SDC = constraints/albion_ade.sdc
@@ -31,7 +33,7 @@ synth: $(SYNTH_NETLIST)
 
 # $(call synthesize,OUT_DIR,RTL_FILES)
 synthesize = mkdir -p $(1); \
-	FLOW_HOME=$(FLOW_HOME) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	FLOW_HOME=$(FLOW_HOME) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_EFFORT="$(SYNTH_EFFORT)" \
 	SYNTH_LIBS="$(ASAP7_SS_LIBS)" SYNTH_SRAM_MACROS="$(SRAM_MACROS)" SYNTH_RTL="$(2)" \
 	  $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -n 30 $(1)/synth.log; exit 1; }; \
