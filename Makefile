@@ -292,6 +292,82 @@ square-signoff-ci: $(ECO_BUILD)/design.json
 square-checks: $(ECO_SYNTH_NETLIST)
 	$(square_make) -k $(LAYOUT_CHECKS) check-views
 
+# wide-bank derivative
+# The 1.12 GHz design of the metal-only change with the corner turn on two
+# 256x256 macros, one a bank, under the define ADE_WIDE_BANKS. Its sources are
+# the change's patched copy with the bank wrapper added and the macro list
+# replaced, so the committed design description stays as released. Its
+# constraints are the base's with the corner-turn macro renamed. It is a
+# drop-in for the base, with the base's outline, pins and M7 reservation.
+WIDE_BLOCK = albion_ade_wide
+WIDE_BUILD = build/$(WIDE_BLOCK)
+WIDE_DEFINES = ADE_WIDE_BANKS
+WIDE_MACROS = fakeregfile_128x64 fakeram7_256x256 fakeram7_64x256 fakeram_256x64
+WIDE_WRAPPER = rtl/ade_sram_256x256.sv
+WIDE_SDC = $(WIDE_BUILD)/constraints/$(BLOCK).sdc
+WIDE_SHIFT_SDC = $(WIDE_BUILD)/constraints/$(BLOCK)_shift.sdc
+# The outline is the base's, so the starting utilization is measured and held
+# under the base's target.
+WIDE_UTILIZATION_MAX = 0.53
+# At the default effort the derivative's netlist came out 50 um2 larger than
+# the change's in logic that the define does not touch, and its layout missed
+# the cell area target. Synthesis at high effort also builds at the default and
+# keeps the better.
+WIDE_SYNTH_EFFORT = high
+
+$(WIDE_SDC): constraints/$(BLOCK).sdc scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py $< $@ fakeram_256x128=fakeram7_256x256:1
+
+$(WIDE_SHIFT_SDC): constraints/$(BLOCK)_shift.sdc scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py $< $@ fakeram_256x128=fakeram7_256x256:1
+
+$(WIDE_BUILD)/design.json: $(ECO_PATCH) $(ECO_SOURCES) $(WIDE_WRAPPER) scripts/eco_sources.py
+	python3 scripts/eco_sources.py $(addprefix --define ,$(WIDE_DEFINES)) \
+	  --add-file rtl/ade_sram_256x128.sv=$(WIDE_WRAPPER) --macro fakeram_256x128=fakeram7_256x256 \
+	  $(ECO_PATCH) $(WIDE_BUILD)
+
+wide_files = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(WIDE_BUILD)/design.json)
+wide_make = $(MAKE) --no-print-directory LAYOUT=$(WIDE_BUILD) FLOW_LEVEL=$(WIDE_BLOCK) FLOW_PIN_DEF=$(FAST_PIN_DEF) \
+  SYNTH_DIR=$(WIDE_BUILD)/synth SYNTH_DEFINES="$(WIDE_DEFINES)" SYNTH_EFFORT=$(WIDE_SYNTH_EFFORT) SRAM_MACROS="$(WIDE_MACROS)" SYNTH_SDC=$(WIDE_SDC) \
+  SHIFT_SDC=$(WIDE_SHIFT_SDC) RTL_FILES="$(wide_files)" EQUIV_DIR=$(WIDE_BUILD)/equiv VIEW_BUILD=$(WIDE_BUILD) \
+  UTILIZATION_MAX=$(WIDE_UTILIZATION_MAX) RESET_X_DESIGN=$(WIDE_BUILD)/design.json \
+  PORT_HOLD_SPEF=build/signoff/$(WIDE_BLOCK)/parasitics/FF.spef
+
+WIDE_TARGETS = synth equiv floorplan scan place stitch cts route vt-swap finish gds check-floorplan equiv-place views \
+  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
+  netlist-figures leakage check-port-hold check-spares check-drop-in path-groups maps clean-layout
+.PHONY: wide-sources wide-sdc $(WIDE_TARGETS:%=wide-%) wide-pictures wide-early wide-signoff-ci wide-checks \
+  wide-check-drop-in-placed wide-bench-random
+wide-sources: $(WIDE_BUILD)/design.json
+wide-sdc: $(WIDE_SDC) $(WIDE_SHIFT_SDC)
+
+$(WIDE_TARGETS:%=wide-%): wide-%: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(FAST_PIN_DEF)
+	$(wide_make) $*
+
+wide-pictures: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(FAST_PIN_DEF)
+	$(wide_make) $(foreach stage,floorplan place route finish,$(WIDE_BUILD)/$(stage)/$(BLOCK).png)
+
+wide-early: wide-place
+	$(SIGNOFF) run signoff/$(WIDE_BLOCK).toml --early $(WIDE_BUILD)/place/$(BLOCK).def
+
+wide-signoff-ci: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC)
+	$(SIGNOFF) run signoff/$(WIDE_BLOCK).toml --only lock,design,bench --out build/signoff/ci_wide
+
+# the project checks on the derivative's layout and views, and its pins,
+# outline and reservation against those of the base
+wide-checks: $(LAYOUT)/final.def $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(FAST_PIN_DEF)
+	$(wide_make) -k $(LAYOUT_CHECKS) check-drop-in check-views
+
+# the same comparison on the placed designs, for CI
+wide-check-drop-in-placed: $(LAYOUT)/place/$(BLOCK).def wide-place
+	$(wide_make) check-drop-in CHECK_DEF=$(WIDE_BUILD)/place/$(BLOCK).def \
+	  DROP_IN_REFERENCE=$(LAYOUT)/place/$(BLOCK).def CHECKS=$(WIDE_BUILD)/place
+
+wide-bench-random: $(WIDE_BUILD)/design.json
+	$(MAKE) bench-random BENCH_DESIGN=$< BENCH_TB=$(WIDE_BUILD)/src/tb/albion_ade_tb.sv \
+	  BENCH_RANDOM=$(WIDE_BUILD)/bench_random
+
 # floorplan and scan targets
 # CI holds the placed design to them, and the checks hold the final DEF. The
 # M7 reservation is check_m7.tcl's, run here on the placed design and by
@@ -350,11 +426,12 @@ eco-signoff-ci: $(ECO_BUILD)/design.json
 
 # whole sign-off: every level to GDS, the sign-off command and the project's checks
 .PHONY: signoff
-# The four levels are signed off one at a time, each with its log, shown in turn. Three runs side
+# The five levels are signed off one at a time, each with its log, shown in turn. Three runs side
 # by side ran out of memory on a machine of 47 GB, and two came within a few hundred MB of it.
-SIGNOFF_LEVELS = $(BLOCK) $(ECO_BLOCK) $(FAST_BLOCK) $(SQUARE_BLOCK)
+SIGNOFF_LEVELS = $(BLOCK) $(ECO_BLOCK) $(FAST_BLOCK) $(SQUARE_BLOCK) $(WIDE_BLOCK)
 
-signoff: gds eco-gds fast-gds square-gds pictures fast-pictures square-pictures views fast-views square-views
+signoff: gds eco-gds fast-gds square-gds wide-gds pictures fast-pictures square-pictures wide-pictures views \
+  fast-views square-views wide-views
 	@mkdir -p build/signoff
 	status=0; \
 	  for level in $(SIGNOFF_LEVELS); do \
@@ -364,14 +441,16 @@ signoff: gds eco-gds fast-gds square-gds pictures fast-pictures square-pictures 
 	  $(MAKE) -k checks || status=1; \
 	  $(MAKE) -k eco-checks || status=1; \
 	  $(MAKE) -k fast-checks || status=1; \
-	  $(MAKE) -k square-checks || status=1; exit $$status
+	  $(MAKE) -k square-checks || status=1; \
+	  $(MAKE) -k wide-checks || status=1; exit $$status
 
 equiv-place: $(LAYOUT)/place/$(BLOCK).v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_DIR=$(LAYOUT)/place/equiv
 
 ci: model-test signoff-ci eco-signoff-ci fast-signoff-ci place check-floorplan early equiv-place fast-place \
   fast-check-floorplan fast-check-drop-in-placed fast-early fast-equiv-place square-signoff-ci square-place \
-  square-check-floorplan square-early square-equiv-place
+  square-check-floorplan square-early square-equiv-place wide-signoff-ci wide-place wide-check-floorplan \
+  wide-check-drop-in-placed wide-early wide-equiv-place
 
 clean-layout:
 	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \

@@ -75,3 +75,22 @@ albion_ade_square,setup_slack_ns,0.035609
 albion_ade_square,synth_cells,42652
 albion_ade_square,timed_endpoints,43020
 albion_ade_square,wire_length_um,301865
+albion_ade_wide,bench_cube_cycles,57632
+albion_ade_wide,bench_hop32_cube_cycles,81444
+albion_ade_wide,bench_lanes,5
+albion_ade_wide,bench_steady_from_ns,129096
+albion_ade_wide,bench_steady_to_ns,180554
+albion_ade_wide,cell_area_um2,7621.74
+albion_ade_wide,core_area_um2,27629.7
+albion_ade_wide,cube_lane_cycles,288160
+albion_ade_wide,die_area_um2,29113.3
+albion_ade_wide,excepted_endpoints,1558
+albion_ade_wide,exceptions,20
+albion_ade_wide,hold_slack_ns,0.00926
+albion_ade_wide,max_delays_ns,10.8929
+albion_ade_wide,period_ns,0.892857
+albion_ade_wide,power_mw,63.1645
+albion_ade_wide,setup_slack_ns,0.032394
+albion_ade_wide,synth_cells,43161
+albion_ade_wide,timed_endpoints,42942
+albion_ade_wide,wire_length_um,285890

@@ -84,15 +84,21 @@ proc edges {inst} {
   set box [$inst getBBox]
   return [list [flow::um [$box xMin]] [flow::um [$box yMin]] [flow::um [$box xMax]] [flow::um [$box yMax]]]
 }
-set names {
-  clutter fakeregfile_128x64 u_ingest.u_clutter
-  b0h0 fakeram_256x128 u_corner_turn.u_ct_b0h0
-  b1h0 fakeram_256x128 u_corner_turn.u_ct_b1h0
-  b0h1 fakeram_256x128 u_corner_turn.u_ct_b0h1
-  b1h1 fakeram_256x128 u_corner_turn.u_ct_b1h1
-  doppler fakeram7_64x256 u_doppler_store.u_doppler
-  map fakeram_256x64 u_power.u_map
+# The corner-turn banks and the channels between them are the base's unless
+# the level's settings name others.
+if {![info exists design(banks)]} {
+  set design(banks) {
+    b0h0 fakeram_256x128 u_corner_turn.u_ct_b0h0
+    b1h0 fakeram_256x128 u_corner_turn.u_ct_b1h0
+    b0h1 fakeram_256x128 u_corner_turn.u_ct_b0h1
+    b1h1 fakeram_256x128 u_corner_turn.u_ct_b1h1
+  }
+  set design(bank_channels) {A b0h0 b1h0 B b0h1 b1h1}
+  set design(bank_channel) $design(channel)
 }
+set bank_keys [lmap {key master name} $design(banks) {set key}]
+set names [list clutter fakeregfile_128x64 u_ingest.u_clutter {*}$design(banks) \
+  doppler fakeram7_64x256 u_doppler_store.u_doppler map fakeram_256x64 u_power.u_map]
 set found 1
 foreach {key master name} $names {
   set inst [macro $master $name]
@@ -121,29 +127,35 @@ if {$found} {
   check "place clutter" [expr {[near $x0 $west 0.001] && [near $y0 $south $lift]}] \
     "lower left at $x0 $y0, flush with the south-west corner of the core"
   set bank_ok 1
-  foreach key {b0h0 b1h0 b0h1 b1h1} {
+  set order 1
+  set previous clutter
+  foreach key $bank_keys {
     if {![near [lindex $box($key) 1] $south $lift]} {
       set bank_ok 0
     }
+    if {[lindex $box($previous) 2] > [lindex $box($key) 0]} {
+      set order 0
+    }
+    set previous $key
   }
-  set order [expr {[lindex $box(clutter) 2] < [lindex $box(b0h0) 0] && [lindex $box(b0h0) 2] < [lindex $box(b1h0) 0]
-                   && [lindex $box(b1h0) 2] <= [lindex $box(b0h1) 0] && [lindex $box(b0h1) 2] < [lindex $box(b1h1) 0]}]
-  check "place bank" [expr {$bank_ok && $order}] "four corner-turn macros on the south edge, west to east b0h0 b1h0 b0h1 b1h1"
-  foreach {label west_key east_key} {A b0h0 b1h0 B b0h1 b1h1} {
+  check "place bank" [expr {$bank_ok && $order}] \
+    "[llength $bank_keys] corner-turn macros on the south edge, west to east [join $bank_keys { }]"
+  foreach {label west_key east_key} $design(bank_channels) {
     set width [expr {[lindex $box($east_key) 0] - [lindex $box($west_key) 2]}]
     set level [near [lindex $box($west_key) 1] [lindex $box($east_key) 1] 0.001]
-    check "channel $label" [expr {[near $width $design(channel) 0.001] && $level}] \
+    check "channel $label" [expr {[near $width $design(bank_channel) 0.001] && $level}] \
       [format "%.3f um between %s and %s, at one height: %s" $width $west_key $east_key [expr {$level ? "yes" : "no"}]]
   }
+  set last_bank [lindex $bank_keys end]
   switch $design(doppler_place) {
     beside_banks {
-      set doppler_ok [expr {[lindex $box(doppler) 0] > [lindex $box(b1h1) 2]
-                            && [near [lindex $box(doppler) 3] [lindex $box(b1h1) 3] $lift]}]
+      set doppler_ok [expr {[lindex $box(doppler) 0] > [lindex $box($last_bank) 2]
+                            && [near [lindex $box(doppler) 3] [lindex $box($last_bank) 3] $lift]}]
       check "place doppler" $doppler_ok "east of the bank with its top level with the bank's"
     }
     east_edge {
       lassign $box(doppler) x1 y1 x2 y2
-      set bank_top [tcl::mathfunc::max {*}[lmap key {b0h0 b1h0 b0h1 b1h1} {lindex $box($key) 3}]]
+      set bank_top [tcl::mathfunc::max {*}[lmap key $bank_keys {lindex $box($key) 3}]]
       set floor [expr {$bank_top + 2 * $design(keepout) - $lift}]
       set orient [$macros(doppler) getOrient]
       set doppler_ok [expr {[near $x2 $east 0.001] && $y1 >= $floor && $orient eq "R0"}]

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # usage: grade_sdc.py [--append FILE] BASE OUT OLD=NEW:COUNT...
 # Writes a speed grade's constraints from the committed ones of the 1.12 GHz
-# grade. Each OLD value is replaced by NEW wherever it stands as a whole number
-# in a command, and the file is written only if exactly COUNT were replaced.
+# grade. Each OLD value, a number or a cell name, is replaced by NEW wherever
+# it stands as a whole word in a command, and the file is written only if
+# exactly COUNT were replaced.
 # Comments are copied as they are, and FILE, the grade's own additions, is
 # appended unchanged.
 import os
@@ -21,7 +22,7 @@ def main():
     base, out = arguments[0], arguments[1]
     edits = []
     for argument in arguments[2:]:
-        match = re.fullmatch(r"([\d.]+)=([\d.]+):(\d+)", argument)
+        match = re.fullmatch(r"([\w.]+)=([\w.]+):(\d+)", argument)
         if match is None:
             sys.exit(f"grade_sdc: {argument} is not OLD=NEW:COUNT")
         edits.append((match.group(1), match.group(2), int(match.group(3))))

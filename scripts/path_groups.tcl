@@ -32,6 +32,8 @@ set groups {
   "CSI inputs" {port:csi_*} *
   "detection outputs" * {port:det_*}
   "csi_tready output" * {port:csi_tready}
+  "read staging to broadcast" {u_corner_turn.rd_stage*} {u_broadcast.*}
+  "corner-turn read staging" * {u_corner_turn.rd_stage*}
   "SRAM reads" {*.u_macro} *
   "SRAM inputs" * {*.u_macro}
   "lane products (stage 5)" * {g_lane*.u_lane.product_*}

@@ -35,7 +35,7 @@ foreach vt {R L SL} {
     read_liberty ${lib}_[format $kind ${vt}VT $corner]
   }
 }
-set macros {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256 fakeram_256x64}
+set macros {fakeregfile_128x64 fakeram_256x128 fakeram7_256x256 fakeram7_64x256 fakeram_256x64}
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
   read_liberty $platform/lib/NLDM/$macro.lib

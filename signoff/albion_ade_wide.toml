@@ -1,0 +1,69 @@
+include = "signoff/albion_ade_wide.limits.toml"
+design = "build/albion_ade_wide/design.json"
+
+[files]
+synth = "build/albion_ade_wide/synth/albion_ade.v"
+def = "build/albion_ade_wide/final.def"
+gds = "build/albion_ade_wide/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/albion_ade_wide/constraints/albion_ade.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/albion_ade_wide/constraints/albion_ade_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the chains and their outputs exist only in the layout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.cfg_req", "u_cfg_sync.status_req"]
+reason = "four-phase requests from the ring side, each into a two-flop ade_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.cfg_ack", "u_cfg_sync.status_ack", "u_cfg_sync.core_ready"]
+reason = "acknowledges and the core-ready level from the core side, each into a two-flop ade_sync on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_committed", "u_cfg_sync.send_clutter_clear", "u_cfg_sync.send_status_clear"]
+reason = "the committed set and its command bits stay stable while the configuration request is high, and the core loads them only once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.status_holding"]
+reason = "the core's status copy stays stable from its load until the acknowledge falls, and the ring takes it only once it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its ade_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while the chains shift"
