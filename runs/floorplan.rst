@@ -7,7 +7,7 @@ The layout flow was taken through global placement on the first full synthesized
 .. image:: place.png
    :alt: placed five-lane layout
 
-The picture beside this record is the placed design of the frozen five-lane netlist (commit d28da77, ``build/albion_ade/place/albion_ade.def``), drawn with the same floorplan scripts. The figures of this record are from the first four-lane netlist.
+The picture beside this record is the placed design of the frozen five-lane netlist, drawn from ``build/albion_ade/place/albion_ade.def`` of the release 1.4 build by ``scripts/layout_picture.tcl`` at a width of 560 pixels. Its standard cells, drawn as grey outlines, stand in rounded clusters along the top of the macro row and over the east half around the Doppler store and the map, and in narrow columns in the channels between the corner-turn macros, while the rows along the north edge and above the register file stay nearly empty. The figures of this record are from the first four-lane netlist.
 
 Outline
 =======

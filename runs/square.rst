@@ -28,6 +28,8 @@ The first trial ran the floorplan of ``flow/albion_ade_square/floorplan.tcl`` as
 .. image:: square_place.png
    :alt: placed trial of albion_ade_square, the corner-turn SRAMs along the south edge, the Doppler store on the east edge above the map
 
+The placed picture is drawn from ``build/albion_ade_square/place/albion_ade.def`` of the release 1.4 build, whose placement is the trial's, by ``scripts/layout_picture.tcl`` at a width of 560 pixels. Its standard cells, drawn as grey outlines, cover most of the free area, with columns of cells and dark gaps in the channels between the banks and small empty patches above the banks and in the north-west corner. A row of cells is less than a pixel high at this width, so the picture tells occupied rows from empty ones but not one density from another, which the density map below shows.
+
 .. image:: square_density.png
    :alt: placement density map of the first trial, bins of 5.4 um, grey over the macros
 

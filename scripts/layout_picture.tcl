@@ -9,7 +9,19 @@ foreach lef $design(lefs) {
 }
 read_def [flow::env FLOW_DEF]
 
+# Draw the cell outlines (detailed view) on a layout without signal wires,
+# because standard cells can't be told from the background without them.
+# A routed layout keeps the plain view, in which the wires stay readable.
+set routed false
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed true
+    break
+  }
+}
+
 # cells, macros and pins, without the supply mesh
 save_image -width [flow::env FLOW_IMAGE_WIDTH 1200] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Misc/Detailed view" [expr {!$routed}]] \
   [flow::env FLOW_IMAGE]
