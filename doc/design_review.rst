@@ -279,3 +279,77 @@ The specification's section Square derivative was then reviewed in one round by 
      - minor
      - The specification states where the builder places the root and its first branches. The tree is judged by the clock check, not by the root's place.
      - clock check of skew and insertion at SS and FF on the routed database
+
+Wide-bank derivative
+====================
+
+The Albion-ADE architecture's section Wide-bank derivative and the limits proposed for ``albion_ade_wide`` were reviewed before any work on the level by one reader with no part in them, against the requirements, the whole architecture, the released specification, RTL and floorplan scripts, and the kit's macro views. It found no serious fault. It recomputed and found right the macro areas (2 x 2,793 um2 against 4 x 1,404.48 um2), the SRAM leakage of the corner turn (257.8 against 515.6 uW), the equal Liberty timing of both macros, the south band (94.58 um of banks and channel against 94.96 um, every gap within 0.2 um of the base's and the banks' centre 0.08 um west), the pin bands and their pitch (144 nm, three M4 tracks), the 274 staging sites for 256 bits in two columns, the function and latency of a two-bank corner turn with reads that switch banks, the outline and starting utilization (52.4%), the IR power and density (16 mW, 0.6% denser), the channel's cell density (13%) and tap reach, the routing capacity out of the channel, and the limits. Rows W-1 to W-6 come from it, and the architecture was fixed as they say.
+
+The specification's section Wide-bank derivative goes to one round of review by another reader with no part in it, from the requirements, the architecture and that section, with the macro views, the locked limits and the floorplan settings and scripts. Its findings are added to the table below as rows WR-1 onward.
+
+That review read the requirements, the architecture's section Wide-bank derivative, the whole specification with its new section, the new sections of the interface and integration notes, ``ade_corner_turn`` under both settings of the define with the 256x256 wrapper and its simulation model, the level's setup, floorplan, slice and spare scripts beside the base's, the level's targets in the Makefile, ``scripts/port_hold.tcl``, the locked limits beside the base's, and the kit's LEF and Liberty views of the five macro types. It recomputed and found right the LEF areas (2 x 2,793 against 4 x 1,404.48 um2, 8,125.2 against 8,157.2 um2 in all), the Liberty areas (5,503.766 against 5,503.764 um2, 7,984.3 um2 in all), the leakage (128.9 uW for every instance, 257.8 and 644.5 uW against 515.6 and 902.3 uW), Liberty views of the 256x256 and the 256x128 that differ only in area and word width, the south band (50.13 um free, gaps of 12.582, 18.846 and 18.702 um by the base's rule, the five macro places and the banks' centre at 68.232 against 68.314 um), the channel (25.92 um of rows, 2,177 um2, about 13% of it for the base's channel cells), the pin bands (144 nm, one M4 track in three, 137 rows and 274 staging sites), the lanes (33.52 um), the channel's spare reach (48.4 um from the channel's centre to the rows outside it, at most about 23 um to a channel group), the estimated starting utilization (52.4%), the 8 mW for each 256x256 with 24 mW in all, the 0.57% rise of power density over the banks with its 0.06 mV, and the 20 pin register flops against 40, counted in the RTL and in the synthesized netlists of both levels. It traced the two-bank corner turn cycle by cycle through consecutive reads that switch banks, a write followed by a read of the other bank and an empty step, with the model's unknown data on the bank that was not read. The bank select took the bank that was read in every case, no macro saw a read and a write together, and the path kept four cycles from the address register to the lane operand register. Nothing was simulated, placed or timed for this review, and routing congestion, chain lengths and the IR drop were not analyzed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W-1
+     - The 256x256 wrapper is a new RTL file. Listed in the committed design description, it moves by one line the context that the saturation patch's hunk on that file expects. The copy, made with no fuzz, stops on that hunk, and the metal-only change, the fast grade and the square derivative no longer rebuild.
+     - moderate
+     - The derivative's own sources step adds the wrapper to the copy's file list and replaces the macro in the copy's macro list, so the committed design description and the patch stay as released (specification, Wide-bank derivative, section Corner turn of the derivative).
+     - every level's sources made with no fuzz, and ``cmp`` of the four released levels' synthesized netlists and final DEFs against a build of the release 1.4 commit
+   * - W-2
+     - The architecture said that every target of the requirements holds for the level. The requirements list seven SRAMs with four 256x128 corner-turn macros and run the broadcast from four macros, row DR-8 rests on four macros, and the specification's memory, floorplan and spare rules count four halves and two channels. The requirements give no SRAM power for a 256x256 macro.
+     - moderate
+     - The memory list is stated as the level's intended departure. The specification restates for two banks every rule that rests on the four halves (Wide-bank derivative, section Rules restated for two banks). 8 mW for each 256x256 is derived from the two halves that it replaces and is the level's target in its locked limits.
+     - sign-off IR check of ``albion_ade_wide`` at 8 mW for each 256x256, sign-off lock check of its limits
+   * - W-3
+     - The architecture gave the broadcast five cycles. ``ade_pkg`` sets ``BROADCAST_CYCLES`` to four, from the address register at stage 0 to the lane operand register at stage 4, and the fifth cycle that the requirements allow is kept in reserve. Read as five, the text would lead a designer to spend the reserve.
+     - minor
+     - Four cycles, with the fifth in reserve.
+     - the broadcast unit's latency assertion in every testbench run on the derivative's RTL
+   * - W-4
+     - The architecture quoted over +400 ps of placed slack from read staging to the broadcast stage. That figure (+432.1 ps) belongs to the broadcast stage to the lanes, and read staging to the broadcast stage had +319.7 ps in the base. With one channel at the banks' centre the longest such route shortens from about 147 um to about 125 um.
+     - minor
+     - +319.7 ps is quoted, and the derivative's placed slack on these paths is compared with it.
+     - placed path groups of the derivative beside those of the base (``make wide-path-groups``)
+   * - W-5
+     - The architecture counted the channel's M4 pin escapes twice. Bit i's two read pins lie on one M4 track, one from each side of the channel, so the pins take 1.875 of the 5.625 M4 tracks in a row of 0.27 um, one track in three against one in six in the base, not two in three.
+     - minor
+     - The figures are corrected, and the global route congestion check over the channel stays.
+     - congestion map of each trial over the channel, route stage without overflow
+   * - W-6
+     - The architecture gave fewer instances for memory test and repair as a reason for the level. The macros have no test pins, and the block has no test path to them.
+     - minor
+     - That reason is dropped. The leakage and the instance count for placement and power remain.
+     - none needed
+   * - WR-1
+     - ``make wide-check-port-hold`` runs ``scripts/port_hold.tcl``, which reads the LEF and Liberty views of a fixed macro list that holds ``fakeram_256x128`` and not ``fakeram7_256x256``. Reading the derivative's DEF then stops on an unknown library cell (``fakeram7_256x256``) with a DEF parser error, as a one-instance DEF showed, so the least hold of each input port group is never measured. The section's statement that the project's checks run on the derivative's layout as on the base's does not hold for this check.
+     - moderate
+     - Fixed: the script's list also names ``fakeram7_256x256``, so it reads the views of every macro of every level, and a view that a layout does not use changes nothing.
+     - ``make wide-check-port-hold`` passed on the derivative's recorded layout (CSI +42.0 ps, detections +36.4 ps, ring +23.0 ps, scan +27.7 ps), and ``make square-check-port-hold`` gave the square derivative's released figures (run record Wide-bank derivative)
+   * - WR-2
+     - ``SIGNOFF_LEVELS`` and the prerequisites of ``make signoff`` name the base, the metal-only change, the fast grade and the square derivative only, and ``make ci`` has no target of the derivative. A clean-checkout ``make signoff`` can end with SIGNOFF PASS at every level it lists while ``albion_ade_wide`` is never built or checked, and a landing that breaks the ``ADE_WIDE_BANKS`` branch, the 256x256 wrapper or the derivative's floorplan passes CI. The requirements ask CI to run ``signoff run --early`` on every level and ``make signoff`` to rebuild every level. The section states neither for the derivative.
+     - moderate
+     - Fixed: ``albion_ade_wide`` joins ``SIGNOFF_LEVELS``, with ``wide-gds``, ``wide-views``, ``wide-pictures`` and ``wide-checks`` in ``make signoff``, and ``make ci`` takes ``wide-signoff-ci``, ``wide-place``, ``wide-check-floorplan``, ``wide-check-drop-in-placed``, ``wide-early`` and ``wide-equiv-place``.
+     - the log of a clean-checkout ``make signoff`` with a verdict for five levels, and a CI run whose log lists the derivative's targets
+   * - WR-3
+     - The Albion-ADE architecture (section Wide-bank derivative), which the section cites, gives the level six SRAMs instead of seven. The base has seven (the register file, four corner-turn halves, the Doppler store and the map), and two 256x256 macros in place of four 256x128 leave five, as the section's target table, its restated rules and the integration notes say. A macro list or count taken from the architecture is one too many.
+     - minor
+     - The specification and the integration notes give five, and the count in the architecture is listed as wrong in the README's open items.
+     - macro instances of the derivative's synthesized netlist (five, of four types), sign-off design check of ``albion_ade_wide``
+   * - WR-4
+     - The section gives the longest route from read staging to the broadcast stage as about 125 um. At the slice script's sites (staging columns 1.62 um either side of x 68.232 um from y 0, broadcast columns at 68.232 + (j - 16) x 2.16 um from y 85.35 um) the longest is bit 1, in the east column of row 0, to broadcast column 1, about 34.0 + 85.4 = 119 um. The same count gives 145.8 um for the base (bit 128 in channel B to column 0), in line with its 147 um.
+     - minor
+     - Fixed in the specification: about 119 um, against about 146 um for the base. The slack argument and the floorplan are unchanged.
+     - path group ``read staging to broadcast`` of the derivative at placement beside the base's (``make wide-path-groups``)
+   * - WR-5
+     - The section places the channel's spare groups 3.5 um east of the east staging column. The derivative's spare script adds 5.12 um to the mean x of the staging flops, but the first bit of each of the 137 rows goes to the west column, which therefore holds 137 bits against 119 in the east. The mean lies 0.11 um west of the channel's centre, and the groups stand 3.39 um east of the east column.
+     - minor
+     - Fixed: the script offsets the groups 3.5 um from the east column itself, the largest x of the staging flops in the channel.
+     - group centres reported by the place stage against the east column's x, and the spare check on the final layout

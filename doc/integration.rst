@@ -360,3 +360,33 @@ left for the top level         4.25 mV (0.61%) 5.71 mV (0.82%)
 ============================== =============== ===============
 
 The share left for the top level is 0.08 mV less on VDD and 0.04 mV less on VSS than the 1.12 GHz macro's, at about the same current (design review, SR-2).
+
+Wide-bank derivative
+====================
+
+The wide-bank derivative ``albion_ade_wide`` is the 1.12 GHz macro with STATUS bit 5 whose corner-turn buffer stands in two 256x256 SRAMs, one for each bank, in place of four 256x128 halves (specification, Wide-bank derivative). Its function, ports, constraints, port budgets, modes, test protocol and reset sequence are those given above. Its views are written by ``make wide-views`` into ``build/albion_ade_wide/views/``, with the same files and names as those of the 1.12 GHz macro, and ``make wide-checks`` reads them back and compares the final layout's outline, pins and M7 reservation with those of the 1.12 GHz macro.
+
+The derivative takes the place of the 1.12 GHz macro at the top level unchanged. The die, the LEF's pins with their layers and places, the supply pins on M9 and the M7 reservation are those of the 1.12 GHz macro, as the drop-in check holds them, and the block must be placed in R0 or MX as that macro is. Its figures below come from its recorded sign-off and project checks at commit c92398a (run record Wide-bank derivative). ``clk`` has 235.4 to 260.1 ps of insertion and 24.7 ps of skew at SS, and 140.9 to 157.2 ps and 16.4 ps at FF. The least hold at the input ports at FF is +42.0 ps for CSI, +36.4 ps for the detections, +23.0 ps for the ring and +27.7 ps for scan. The timing models agree with the block's own timing within 3.4 ps at SS and 1.2 ps at FF at the 22 ports compared.
+
+The block holds five SRAMs, which are empty cells in the GDS as in the 1.12 GHz macro. A top level that reads the block's netlist flat needs the kit's views of ``fakeram7_256x256`` in place of those of ``fakeram_256x128``.
+
+====================================================== ================== =====
+instances                                              macro              count
+====================================================== ================== =====
+``u_ingest.u_clutter.u_macro``                         fakeregfile_128x64 1
+``u_corner_turn.u_ct_b0.u_macro``, ``u_ct_b1.u_macro`` fakeram7_256x256   2
+``u_doppler_store.u_doppler.u_macro``                  fakeram7_64x256    1
+``u_power.u_map.u_macro``                              fakeram_256x64     1
+====================================================== ================== =====
+
+The sign-off IR check adds 8 mW to each 256x256 macro, 4 mW to the 64x256 and 2 mW to each smaller one, 24 mW in all as in the 1.12 GHz macro. The 8 mW are those of the two 256x128 halves that each 256x256 replaces, and they are the derivative's own target, held in its locked limits. The SRAMs' leakage in the kit's views is 644.5 uW against the 1.12 GHz macro's 902.3 uW. The block's power at TT in its workload run is 63.16 mW, of which 42.79 mW is the SRAMs' as Liberty states it, against 69.66 mW for the 1.12 GHz macro. These figures are estimates, for the reasons under Estimates.
+
+The specification estimates the block's drop at about that of the 1.12 GHz macro, so the top level's supply share is estimated as that macro's, 4.33 mV on VDD and 5.75 mV on VSS. Sign-off measured 9.65 mV on VDD and 8.22 mV on VSS, so the block leaves the top level slightly more than the 1.12 GHz macro does.
+
+============================== =============== ===============
+figure                         VDD             VSS
+============================== =============== ===============
+static drop of the block       9.65 mV (1.38%) 8.22 mV (1.17%)
+limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
+left for the top level         4.35 mV         5.78 mV
+============================== =============== ===============

@@ -327,3 +327,8 @@ Square derivative
 =================
 
 The square derivative, signed off as the level ``albion_ade_square``, is the 1.12 GHz macro with STATUS bit 5 on a square outline for a second SoC. Its ports, their functions, the stream protocols, the ring frames, the registers with STATUS bit 5, the outcomes, the reset sequence and the port budgets are those given above for the 1.12 GHz macro, because its netlist is the metal-only change's synthesized netlist. Only where the pins lie differs. The CSI stream, ``clk`` and ``rst_n`` enter on the south edge, the detection stream and the ring on the north edge, and the scan and test pins on the west edge. The integration notes give the outline, the pin places and the supply pins (Albion-ADE integration, section Square derivative).
+
+Wide-bank derivative
+====================
+
+The wide-bank derivative, signed off as the level ``albion_ade_wide``, is the 1.12 GHz macro with STATUS bit 5 and its corner-turn buffer in two 256x256 SRAMs. Its ports, their functions, the stream protocols, the ring frames, the registers with STATUS bit 5, the outcomes where requests meet, the reset sequence and the port budgets are those given above for the metal-only change, because only the memories of the corner turn differ inside the block. Its pins, their layers and places, and its outline are those of the 1.12 GHz macro (Albion-ADE integration, section Wide-bank derivative).

@@ -825,3 +825,175 @@ Power grid and reservation of the derivative
 The grid is the base's, with the same layers, widths, pitches and offsets from the core's corner, so its M7 straps keep to free tracks on this outline too. One M7 track in three is reserved across the die: 833 tracks on the 159.84 um width. On this outline the last M8 strap ends 3.0 um below the core's top edge, and the grid's trim step cut the M7 straps back to that strap's edge, which left its vias without the enclosure that rule V7.M7.EN.1 asks. The derivative's grid is therefore built without the trim step, so every strap runs to the core's edges. The base keeps its trimmed grid.
 
 The static IR drop was estimated from the base's 9.67 mV on VDD and 8.25 mV on VSS (1.38% and 1.18%) with the same 69.66 mW in a core 12.5% smaller. With the grid's pitch unchanged, the drop of the standard cells rises with their power density, by 14% averaged over the core and by up to 22% over the area outside the macros, to between 11.0 and 11.75 mV (1.6 to 1.7%) on VDD and 9.4 to 10.0 mV on VSS, within the 14.0 mV of the requirements. The worst drop of both rails lies at the clutter register file, whose place and power are those of the base, and the derivative's sign-off measured 9.75 mV (1.39%) on VDD and 8.29 mV (1.18%) on VSS there, close to the base (run record Square derivative). The top level's share is given in the integration notes (SR-2).
+
+Wide-bank derivative
+====================
+
+The wide-bank derivative, ``albion_ade_wide``, is the 1.12 GHz block with STATUS bit 5 built with the kit's 256x256 SRAM for the corner-turn buffer. Each bank of the buffer is one ``fakeram7_256x256`` in place of two ``fakeram_256x128`` halves (Albion-ADE architecture, section Wide-bank derivative). Every other unit, the function, the pass schedule and the ports are those of the metal-only change, so the cube takes the same cycles. The level is a drop-in for the 1.12 GHz macro, with its top module, ports, die of 207.36 x 140.40 um, pin places and M7 reservation. The targets are those under Targets, except for the three below. The base, the metal-only change, the fast grade and the square derivative stay as released.
+
+================================ ===================================================== ==========================================================
+target                           1.12 GHz                                              wide-bank derivative
+================================ ===================================================== ==========================================================
+SRAMs                            seven, four of them 256x128 corner-turn halves        five, two of them 256x256 corner-turn banks
+SRAM power for the IR drop       4 mW per 256x128 or 64x256 macro, 2 mW per other one  8 mW per 256x256, the others as at 1.12 GHz
+outline                          about 3:2 at 53% starting utilization                 the die of the 1.12 GHz macro, with the starting utilization that the derivative's netlist gives on it
+================================ ===================================================== ==========================================================
+
+Memories of the derivative
+--------------------------
+
+The Albion-ADE requirements (section Requirements) list seven SRAMs, four of them 256x128 macros for the corner-turn buffer. The derivative departs from that list on purpose, because that departure is what the level is for. The Liberty views give every instance 128.9 uW of leakage whatever its size, so two macros leak half of what four do, and the two banks take 5,586 um2 of LEF outline against 5,617.9 um2 for the four halves. Both macros have the same Liberty timing, so the SRAM budgets of the 1.12 GHz macro hold. The block has no memory test or repair path, so the instance count changes nothing for test.
+
+============================== ====================== ========================================================================
+instance                       macro                  address and word
+============================== ====================== ========================================================================
+u_ingest.u_clutter             fakeregfile_128x64     as in the 1.12 GHz macro
+u_corner_turn.u_ct_b0, _b1     fakeram7_256x256       bank = slot bit 4, address = slot bits 3:0 and tone; the whole 256-bit word in one macro
+u_doppler_store.u_doppler      fakeram7_64x256        as in the 1.12 GHz macro
+u_power.u_map                  fakeram_256x64         as in the 1.12 GHz macro
+============================== ====================== ========================================================================
+
+``u_ct_b0`` holds slots 0 to 15 and ``u_ct_b1`` slots 16 to 31. The macros take 8,125.2 um2 of LEF outline against 8,157.2 um2, and their Liberty area is 7,984.3 um2 as in the 1.12 GHz macro, because 2 x 2,751.883 equals 4 x 1,375.941 to within 0.002 um2. The project's simulation model of the 256x256 macro keeps the rules of the other four. A write replaces the whole word, an access returns the word as it was before the access, and the read data is unknown after a cycle without an access.
+
+Corner turn of the derivative
+-----------------------------
+
+The define ``ADE_WIDE_BANKS``, which only the derivative's design description sets, selects the two-bank corner turn at elaboration, and only ``ade_corner_turn`` reads it. At the default every netlist is that of its release. Under the define the corner turn has two ``ade_sram_256x256`` wrappers, ``u_ct_b0`` and ``u_ct_b1``, each around one ``fakeram7_256x256`` named ``u_macro``, and the registers below.
+
+====================== ============ =========================================================================
+register               width        function
+====================== ============ =========================================================================
+``macro_ce[bank]``     1 per bank   enable at the macro pins, set for the addressed bank on a read or a write
+``macro_we[bank]``     1 per bank   write enable at the macro pins, set on a write
+``macro_addr[bank]``   8 per bank   slot bits 3:0 and tone
+``macro_wdata``        256          write data, loaded every cycle and shared by both banks
+``read_bank``          2            bank of the read beside the address register, one copy for each half of the word
+``macro_bank``         2            the same bank one cycle later, beside the read data
+``rd_stage``           256          read staging, each bit selecting between the two banks' read data
+====================== ============ =========================================================================
+
+A write wins the access select, as in the 1.12 GHz macro, and ingest holds the word until its write. The pin registers are 20 flops against 40 for four macros, and the write data register, both copies of the bank and the read staging keep their widths. The bank of a read travels with it, so the select at the read staging takes the bank that produced the data, also when consecutive reads switch banks. The bank that was not read shows unknown data in the model, and the select never takes it. Each copy of the bank drives the 128 selects of one half of the word.
+
+The stages are those of Broadcast latency. The address register at the pins is stage 0, the SRAM read stage 1, ``rd_stage`` stage 2, the broadcast stage 3 and the lane operand register stage 4, so the path takes four cycles (``BROADCAST_CYCLES``) and the fifth that the requirements allow stays in reserve (Albion-ADE design review, W-3).
+
+The derivative's sources are made like those of the metal-only change. The saturation patch is applied to a copy of the RTL, testbench, cases and model with no fuzz. The copy's design description then takes the wrapper after ``rtl/ade_sram_256x128.sv`` in its file list, ``fakeram7_256x256`` in place of ``fakeram_256x128`` in its macro list, and the define. The committed design description is not edited, because a file added to it would move the line that the patch's hunk on it expects, the copy would stop on that hunk, and the released levels would no longer rebuild (W-1). The constraints are those of the 1.12 GHz macro, with the SRAM derate naming ``fakeram7_256x256`` in place of ``fakeram_256x128``. The derivative is synthesized at high effort, which also builds at the default effort and keeps the better. At the default effort its netlist came out 50 um2 larger than the change's in logic that the define does not reach, and its first layout missed the cell area target (run record Wide-bank derivative).
+
+Rules restated for two banks
+----------------------------
+
+The rules below rest on the four halves or on two channels. For the derivative they read as follows (W-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule of the 1.12 GHz macro
+     - in the derivative
+   * - Seven SRAMs, four of them 256x128 corner-turn macros (Memories, Units, and Targets, size).
+     - Five SRAMs, the corner turn in two 256x256 macros as two banks.
+   * - The 512 corner-turn words as two banks of 256 words, each split into two 128-bit halves, half 0 with bits 127:0 and half 1 with bits 255:128 (Memories).
+     - Two banks of 256 words, each word whole in its bank's macro. The bank and the address are formed as before.
+   * - Each macro has an address, control and write-data register at its pins (Memories).
+     - Each bank has its own enable, write enable and address registers, and one 256-bit write data register drives both banks.
+   * - A 1RW macro never gets a read and a write in one cycle (Memories), and a corner-turn write and read never meet in one cycle (Albion-ADE interface, Where requests meet, Memories).
+     - Both hold for each bank and across the two. The banks share one access select in which the write wins, and the sequencer issues nothing in the cycle of a write, so a write of one bank never shares a cycle with a read of the other. The corner turn's assertion that a write comes without a read checks it in every run.
+   * - A corner-turn write of a word that the running cube still needs never happens (Albion-ADE interface, Where requests meet, Memories).
+     - Unchanged, because the rule counts slots and tones, not macros.
+   * - The broadcast runs from four macros to every lane (Albion-ADE requirements, Known risks).
+     - It runs from two macros, with the same stages and four cycles.
+   * - No change to the buffer, because the requirements fix it at 32 snapshots in four macros (Albion-ADE design review, DR-8).
+     - The two macros hold the same 32 snapshots. DR-8 rests on the 32 snapshots, not on the macro count, so its fix stands, and so do the throughput bound at ``cube_hop`` = 1 and the intervals at larger values (Cube length and throughput).
+   * - Four macros as two mirrored pairs, each facing a channel of 14.04 um, channel A with bits 127:0 and channel B with bits 255:128 of both banks (Floorplan and clocking).
+     - Two banks as one mirrored pair facing one channel of 28.08 um with all 256 bits. The two read pins of a bit lie on one M4 track, and its staging flop and bank select sit between them.
+   * - The bank is 4 x 16.72 + 2 x 14.04 = 94.96 um wide (Outline).
+     - 2 x 33.25 + 28.08 = 94.58 um.
+   * - The macros take 8,157.2 um2 of LEF outline (Macro outlines, RTL freeze).
+     - 8,125.2 um2, with the same 7,984.3 um2 of Liberty area.
+   * - Stage 2 to 3 runs from read staging in two channels at the bank's quarter points (Broadcast path and ports at SS).
+     - It runs from one channel at the banks' centre.
+   * - Spare group centres stay outside the two channels, and each channel has three groups of its own (Spare cells).
+     - Centres stay outside the one channel, which has three groups of its own.
+   * - The chains' flop counts include the 40 pin register flops of four macros (Test).
+     - They include 20, those of two macros.
+   * - The IR check takes 4 mW for each 256x128 macro (Targets, static IR drop).
+     - It takes 8 mW for each 256x256 macro.
+
+Outline and floorplan of the derivative
+---------------------------------------
+
+The outline, the pins with their layers and places, and the M7 reservation are copied from the 1.12 GHz macro's floorplan, and the drop-in check holds them to it. The outline governs, so the starting utilization is what the derivative's netlist gives on the base's core, counted as under RTL freeze. The Albion-ADE architecture estimates it at about 52.4%, (6,359 + 8,125.2) / 27,630, from the frozen cells and the macros' LEF area. The derivative's floorplan measures it from its own netlist, 52.5% with 6,374.7 um2 of cells in the recorded sign-off's build at commit c92398a, and the floorplan check holds it at or below 53%.
+
+The south band keeps the base's order from west to east: the clutter register file flush with the south-west corner, the ingest gap, ``u_ct_b0``, the channel, ``u_ct_b1``, the Doppler store's gap, the Doppler store, the power unit's gap and the map flush with the south-east corner. The free width is the core width less the register file, the banks with their channels, the Doppler store and the map, 203.04 - (8.36 + 94.58 + 33.25 + 16.72) = 50.13 um against 49.75 um in the base. By the base's rule, ingest takes a quarter of it and the Doppler store's gap three eighths, each rounded up to 0.054 um, and the power unit's gap takes the rest.
+
+============================== =============== ===============
+south band, west to east       base (um)       derivative (um)
+============================== =============== ===============
+clutter register file          8.36            8.36
+ingest gap                     12.474          12.582
+banks and channels             94.96           94.58
+Doppler store's gap            18.684          18.846
+Doppler store                  33.25           33.25
+power unit's gap               18.592          18.702
+map                            16.72           16.72
+============================== =============== ===============
+
+Every gap is within 0.2 um of the base's, and the banks' centre moves 0.082 um west, from x 68.314 to 68.232 um.
+
+================ ================ ================= =======================================================
+macro            orientation      lower left (um)   reason
+================ ================ ================= =======================================================
+u_clutter        MY               0, 0              pins east, toward ingest
+u_ct_b0          MY               20.942, 0         pins east into the channel
+u_ct_b1          R0               82.272, 0         pins west into the channel
+u_doppler        MX               134.368, 37.2     read pins at its top, level with the banks' top
+u_map            R0               186.32, 0         flush with the south-east corner, pins west toward the power unit
+================ ================ ================= =======================================================
+
+Coordinates are core coordinates before the script lifts each macro by less than one M4 pitch to put its pins on tracks. No macro is rotated by 90 degrees. The 256x256 macro has its 525 pins on M4 along its west edge, and MY and R0 both keep the pins' heights, so bit i of both banks lies on one M4 track. The Doppler store cannot be rotated, because its data pins lie one per M4 track, and the register file and the banks stay unrotated to keep the mirrored pair, the channel and the read staging in the base's bit order.
+
+The channel is 28.08 um wide, twice a base channel, which leaves 25.92 um of tapped rows between the keep-outs of the two banks. It holds what both base channels held: the 256 read staging flops with their bank select, the 256 write data flops and the channel's spare groups. In the release 1.3 layout the corner turn's cells in the base's channels took 285 um2 of their 1,996 um2 of rows (14%, region table under Square derivative), so the same cells give about 13% on the derivative's 2,177 um2.
+
+================= ============================================= ============== =======
+pin band          pins of each bank                             y (um)         pitch
+================= ============================================= ============== =======
+read data         ``rd_out[255:0]``                             0 to 36.8      144 nm
+write data        ``wd_in[255:0]``                              39.7 to 76.5   144 nm
+control           ``addr_in``, ``we_in``, ``ce_in``, ``clk``    79.4 to 83.7
+================= ============================================= ============== =======
+
+The read and write bands carry twice the base's pin density (288 nm), and the channel takes the pins of both banks. A row of 0.27 um spans 5.625 M4 tracks of 48 nm and 1.875 pin heights. Bit i's two pins lie on one track, one from each side, so the pins take one M4 track in three across the channel, where the base's took one in six (W-5). Global route over the channel judges the pin access. Its congestion map, with the macros' and the reservation's blockages counted as used, is drawn for each trial before any detailed route. On both trials of the run record Wide-bank derivative no bin exceeded its capacity, and the channel's read band showed the same load as the base's channels.
+
+Slices, spares, chains and clock of the derivative
+--------------------------------------------------
+
+Read staging stands in two columns 1.62 um either side of the channel's centre. Bit i is placed in the row of ``rd_out[i]``, the first bit of a row in the west column and the second in the east. At 144 nm a row holds one or two pins and never three, and the slice script stops if three bits fall in one row. The read pins span 36.8 um, 137 rows, which gives 274 sites for 256 bits. The write data flops are not scripted. The broadcast stage and the lanes follow the base's rules. The broadcast stage's 32 columns at 2.16 um are centred on the banks, whose centre is now the channel's, and the lanes span the core from its west edge to the Doppler store's east side, 33.52 um each against 33.55 um.
+
+The read staging reaches the broadcast stage from one channel at the banks' centre instead of two at their quarter points. The longest such route along the axes shortens from about 146 um to about 119 um (WR-4), and these paths had +319.7 ps of placed slack in the base (W-4). The path group that the project's placed report now gives them measured +326.9 ps on the base's placement and +477.2 ps on the derivative's (run record Wide-bank derivative).
+
+The spare grid is the base's, 8 columns by 6 rows at 27 um about the core's middle, with the base's move and drop rules and its group contents. Grid centres stay outside the channel. The channel has three groups of its own, at one sixth, one half and five sixths of its height and 3.5 um east of the east staging column, because a cell in the channel lies up to 14.04 + 33.25 + 1.08 = 48.4 um from the nearest row outside it. The place stage placed 42 groups, 39 of the grid and three in the channel, and the spare check holds every standard cell within 30 um of a full group on the final layout, where the farthest lies 21.1 um from one.
+
+The chains keep the base's plan: eight chains on ``clk`` and one on ``ring_clk``, stitched by location after placement and ordered again by leaf driver once the tree is built, with no chain ending on a synchronizer's first stage. The stitch stage gave chains of 1,251 and 1,252 flops on ``clk`` and 216 on ``ring_clk``.
+
+``clk`` enters on the west edge with ``rst_n`` and ``ring_clk`` on the east edge with the ring pins, at the base's pins. The SRAMs' clock pins hang on the register tree of ``clk``, two for the corner turn against four. The clock check holds skew within 89 ps and insertion within 300 ps at SS and FF on the routed database. The recorded layout has 24.7 ps of skew and 235.4 to 260.1 ps of insertion at SS.
+
+Power and IR drop of the derivative
+-----------------------------------
+
+The requirements give no SRAM power for a 256x256 macro. Each 256x256 replaces the two 256x128 halves of one bank, and in the 1.12 GHz macro both halves fire on every access of their bank, because their enables are set together. The IR check therefore takes 2 x 4 = 8 mW for each 256x256. The corner turn keeps its 16 mW in total, and over 5,586 um2 instead of 5,617.9 um2 its power density rises by 0.6%. The figure is the derivative's own target, held in its locked limits. The check adds 2 x 8 + 4 + 2 + 2 = 24 mW to the SRAMs, the same as 4 x 4 + 4 + 2 + 2 in the 1.12 GHz macro.
+
+The estimate starts from the 1.12 GHz macro's sign-off, 9.67 mV on VDD and 8.25 mV on VSS (1.38% and 1.18%) at 69.66 mW, which includes the 24 mW of the check (Albion-ADE integration, section IR drop and power). The outline, the grid and the check's SRAM power are unchanged. The standard cells differ from the base's only by the 20 pin register flops fewer and by the saturation logic, which the derivative synthesizes instead of mapping it onto spares. Both macros' Liberty views give the same energy for each clock edge, so the corner turn's power from the views falls with its instance count. The derivative therefore takes at most about the base's power. The worst drop of both rails lies at the clutter register file, whose place and power are the base's, and the 0.6% rise over the banks could add at most 0.6% of 9.67 mV, 0.06 mV, to the drop over them. The estimate is therefore about 9.7 mV on VDD and 8.3 mV on VSS, within the 14.0 mV of the requirements, and it leaves the top level about the base's share. The derivative's sign-off measured 63.16 mW at TT, of which 42.79 mW is the SRAMs' as Liberty states it, and 9.65 mV (1.38%) on VDD and 8.22 mV (1.17%) on VSS, both at the clutter register file. These figures are estimates, because they rest on the SRAMs' typical views.
+
+================================ ============ ============
+SRAM leakage (Liberty)           1.12 GHz     derivative
+================================ ============ ============
+corner-turn instances            4            2
+corner turn                      515.6 uW     257.8 uW
+all SRAMs                        902.3 uW     644.5 uW
+================================ ============ ============
+
+These are the views' 128.9 uW for each instance and are estimates. The leakage check reports the derivative's standard cells beside them, 250.3 uW at SS and 5.7 uW of spares.
+
+Verification of the derivative
+------------------------------
+
+The derivative runs the twelve testbench runs of the metal-only change, with the change's test changes, unchanged. ``signoff run signoff/albion_ade_wide.toml`` runs them on its RTL and netlists against the locked limits of the level, which are the base's with 8 mW for each 256x256 macro. The RTL assertions check the broadcast latency, that a corner-turn write comes without a read, that no Doppler store read meets a write, and the sharing of the map port, in every run. The project's checks run on the derivative's layout as on the base's, and the drop-in check compares its outline, pins and M7 blockages with the base's. The synthesized netlists and final DEFs of the four released levels are compared byte for byte with a build of the release 1.4 commit (W-1).
