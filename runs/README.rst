@@ -42,6 +42,11 @@ release 1.4, fast grade       106a6a3        release, SIGNOFF PASS  +28.9       
 release 1.4, square           106a6a3        release, SIGNOFF PASS  +35.6       0        +9.4         none     0       7,586 (+75)     release.rst
 wide, first trial             before c92398a sign-off, 1 item fails +32.4       0        +8.0         none     0       7,626 (+98)     wide.rst
 wide-bank derivative          c92398a        sign-off, SIGNOFF PASS +32.4       0        +9.3         none     0       7,524 (+98)     wide.rst
+release 1.5, base             e618c4d        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.5, change           e618c4d        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.5, fast grade       e618c4d        release, SIGNOFF PASS  +28.9       0        +10.4        none     0       8,476 (+105)    release.rst
+release 1.5, square           e618c4d        release, SIGNOFF PASS  +35.6       0        +9.4         none     0       7,586 (+75)     release.rst
+release 1.5, wide-bank        e618c4d        release, SIGNOFF PASS  +32.4       0        +9.3         none     0       7,524 (+98)     release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The square derivative's first trial had the base's trimmed grid and was not committed in that form. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
