@@ -58,6 +58,20 @@ set design(macro_orients) {
 }
 set design(doppler_place) beside_banks
 
+# corner-turn banks, and the channels between them as label, west bank and
+# east bank
+set design(banks) {
+  b0h0 fakeram_256x128 u_corner_turn.u_ct_b0h0
+  b1h0 fakeram_256x128 u_corner_turn.u_ct_b1h0
+  b0h1 fakeram_256x128 u_corner_turn.u_ct_b0h1
+  b1h1 fakeram_256x128 u_corner_turn.u_ct_b1h1
+}
+set design(bank_channels) {A b0h0 b1h0 B b0h1 b1h1}
+set design(bank_channel) $design(channel)
+
+# read staging columns, as offsets from the middle of their channel (um)
+set design(staging_columns) {0}
+
 # pins by side, and the layer of each side
 set design(pin_sides) {
   west {clk rst_n csi_*}

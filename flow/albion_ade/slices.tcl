@@ -2,29 +2,41 @@ set block [ord::get_db_block]
 set row_height 0.27
 flow::init_sites
 
-set b0h0 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b0h0]
-set b1h0 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b1h0]
-set b0h1 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b0h1]
-set b1h1 [flow::find_macro fakeram_256x128 u_corner_turn.u_ct_b1h1]
+foreach {key master name} $design(banks) {
+  set banks($key) [flow::find_macro $master $name]
+}
 set doppler [flow::find_macro fakeram7_64x256 u_doppler_store.u_doppler]
 
 # corner-turn read staging
-# Bit i of a half sits in its channel, in the row of rd_out[i] of both macros.
+# The bits are split evenly over the channels, in their order. Bit i of a
+# channel sits in the row of rd_out[i] of both its banks, in the first column
+# of design(staging_columns) still free in that row.
 set stages [flow::find_indexed {^u_corner_turn\.rd_stage\[([0-9]+)\](?:\$|$)}]
 if {[dict size $stages] != 256} {
   flow::fail "found [dict size $stages] read staging flops, expected 256"
 }
-foreach {west east first} [list $b0h0 $b1h0 0 $b0h1 $b1h1 128] {
-  set channel_west [flow::um [[$west getBBox] xMax]]
-  set channel_east [flow::um [[$east getBBox] xMin]]
+set channel_bits [expr {256 / ([llength $design(bank_channels)] / 3)}]
+set core_bottom [flow::um [[$block getCoreArea] yMin]]
+set first 0
+foreach {label west east} $design(bank_channels) {
+  set channel_west [flow::um [[$banks($west) getBBox] xMax]]
+  set channel_east [flow::um [[$banks($east) getBBox] xMin]]
   set center [expr {($channel_west + $channel_east) / 2}]
-  for {set bit 0} {$bit < 128} {incr bit} {
+  set row_bits {}
+  for {set bit 0} {$bit < $channel_bits} {incr bit} {
     set inst [dict get $stages [expr {$first + $bit}]]
-    set pin [[$east findITerm "rd_out\[$bit\]"] getBBox]
+    set pin [[$banks($east) findITerm "rd_out\[$bit\]"] getBBox]
     set y [flow::um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set row [expr {int(floor(($y - $core_bottom) / $row_height))}]
+    set column [expr {[dict exists $row_bits $row] ? [dict get $row_bits $row] : 0}]
+    if {$column >= [llength $design(staging_columns)]} {
+      flow::fail "channel $label has more read staging bits in row $row than columns"
+    }
+    dict set row_bits $row [expr {$column + 1}]
     set width [flow::um [[$inst getMaster] getWidth]]
-    flow::place_on_site $inst [expr {$center - $width / 2}] $y
+    flow::place_on_site $inst [expr {$center + [lindex $design(staging_columns) $column] - $width / 2}] $y
   }
+  incr first $channel_bits
 }
 
 # broadcast stage
@@ -34,9 +46,11 @@ set words [flow::find_indexed {^u_broadcast\.bc_word\[([0-9]+)\](?:\$|$)}]
 if {[dict size $words] != 256} {
   flow::fail "found [dict size $words] broadcast flops, expected 256"
 }
-set bank_west [flow::um [[$b0h0 getBBox] xMin]]
-set bank_east [flow::um [[$b1h1 getBBox] xMax]]
-set bank_top [flow::um [[$b0h0 getBBox] yMax]]
+set west_bank $banks([lindex $design(bank_channels) 1])
+set east_bank $banks([lindex $design(bank_channels) end])
+set bank_west [flow::um [[$west_bank getBBox] xMin]]
+set bank_east [flow::um [[$east_bank getBBox] xMax]]
+set bank_top [flow::um [[$west_bank getBBox] yMax]]
 set bank_center [expr {($bank_west + $bank_east) / 2}]
 set column_pitch 2.16
 set word_pitch [expr {2 * $row_height}]

@@ -15,7 +15,7 @@ set spare_tie TIELOx1_ASAP7_75t_R
 
 # places kept clear
 # Centres stay 1 um beyond each macro's keep-out, 3 um beside and 2 um
-# above or below each sliced register, and out of both channels.
+# above or below each sliced register, and out of every bank channel.
 set spare_clear {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,10 +46,13 @@ foreach inst $sliced {
     [expr {[$box xMax] + $side}] [expr {[$box yMax] + $end}]]
 }
 
+foreach {key master name} $design(banks) {
+  set banks($key) [flow::find_macro $master $name]
+}
 set channels {}
-foreach {west east} {u_corner_turn.u_ct_b0h0 u_corner_turn.u_ct_b1h0 u_corner_turn.u_ct_b0h1 u_corner_turn.u_ct_b1h1} {
-  set west_box [[flow::find_macro fakeram_256x128 $west] getBBox]
-  set east_box [[flow::find_macro fakeram_256x128 $east] getBBox]
+foreach {label west east} $design(bank_channels) {
+  set west_box [$banks($west) getBBox]
+  set east_box [$banks($east) getBBox]
   set channel [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
   lappend channels $channel
   lappend spare_clear $channel
@@ -82,25 +85,24 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 
 # channel groups
 # Cells on the far side of a channel lie up to 30.6 um from the rows outside
-# it, so each channel holds three groups of its own, at one sixth, one half
-# and five sixths of its height, 3.5 um east of the read staging column.
+# it in the base, and up to 48 um in the wide-bank derivative, so each channel
+# holds three groups of its own, at one sixth, one half and five sixths of its
+# height, 3.5 um east of the east column of read staging.
 set stage_flops [dict values [flow::find_indexed {^u_corner_turn\.rd_stage\[([0-9]+)\](?:\$|$)}]]
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
-  set sum 0
-  set count 0
+  set east_column {}
   foreach inst $stage_flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$x > $x1 && $x < $x2} {
-      incr sum $x
-      incr count
+    if {$x > $x1 && $x < $x2 && ($east_column eq {} || $x > $east_column)} {
+      set east_column $x
     }
   }
-  if {$count == 0} {
+  if {$east_column eq {}} {
     flow::fail "no read staging flops in the channel at [flow::um $x1] um"
   }
-  set x [expr {$sum / $count + [flow::dbu 3.5]}]
+  set x [expr {$east_column + [flow::dbu 3.5]}]
   foreach share {0.1667 0.5 0.8333} {
     lappend centers [list channel $x [expr {round($y1 + $share * ($y2 - $y1))}] 0.0]
   }

@@ -21,3 +21,7 @@ set design(bank_channels) {A b0 b1}
 set design(macro_orients) {
   clutter MY b0 MY b1 R0 doppler MX map R0
 }
+
+# The rd_out pins of a bank lie 144 nm apart, so a row of the channel holds up
+# to two read staging bits, one in each column either side of its middle.
+set design(staging_columns) {-1.62 1.62}
