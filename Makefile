@@ -22,12 +22,14 @@ export FLOW_PIN_DEF
 export FLOW_BUILD = $(LAYOUT)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC = $(SYNTH_SDC)
+CAPTURE_SDC ?= constraints/$(BLOCK)_capture.sdc
+export FLOW_CAPTURE_SDC = $(CAPTURE_SDC)
 export FLOW_THREADS = $(TOOL_THREADS)
 export FLOW_ROUTE_THREADS = $(ROUTE_THREADS)
 export FLOW_HOOKS
 export PLATFORM_DIR
 
-.PHONY: all layout floorplan scan place stitch cts route vt-swap finish gds check-floorplan pictures early signoff-ci \
+.PHONY: all layout floorplan scan place stitch cts route capture-eco vt-swap finish gds check-floorplan pictures early signoff-ci \
   eco-signoff-ci equiv-place ci clean-layout FORCE
 all: layout
 layout: gds
@@ -46,8 +48,10 @@ CTS_INPUTS = $(LAYOUT)/stitch/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corn
   flow/chains.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl $(call level_files,clock eco)
 ROUTE_INPUTS = $(LAYOUT)/cts/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
   flow/$(BLOCK)/eco.tcl $(call level_files,eco)
-LEAKAGE_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/leakage.tcl
-FINISH_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(LAYOUT)/leakage/swaps.tsv $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl \
+CAPTURE_ECO_INPUTS = $(LAYOUT)/route/$(BLOCK).odb $(CAPTURE_SDC) $(FLOW_COMMON) flow/corners.tcl flow/capture_eco.tcl \
+  flow/$(BLOCK)/capture_eco.tcl $(call level_files,capture_eco)
+LEAKAGE_INPUTS = $(LAYOUT)/capture_eco/$(BLOCK).odb $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl flow/leakage.tcl
+FINISH_INPUTS = $(LAYOUT)/capture_eco/$(BLOCK).odb $(LAYOUT)/leakage/swaps.tsv $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl \
   flow/finish.tcl
 
 define stage_inputs
@@ -74,6 +78,7 @@ $(eval $(call stage,place,PLACE))
 $(eval $(call stage,stitch,STITCH))
 $(eval $(call stage,cts,CTS))
 $(eval $(call stage,route,ROUTE))
+$(eval $(call stage,capture_eco,CAPTURE_ECO))
 $(eval $(call stage,finish,FINISH))
 
 # threshold voltage swaps on the routed database, applied by finish
@@ -90,6 +95,7 @@ place: $(LAYOUT)/place/$(BLOCK).odb
 stitch: $(LAYOUT)/stitch/$(BLOCK).odb
 cts: $(LAYOUT)/cts/$(BLOCK).odb
 route: $(LAYOUT)/route/$(BLOCK).odb
+capture-eco: $(LAYOUT)/capture_eco/$(BLOCK).odb
 vt-swap: $(LAYOUT)/leakage/swaps.tsv
 finish: $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v
 
@@ -188,6 +194,7 @@ FAST_PERIOD_NS = 0.78125
 FAST_PERIOD_PS = 781.25
 FAST_SDC = $(FAST_BUILD)/constraints/$(BLOCK).sdc
 FAST_SHIFT_SDC = $(FAST_BUILD)/constraints/$(BLOCK)_shift.sdc
+FAST_CAPTURE_SDC = $(FAST_BUILD)/constraints/$(BLOCK)_capture.sdc
 # The outline is the base's, so the grade's starting utilization is measured
 # (55.4% with its added stages) and held under a ceiling, not at 53%.
 FAST_UTILIZATION_MAX = 0.56
@@ -200,6 +207,9 @@ $(FAST_SDC): constraints/$(BLOCK).sdc constraints/$(FAST_BLOCK)_additions.sdc sc
 $(FAST_SHIFT_SDC): constraints/$(BLOCK)_shift.sdc scripts/grade_sdc.py
 	python3 scripts/grade_sdc.py $< $@ 892.857=$(FAST_PERIOD_PS):3
 
+$(FAST_CAPTURE_SDC): constraints/$(BLOCK)_capture.sdc scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py $< $@ 892.857=$(FAST_PERIOD_PS):2
+
 $(FAST_BUILD)/design.json: $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_sources.py
 	python3 scripts/eco_sources.py $(addprefix --define ,$(FAST_DEFINES)) --period clk=$(FAST_PERIOD_NS) \
 	  $(ECO_PATCH) $(FAST_BUILD)
@@ -208,37 +218,37 @@ fast_files = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.a
   $(FAST_BUILD)/design.json)
 FAST_PIN_DEF = $(LAYOUT)/floorplan/$(BLOCK).def
 fast_make = $(MAKE) --no-print-directory LAYOUT=$(FAST_BUILD) FLOW_LEVEL=$(FAST_BLOCK) FLOW_PIN_DEF=$(FAST_PIN_DEF) \
-  SYNTH_DIR=$(FAST_BUILD)/synth SYNTH_DEFINES="$(FAST_DEFINES)" SYNTH_SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
+  SYNTH_DIR=$(FAST_BUILD)/synth SYNTH_DEFINES="$(FAST_DEFINES)" SYNTH_SDC=$(FAST_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) CAPTURE_SDC=$(FAST_CAPTURE_SDC) \
   RTL_FILES="$(fast_files)" EQUIV_DIR=$(FAST_BUILD)/equiv VIEW_BUILD=$(FAST_BUILD) CLK_PERIOD_PS=$(FAST_PERIOD_PS) \
   UTILIZATION_MAX=$(FAST_UTILIZATION_MAX) RESET_X_DESIGN=$(FAST_BUILD)/design.json \
   LEAKAGE_LIMIT_UW= FIGURES_AREA_LIMIT_UM2= \
   PORT_HOLD_SPEF=build/signoff/$(FAST_BLOCK)/parasitics/FF.spef
 
 FAST_TARGETS = synth equiv floorplan scan place stitch cts route vt-swap finish gds check-floorplan equiv-place views \
-  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
+  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-capture check-floorplan-final \
   netlist-figures leakage check-port-hold check-spares check-drop-in path-groups clean-layout
 .PHONY: fast-sources fast-sdc $(FAST_TARGETS:%=fast-%) fast-pictures fast-early fast-signoff-ci fast-checks \
   fast-check-drop-in-placed fast-bench-random
 fast-sources: $(FAST_BUILD)/design.json
-fast-sdc: $(FAST_SDC) $(FAST_SHIFT_SDC)
+fast-sdc: $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_CAPTURE_SDC)
 
-$(FAST_TARGETS:%=fast-%): fast-%: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_PIN_DEF)
+$(FAST_TARGETS:%=fast-%): fast-%: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_CAPTURE_SDC) $(FAST_PIN_DEF)
 	$(fast_make) $*
 
-fast-pictures: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_PIN_DEF)
+fast-pictures: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_CAPTURE_SDC) $(FAST_PIN_DEF)
 	$(fast_make) $(foreach stage,floorplan place route finish,$(FAST_BUILD)/$(stage)/$(BLOCK).png)
 
 fast-early: fast-place
 	$(SIGNOFF) run signoff/$(FAST_BLOCK).toml --early $(FAST_BUILD)/place/$(BLOCK).def
 
-fast-signoff-ci: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC)
+fast-signoff-ci: $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_CAPTURE_SDC)
 	$(SIGNOFF) run signoff/$(FAST_BLOCK).toml --only lock,design,bench --out build/signoff/ci_fast
 
 fast-check-drop-in: $(LAYOUT)/final.def
 
 # the project checks on the grade's layout and views, and its pins, outline
 # and reservation against those of the base
-fast-checks: $(LAYOUT)/final.def $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_PIN_DEF)
+fast-checks: $(LAYOUT)/final.def $(FAST_BUILD)/design.json $(FAST_SDC) $(FAST_SHIFT_SDC) $(FAST_CAPTURE_SDC) $(FAST_PIN_DEF)
 	$(fast_make) -k $(LAYOUT_CHECKS) check-drop-in check-views
 
 # the same comparison on the placed designs, for CI
@@ -268,7 +278,7 @@ square_make = $(MAKE) --no-print-directory LAYOUT=$(SQUARE_BUILD) FLOW_LEVEL=$(S
   LEAKAGE_LIMIT_UW=
 
 SQUARE_TARGETS = equiv floorplan scan place stitch cts route vt-swap finish gds check-floorplan equiv-place views \
-  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
+  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-capture check-floorplan-final \
   netlist-figures leakage check-port-hold check-spares path-groups maps clean-layout
 .PHONY: $(SQUARE_TARGETS:%=square-%) square-pictures square-early square-signoff-ci square-checks
 
@@ -306,6 +316,7 @@ WIDE_MACROS = fakeregfile_128x64 fakeram7_256x256 fakeram7_64x256 fakeram_256x64
 WIDE_WRAPPER = rtl/ade_sram_256x256.sv
 WIDE_SDC = $(WIDE_BUILD)/constraints/$(BLOCK).sdc
 WIDE_SHIFT_SDC = $(WIDE_BUILD)/constraints/$(BLOCK)_shift.sdc
+WIDE_CAPTURE_SDC = $(WIDE_BUILD)/constraints/$(BLOCK)_capture.sdc
 # The outline is the base's, so the starting utilization is measured and held
 # under the base's target.
 WIDE_UTILIZATION_MAX = 0.53
@@ -321,6 +332,9 @@ $(WIDE_SDC): constraints/$(BLOCK).sdc scripts/grade_sdc.py
 $(WIDE_SHIFT_SDC): constraints/$(BLOCK)_shift.sdc scripts/grade_sdc.py
 	python3 scripts/grade_sdc.py $< $@ fakeram_256x128=fakeram7_256x256:1
 
+$(WIDE_CAPTURE_SDC): constraints/$(BLOCK)_capture.sdc scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py $< $@ fakeram_256x128=fakeram7_256x256:1
+
 $(WIDE_BUILD)/design.json: $(ECO_PATCH) $(ECO_SOURCES) $(WIDE_WRAPPER) scripts/eco_sources.py
 	python3 scripts/eco_sources.py $(addprefix --define ,$(WIDE_DEFINES)) \
 	  --add-file rtl/ade_sram_256x128.sv=$(WIDE_WRAPPER) --macro fakeram_256x128=fakeram7_256x256 \
@@ -330,33 +344,33 @@ wide_files = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.a
   $(WIDE_BUILD)/design.json)
 wide_make = $(MAKE) --no-print-directory LAYOUT=$(WIDE_BUILD) FLOW_LEVEL=$(WIDE_BLOCK) FLOW_PIN_DEF=$(FAST_PIN_DEF) \
   SYNTH_DIR=$(WIDE_BUILD)/synth SYNTH_DEFINES="$(WIDE_DEFINES)" SYNTH_EFFORT=$(WIDE_SYNTH_EFFORT) SRAM_MACROS="$(WIDE_MACROS)" SYNTH_SDC=$(WIDE_SDC) \
-  SHIFT_SDC=$(WIDE_SHIFT_SDC) RTL_FILES="$(wide_files)" EQUIV_DIR=$(WIDE_BUILD)/equiv VIEW_BUILD=$(WIDE_BUILD) \
+  SHIFT_SDC=$(WIDE_SHIFT_SDC) CAPTURE_SDC=$(WIDE_CAPTURE_SDC) RTL_FILES="$(wide_files)" EQUIV_DIR=$(WIDE_BUILD)/equiv VIEW_BUILD=$(WIDE_BUILD) \
   UTILIZATION_MAX=$(WIDE_UTILIZATION_MAX) RESET_X_DESIGN=$(WIDE_BUILD)/design.json \
   PORT_HOLD_SPEF=build/signoff/$(WIDE_BLOCK)/parasitics/FF.spef
 
 WIDE_TARGETS = synth equiv floorplan scan place stitch cts route vt-swap finish gds check-floorplan equiv-place views \
-  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
+  check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-capture check-floorplan-final \
   netlist-figures leakage check-port-hold check-spares check-drop-in path-groups maps clean-layout
 .PHONY: wide-sources wide-sdc $(WIDE_TARGETS:%=wide-%) wide-pictures wide-early wide-signoff-ci wide-checks \
   wide-check-drop-in-placed wide-bench-random
 wide-sources: $(WIDE_BUILD)/design.json
-wide-sdc: $(WIDE_SDC) $(WIDE_SHIFT_SDC)
+wide-sdc: $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(WIDE_CAPTURE_SDC)
 
-$(WIDE_TARGETS:%=wide-%): wide-%: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(FAST_PIN_DEF)
+$(WIDE_TARGETS:%=wide-%): wide-%: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(WIDE_CAPTURE_SDC) $(FAST_PIN_DEF)
 	$(wide_make) $*
 
-wide-pictures: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(FAST_PIN_DEF)
+wide-pictures: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(WIDE_CAPTURE_SDC) $(FAST_PIN_DEF)
 	$(wide_make) $(foreach stage,floorplan place route finish,$(WIDE_BUILD)/$(stage)/$(BLOCK).png)
 
 wide-early: wide-place
 	$(SIGNOFF) run signoff/$(WIDE_BLOCK).toml --early $(WIDE_BUILD)/place/$(BLOCK).def
 
-wide-signoff-ci: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC)
+wide-signoff-ci: $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(WIDE_CAPTURE_SDC)
 	$(SIGNOFF) run signoff/$(WIDE_BLOCK).toml --only lock,design,bench --out build/signoff/ci_wide
 
 # the project checks on the derivative's layout and views, and its pins,
 # outline and reservation against those of the base
-wide-checks: $(LAYOUT)/final.def $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(FAST_PIN_DEF)
+wide-checks: $(LAYOUT)/final.def $(WIDE_BUILD)/design.json $(WIDE_SDC) $(WIDE_SHIFT_SDC) $(WIDE_CAPTURE_SDC) $(FAST_PIN_DEF)
 	$(wide_make) -k $(LAYOUT_CHECKS) check-drop-in check-views
 
 # the same comparison on the placed designs, for CI
@@ -454,7 +468,7 @@ ci: model-test signoff-ci eco-signoff-ci fast-signoff-ci place check-floorplan e
 
 clean-layout:
 	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \
-	  $(LAYOUT)/leakage $(LAYOUT)/finish $(LAYOUT)/final.* $(LAYOUT)/klayout.lyt
+	  $(LAYOUT)/capture_eco $(LAYOUT)/leakage $(LAYOUT)/finish $(LAYOUT)/final.* $(LAYOUT)/klayout.lyt
 
 # worst setup path of each datapath group on a saved stage
 PATH_GROUPS_STAGE ?= place
@@ -484,10 +498,10 @@ SCAN_CHAINS ?= $(LAYOUT)/cts/chains.tsv
 check_layout = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1; \
   status=$$?; grep '^pass\|^FAIL\|passed,\|rror' $(2); exit $$status
 
-.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final netlist-figures \
-  check-spares
-LAYOUT_CHECKS = check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-floorplan-final \
-  netlist-figures leakage check-port-hold check-spares
+.PHONY: checks check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-capture check-floorplan-final \
+  netlist-figures check-spares
+LAYOUT_CHECKS = check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-capture check-floorplan-final \
+  netlist-figures leakage check-port-hold check-capture-hold check-spares
 checks: $(LAYOUT_CHECKS)
 
 # the same checks on the metal-only change's layout, with its RTL, and the
@@ -497,7 +511,8 @@ eco-checks:
 	$(MAKE) -k $(LAYOUT_CHECKS) check-views CHECKS=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_BUILD)/final.def \
 	  CHECK_SPEF=$(ECO_BUILD)/finish/$(BLOCK).spef SCAN_NETLIST=$(ECO_BUILD)/final.v FIGURES_NETLIST=$(ECO_BUILD)/final.v \
 	  PORT_HOLD_SPEF=build/signoff/$(ECO_BLOCK)/parasitics/FF.spef RESET_X_DESIGN=$(ECO_BUILD)/design.json \
-	  RESET_X_NETLIST=$(ECO_SYNTH_NETLIST) SPARES_USED=$(ECO_EDITS)
+	  RESET_X_NETLIST=$(ECO_SYNTH_NETLIST) SPARES_USED=$(ECO_EDITS) CAPTURE_REFERENCE=$(ECO_SYNTH_NETLIST) \
+	  CAPTURE_SPARE_MAP=$(ECO_BUILD)/map/map.txt
 
 RESET_X_DESIGN ?= design.json
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
@@ -568,6 +583,28 @@ check-scan: $(SCAN_NETLIST) tb/scan_shift_tb.sv
 	grep '^scan: chain' $(CHECKS)/scan/netlist.log
 	grep '^scan: pass' $(CHECKS)/scan/netlist.log
 
+# capture simulation against the synthesized netlist
+# A random state goes in through every chain, one clock captures with the
+# other stopped, and the chains come out against the reference's next state.
+# Flops that capture SRAM read data are masked, and the metal-only change
+# names the spare flops that hold its new registers in CAPTURE_SPARE_MAP.
+# CAPTURE_FAULT=CHAIN:POSITION moves that flop's D input onto its neighbour's
+# D net in the copy of the netlist, and the check must then fail.
+CAPTURE_NETLIST ?= $(SCAN_NETLIST)
+CAPTURE_CHAINS ?= $(SCAN_CHAINS)
+CAPTURE_REFERENCE ?= $(SYNTH_NETLIST)
+CAPTURE_SPARE_MAP ?=
+CAPTURE_FAULT ?=
+CAPTURE_DIR ?= $(CHECKS)/capture
+
+check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_SPARE_MAP) tb/scan_capture_tb.sv \
+  scripts/capture_inputs.py
+	python3 scripts/capture_inputs.py $(if $(CAPTURE_FAULT),--fault $(CAPTURE_FAULT)) $(CAPTURE_DIR)/capture.f \
+	  tb/scan_capture_tb.sv $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_REFERENCE) $(CAPTURE_SPARE_MAP)
+	$(call simulate_netlist,scan_capture_tb,$(CAPTURE_DIR)/capture.f,$(CAPTURE_DIR)/capture.log)
+	grep '^capture: pattern\|^capture: chain' $(CAPTURE_DIR)/capture.log
+	grep '^capture: pass' $(CAPTURE_DIR)/capture.log
+
 # least hold slack of each input port group at FF, on sign-off's parasitics
 # Every group must keep the 10 ps that the layout stages give the inputs of
 # both clocks, which also covers the +6.3 ps of the CSI inputs in release 1.0.
@@ -580,6 +617,20 @@ check-port-hold: $(CHECK_DEF)
 	CHECK_DEF=$< CHECK_SPEF=$(PORT_HOLD_SPEF) CHECK_SDC=$(SYNTH_SDC) CHECK_CORNER=FF PORT_HOLD_PS=$(PORT_HOLD_PS) \
 	  $(OPENROAD) -no_splash -exit scripts/port_hold.tcl > $(CHECKS)/port_hold.log 2>&1; \
 	  status=$$?; grep '^pass\|^FAIL\|^port-hold:\|passed\|failed\|rror' $(CHECKS)/port_hold.log; exit $$status
+
+# least hold and removal slack from the test controls and resets in capture
+# mode, at FF and SS on sign-off's parasitics, none below zero
+CAPTURE_HOLD_GROUPS = scan_en scan_en rst_n rst_n ring_rst_n ring_rst_n
+
+.PHONY: check-capture-hold
+check-capture-hold: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	status=0; for corner in FF SS; do \
+	  CHECK_DEF=$< CHECK_SPEF=$(dir $(PORT_HOLD_SPEF))$$corner.spef CHECK_SDC=$(CAPTURE_SDC) CHECK_CORNER=$$corner \
+	    PORT_HOLD_PS=0 PORT_HOLD_MODE=capture PORT_HOLD_GROUPS="$(CAPTURE_HOLD_GROUPS)" \
+	    $(OPENROAD) -no_splash -exit scripts/port_hold.tcl > $(CHECKS)/capture_hold_$$corner.log 2>&1 || status=1; \
+	  grep '^pass\|^FAIL\|^port-hold:\|passed\|failed\|rror' $(CHECKS)/capture_hold_$$corner.log; \
+	done; exit $$status
 
 # hold buffers by class and the scan_en and test_mode trees of the final netlist
 FIGURES_NETLIST ?= $(LAYOUT)/final.v
@@ -594,8 +645,8 @@ netlist-figures: $(FIGURES_NETLIST) scripts/netlist_figures.py
 
 # hand-off views
 # The abstract, the reservation and the functional constraints come from one
-# session, the shift constraints from another, and each corner's timing model
-# from a session of its own.
+# session, the shift and the capture constraints each from another, and each
+# corner's timing model from a session of its own.
 # They are written from the layout that the top level receives, the
 # metal-only change on the frozen base.
 VIEW_BUILD = $(ECO_BUILD)
@@ -603,7 +654,8 @@ VIEWS = $(VIEW_BUILD)/views
 SHIFT_SDC = constraints/$(BLOCK)_shift.sdc
 VIEW_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/finish/$(BLOCK).spef $(SYNTH_SDC) $(FLOW_COMMON) flow/corners.tcl \
   flow/views.tcl
-VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.gds .lef .v .spef .sdc _shift.sdc _ss.lib _ff.lib _m7_reservation.def)
+VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.gds .lef .v .spef .sdc _shift.sdc _capture.sdc _ss.lib _ff.lib \
+  _m7_reservation.def)
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
@@ -630,6 +682,12 @@ $(VIEWS)/$(BLOCK)_shift.sdc: $(VIEW_INPUTS) $(SHIFT_SDC)
 	  || { rm -f $@; tail -n 30 $(VIEWS)/work/shift.log; exit 1; }
 	grep -h '^views:' $(VIEWS)/work/shift.log
 
+$(VIEWS)/$(BLOCK)_capture.sdc: $(VIEW_INPUTS) $(CAPTURE_SDC)
+	@mkdir -p $(VIEWS)/work
+	FLOW_BUILD=$(VIEW_BUILD) FLOW_VIEW=capture FLOW_SDC=$(CAPTURE_SDC) $(PNR) flow/views.tcl > $(VIEWS)/work/capture.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(VIEWS)/work/capture.log; exit 1; }
+	grep -h '^views:' $(VIEWS)/work/capture.log
+
 $(VIEWS)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS)/work
 	FLOW_BUILD=$(VIEW_BUILD) FLOW_VIEW=$* $(PNR) flow/views.tcl > $(VIEWS)/work/$*.log 2>&1 \
@@ -642,14 +700,14 @@ $(VIEWS)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 # name a copy of the views, which is then checked as it stands, not rebuilt.
 # Every part runs, and the target fails if any part failed.
 CHECK_VIEWS ?= $(VIEWS)
-CHECK_VIEW_PARTS = layout constraints models netlist shift
+CHECK_VIEW_PARTS = layout constraints models netlist shift capture
 CLK_PERIOD_PS ?= 892.857
 
 check-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_FILES))
 	@mkdir -p $(CHECK_VIEWS)/work
 	@status=0; for part in $(CHECK_VIEW_PARTS); do \
 	  log=$(CHECK_VIEWS)/work/check_$$part.log; \
-	  case $$part in netlist|shift) run="$(PNR)";; *) run="$(OPENROAD) -no_splash -exit";; esac; \
+	  case $$part in netlist|shift|capture) run="$(PNR)";; *) run="$(OPENROAD) -no_splash -exit";; esac; \
 	  FLOW_BUILD=$(VIEW_BUILD) CHECK_STAGE_LOG=$(VIEW_BUILD)/finish/$(if $(filter $(ECO_BUILD),$(VIEW_BUILD)),eco,finish).log \
 	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_PART=$$part CHECK_CLK_PS=$(CLK_PERIOD_PS) $$run scripts/check_views.tcl > $$log 2>&1 || status=1; \
 	  grep '^pass\|^FAIL\|passed,\|rror' $$log; \

@@ -7,7 +7,7 @@ set_thread_count $design(threads)
 set reports [flow::stage_dir finish]
 file mkdir $reports
 
-flow::load_corners route
+flow::load_corners capture_eco
 
 # threshold voltage swaps
 # The flavours of a cell share pins and outline, so the routes stand. A list

@@ -9,7 +9,7 @@ file mkdir $reports
 
 # The session extracts, which drops the router's patches, so it writes no
 # database. finish.tcl applies the swap list to the routed database.
-flow::load_corners route
+flow::load_corners capture_eco
 flow::extract $reports/$design(top).spef
 set ::clock_tree_built 1
 flow::read_constraints

@@ -9,11 +9,11 @@ set views [flow::stage_dir views]
 set work [file join $views work]
 file mkdir $work
 set view [flow::env FLOW_VIEW]
-if {$view ni {abstract shift ss ff}} {
-  flow::fail "unknown view $view, expected abstract, shift, ss or ff"
+if {$view ni {abstract shift capture ss ff}} {
+  flow::fail "unknown view $view, expected abstract, shift, capture, ss or ff"
 }
 
-if {$view in {abstract shift}} {
+if {$view in {abstract shift capture}} {
   source $flow_dir/corners.tcl
   flow::read_corner_views
   read_db [file join $design(build) final.odb]
@@ -28,9 +28,9 @@ if {$view in {abstract shift}} {
   foreach corner {ss ff} {
     read_spef -corner $corner [file join [flow::stage_dir finish] $top.spef]
   }
-  if {$view eq "shift"} {
-    set ::env(SIGNOFF_MODE) shift
-    set sdc [file join $views ${top}_shift.sdc]
+  if {$view in {shift capture}} {
+    set ::env(SIGNOFF_MODE) $view
+    set sdc [file join $views ${top}_$view.sdc]
   } else {
     set ::env(SIGNOFF_MODE) func
     set sdc [file join $views $top.sdc]
@@ -40,7 +40,7 @@ if {$view in {abstract shift}} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $sdc
   puts "views: $::env(SIGNOFF_MODE) constraints from [file tail $design(sdc)], [llength [all_clocks]] clocks"
-  if {$view eq "shift"} {
+  if {$view in {shift capture}} {
     exit
   }
 

@@ -1,6 +1,6 @@
 # usage: make check-views, which runs the layout, constraints and models parts
-# in openroad and the netlist and shift parts in the router, with CHECK_VIEWS,
-# CHECK_PART and the variables that make exports
+# in openroad and the netlist, shift and capture parts in the router, with
+# CHECK_VIEWS, CHECK_PART and the variables that make exports
 source [file join [file dirname [info script]] check_lib.tcl]
 
 set views [flow::env CHECK_VIEWS]
@@ -10,8 +10,8 @@ set top $design(top)
 
 # every view present
 set absent {}
-set names [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_ff.lib \
-  ${top}_m7_reservation.def]
+set names [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_shift.sdc ${top}_capture.sdc ${top}_ss.lib \
+  ${top}_ff.lib ${top}_m7_reservation.def]
 foreach name $names {
   set file [file join $views $name]
   if {![file exists $file]} {
@@ -567,7 +567,8 @@ if {$part eq "constraints"} {
   # the core period of the level (CHECK_CLK_PS).
   foreach {mode file periods controls} [list \
       func $top.sdc [list clk [flow::env CHECK_CLK_PS] ring_clk 10000] {scan_en 0 test_mode 0} \
-      shift ${top}_shift.sdc {clk 10000 ring_clk 10000} {scan_en 1 test_mode 1}] {
+      shift ${top}_shift.sdc {clk 10000 ring_clk 10000} {scan_en 1 test_mode 1} \
+      capture ${top}_capture.sdc {clk 10000 ring_clk 10000} {test_mode 1}] {
     set handle [open [file join $views $file]]
     set text [string map [list \\\n ""] [read $handle]]
     close $handle
@@ -711,5 +712,59 @@ if {$part in {netlist shift}} {
   finish
 }
 
-check "part $part" 0 "unknown, expected layout, constraints, models, netlist or shift"
+if {$part eq "capture"} {
+  source [file join $flow_dir corners.tcl]
+  flow::read_corner_views
+  read_verilog [file join $views $top.v]
+  link_design $top
+  foreach corner {ss ff} {
+    read_spef -corner $corner [file join $views $top.spef]
+  }
+  set design(sdc) [file join $views ${top}_capture.sdc]
+  flow::read_constraints 0
+
+  # capture mode at SS and FF
+  # The resets are timed inputs in this mode alone, so the recovery and
+  # removal checks at the clears they reach are told apart from setup and
+  # hold by their endpoints.
+  foreach corner {ss ff} {
+    set figures {}
+    set met 1
+    foreach {delay check clear_check} {max setup recovery min hold removal} {
+      set clears [dict create]
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -path_group asynchronous \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        dict set clears [get_full_name [get_property $path endpoint]] [get_property $path slack]
+      }
+      set worst ""
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {![dict exists $clears [get_full_name [get_property $path endpoint]]] && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      if {$worst eq "" || [dict size $clears] == 0} {
+        set met 0
+        lappend figures "no $check or $clear_check path"
+        continue
+      }
+      set clear_worst [tcl::mathfunc::min {*}[dict values $clears]]
+      if {$worst < 0 || $clear_worst < 0} {
+        set met 0
+      }
+      lappend figures [format "%s %.1f ps, %s %.1f ps at %d clears" $check $worst $clear_check $clear_worst \
+        [dict size $clears]]
+    }
+    check "$corner capture timing" $met \
+      "[string toupper $corner] [join $figures {, }] from the netlist, capture constraints and parasitics"
+  }
+
+  # the paths behind the slacks
+  foreach corner {ss ff} {
+    report_checks -corner $corner -path_delay min_max -format full_clock -digits 1
+  }
+  finish
+}
+
+check "part $part" 0 "unknown, expected layout, constraints, models, netlist, shift or capture"
 finish

@@ -44,13 +44,17 @@ read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
 
 # constraints as sign-off reads them
-set ::env(SIGNOFF_MODE) func
+set mode [expr {[info exists ::env(PORT_HOLD_MODE)] ? $::env(PORT_HOLD_MODE) : "func"}]
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 set groups [dict create csi {csi_tvalid csi_tdata[*] csi_tlast} det {det_tready} \
   ring {ring_in_valid ring_in_data[*]} scan {scan_in[*]}]
+if {[info exists ::env(PORT_HOLD_GROUPS)]} {
+  set groups $::env(PORT_HOLD_GROUPS)
+}
 dict for {group patterns} $groups {
   set worst ""
   foreach path [find_timing_paths -path_delay min -from [get_ports $patterns] -group_path_count 1000 -endpoint_path_count 1] {
@@ -58,13 +62,14 @@ dict for {group patterns} $groups {
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
       set name [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
     }
   }
   if {$worst eq ""} {
     check "$group hold" 0 "no hold path from [join $patterns { }]"
     continue
   }
-  puts [format "port-hold: %s %s %.1f ps from %s" $corner $group $worst $name]
+  puts [format "port-hold: %s %s %s %.1f ps from %s to %s" $mode $corner $group $worst $name $end]
   check "$group hold" [expr {$worst >= $limit}] [format "%.1f ps at %s, at least %s ps" $worst $corner $limit]
 }
 puts "[expr {$failed ? "failed" : "passed"}]"

@@ -42,6 +42,10 @@ sdc = ["constraints/albion_ade.sdc"]
 name = "shift"
 sdc = ["constraints/albion_ade_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/albion_ade_capture.sdc"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
@@ -95,3 +99,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses both reset synchronizers, and the tester drives each reset as an input timed on its own clock, rst_n on clk and ring_rst_n on ring_clk, with setup, hold, recovery and removal checked"

@@ -17,7 +17,7 @@ period_ns = 10.0
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 
 [[timing.clock]]
@@ -51,7 +51,7 @@ optional = true
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
