@@ -353,3 +353,100 @@ That review read the requirements, the architecture's section Wide-bank derivati
      - minor
      - Fixed: the script offsets the groups 3.5 um from the east column itself, the largest x of the staging flops in the channel.
      - group centres reported by the place stage against the east column's x, and the spare check on the final layout
+
+Scan capture mode
+=================
+
+The Albion-ADE architecture's section Scan capture mode and the changed limits of the four limit sets were reviewed before any work on the mode by one reader with no part in them, against the requirements, the whole architecture, the released functional and shift constraints, the reset synchronizer, clock gate and top RTL, every sign-off configuration, the specification's and integration notes' sections on clocks, resets and test, and the kit's FF sequential Liberty. All four limits files validated. That review did not check the test protocol's order of changes, the capture simulation's reference or the reset paths' delays on the layouts. Rows C-1 to C-5 come from it.
+
+The specification's section Capture mode was then reviewed in one round by another reader with no part in it, from the requirements, the architecture and its review, the section, the capture constraints beside the functional and shift ones, the RTL of the reset synchronizer, clock gate, configuration synchronizer and top, the five sign-off configurations, the capture ECO stage and its settings, the capture check's script and testbench, and the kit's FF Liberty (removal of ``DFFASRHQNx1``, delay of ``HB4xp67``). It read the first capture timing of the layouts and the first partial sign-off runs of the base and the fast grade, and ran no tool of its own. It found consistent the case analysis of ``test_mode``, the input delays of ``scan_en`` on both clocks, the crossing bounds (892.857 ps, 781.25 ps in the fast grade's file), each reset timed on its own clock only, the port table against the constraints and the limits, the wide-bank derivative's renamed macro, the four asynchronously cleared flops as the only flops outside the chains, and the capture check's patterns with each reset asserted. It did not read the SS Liberty, the clock gates' timing checks or the interface document, and did not see a sign-off verdict or the capture timing of the square, wide-bank and metal-only levels. Rows CR-1 to CR-11 come from it, and the specification and integration notes were fixed as they say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C-1
+     - With ``scan_en`` on ``clk`` alone, its path into chain 8's SE pins on ``ring_clk`` is a crossing, and the functional bound of one core period still counts the 4 ns of input delay that the locked port entry requires: at SS the slack is at most 892.857 - 237.6 - 4,000 = -3,344.7 ps in the base and -3,461.9 ps in the fast grade before any wire. A second delay on ``ring_clk`` fails the same way into the core. No layout can fix it.
+     - serious
+     - ``scan_en`` has input delays on both clocks (``-add_delay``). Its paths into each clock's flops are bounded by one tester period from the port, which the protocol's stopped clock makes safe, and which also takes the place of the setup check on the flops' own clock with the same 10 ns. A bound written through the port (``-through``) was tried first and failed sign-off's exceptions check as matching no path, and a capture-only crossing entry for ``scan_en`` failed the crossings check as matching no crossing, because that check takes ``scan_en`` as synchronous and does not search scan paths. The bound and its reason stand in the capture constraints.
+     - sign-off timing of ``capture`` at SS and FF on every level, with the ``scan_en`` paths into chain 8 and into the core reported (run record Scan capture mode)
+   * - C-2
+     - Every level's record rows hold the exceptions of ``func`` and ``shift`` only. The capture constraints add exceptions, and the timed and excepted endpoint counts move, beyond the record check's 2%.
+     - moderate
+     - Every level's sign-off figures are recorded again with the capture mode in place, whether its layout changed or not.
+     - record check of each level in the release run
+   * - C-3
+     - Capture removal fails at the synchronizers' asynchronously cleared flops, and a fix of the base's layout changes the metal-only change's frozen start.
+     - moderate
+     - Measured on every level: the ring synchronizer missed removal at FF on all five and the core synchronizer on the square derivative. A capture ECO stage on each level's routed database puts one delay cell ahead of each synchronizer's clears. The base and the change are fixed together: the change's metal-only script runs again on the new base, and its frozen check compares with the new base.
+     - capture hold, recovery and removal at FF and SS in sign-off on every level, and the change's frozen check on the new base
+   * - C-4
+     - ``rst_n`` and ``ring_rst_n`` have crossing entries for ``func`` (reset) and ``shift`` (other). In ``capture`` the bypass carries them to every control register and no entry covers that mode, so the crossings check fails.
+     - minor
+     - Each configuration has an entry of scheme other for both resets in ``capture``, with a reason for reset inputs timed on their own clock through the bypass.
+     - crossings check of each level
+   * - C-5
+     - The plan spoke of the ring's clock gates on ``ring_clk``. ``ade_clock_gate`` is used only in ingest, broadcast, lanes, CFAR and the detection output, and on ``ring_clk`` ``scan_en`` reaches only chain 8's SE pins.
+     - minor
+     - Wording corrected.
+     - none needed
+   * - CR-1
+     - The protocol did not bound when the stopped clock last ticks or starts again. A ``ring_clk`` edge 1 ns after a capture edge on ``clk``, with ``scan_en`` still low, captures chain 8 a second time, and a ``ring_clk`` shift edge after the last shift edge of ``clk`` sees ``scan_en`` fall with no hold check. The 10 ns bound on ``scan_en`` and the crossings' missing hold check rest on that order.
+     - serious
+     - The stopped clock's last shift edge comes no later than that of the capturing clock, and its first edge no earlier than one tester period after the capture edge (specification, Test protocol).
+     - sign-off timing of ``capture``, whose bounds assume this order; the capture check runs with both clocks in phase and does not test the order
+   * - CR-2
+     - The window of 0 to 4 ns did not say where the edge is taken. The budgets count from the clock's mean arrival at the registers, 143.1 ps (``clk``) and 44.3 ps (``ring_clk``) after the pins at FF. Taken at the pins, a release of the resets misses removal by about 91 ps at the core clears and 19 ps at the ring clears.
+     - moderate
+     - The window counts from the clock's mean arrival at the block's registers, as every port budget does.
+     - sign-off removal and hold of ``capture`` at FF
+   * - CR-3
+     - A paragraph above the section still let ``scan_en`` and ``test_mode`` change while both clocks run, against the protocol. ``test_mode`` is constant in every sign-off mode, so no check times its changes.
+     - moderate
+     - The paragraph follows the protocol, and the specification says that no sign-off mode times a change of ``test_mode`` and that the protocol's stopped clocks stand in for that check.
+     - none; the layout stages' seven-period bound is the only timing of ``test_mode``
+   * - CR-4
+     - Test entry and exit were not specified. Through the test the outputs carry chain data, which the next ring node or the detection consumer can take, the SRAMs are overwritten, and the order of the resets and test controls at exit was missing.
+     - moderate
+     - The specification and the integration notes state what the ports and SRAMs do in test, that the top level keeps the neighbours from taking transfers until the functional reset ends, and the exit order.
+     - none run; a netlist simulation of test exit was not written
+   * - CR-5
+     - The removal misses were quoted as the same on every level, and the square derivative's ring synchronizer missed by 4.6 ps, not 16.6 to 17.0 ps. The run record cited did not exist yet.
+     - moderate
+     - Figures by level, from the run record Scan capture mode.
+     - capture timing of the release 1.5 layouts (run record Scan capture mode)
+   * - CR-6
+     - The cause of the removal misses was given as clears beside their pins. They lie 44 to 135 um from the pins, and the misses come from reset paths of one to four buffers (one on the ring side) and, on the square derivative, a clock leaf 25.6 ps later than the mean arrival.
+     - minor
+     - The cause and the need (removal time, hold uncertainty and the clears' lateness) are stated as measured.
+     - removal reports of the capture ECO stage and of sign-off
+   * - CR-7
+     - The state of the synchronizers' asynchronously cleared flops, which are outside the chains, was not given, so a test program would take them as unknown.
+     - minor
+     - Stated: 1 after two shift edges since the reset was last low, and cleared by a reset asserted in a capture.
+     - the capture check's patterns with each reset asserted
+   * - CR-8
+     - The memory shadow was said to include flops behind a shadow flop's logic in the same cycle, which over-masks, the clock-gate enables that read SRAM data were left out, and no count was given.
+     - minor
+     - Restated as the flops whose next-state logic or clock-gate enable reads SRAM read data, with the count by level.
+     - the capture check on each level, masked count in the run record
+   * - CR-9
+     - The mode table and a paragraph gave both clocks at 10 ns in capture, step 1 raised ``scan_en`` against the rule of changes after an edge, the shift row called the resets held high, and the clock waveform and rest level were missing.
+     - minor
+     - Reworded, with the 50% duty cycle and the low rest level stated.
+     - none needed
+   * - CR-10
+     - The section said that every bit is compared with the reference. Spare flops are predicted from their ties, the change's new registers come through a map, and the check runs without delays and with the clocks in phase, so it does not test the protocol.
+     - minor
+     - Stated in the section.
+     - none needed
+   * - CR-11
+     - The fix of C-1 asked for a capture-only crossing entry of ``scan_en``, and no configuration has one, with no reason recorded.
+     - minor
+     - The reason is recorded in C-1 and in the specification: the entry fails the crossings check as matching no crossing.
+     - crossings check of each level

@@ -20,6 +20,7 @@ file                              content
 ``albion_ade.spef``               parasitics extracted from the routed database
 ``albion_ade.sdc``                constraints of the functional mode (``func``)
 ``albion_ade_shift.sdc``          constraints of the scan shift mode (``shift``)
+``albion_ade_capture.sdc``        constraints of the scan capture mode (``capture``)
 ``albion_ade_ss.lib``             timing model at SS (0.63 V, 100 C)
 ``albion_ade_ff.lib``             timing model at FF
 ``albion_ade_m7_reservation.def`` the block's outline, its M7 track grid and a blockage on every reserved track
@@ -27,7 +28,7 @@ file                              content
 
 The seven SRAMs are empty cells in the GDS, because the kit has no layout for them.
 
-Each constraints file is written from a session that reads the mode's constraints as the finish stage reads them, after the clock tree is built and the parasitics are read, with the mode set as sign-off sets it. Every port budget therefore names the register whose clock arrival is nearest the mean, and the files need no helper script. They hold the test controls at their values in the mode by case analysis (see Modes and test controls). The layout stages read the same constraints with two additions, which the views, synthesis and sign-off do not see. The inputs of both clocks, except ``scan_en`` and ``test_mode``, get a minimum input delay of -10 ps as their own hold margin, and the paths from ``scan_en`` and ``test_mode`` get seven core periods (see Modes and test controls). The reasons for the timing exceptions stand in the project's own constraints.
+Each constraints file is written from a session that reads the mode's constraints as the finish stage reads them, after the clock tree is built and the parasitics are read, with the mode set as sign-off sets it. Every port budget therefore names the register whose clock arrival is nearest the mean, and the files need no helper script. They hold the test controls at their values in the mode by case analysis, except ``scan_en`` in ``capture``, which is timed (see Modes and test controls). The layout stages read the same constraints with two additions, which the views, synthesis and sign-off do not see. The inputs of both clocks, except ``scan_en`` and ``test_mode``, get a minimum input delay of -10 ps as their own hold margin, and the paths from ``scan_en`` and ``test_mode`` get seven core periods (see Modes and test controls). The reasons for the timing exceptions stand in the project's own constraints.
 
 Outline and placement
 =====================
@@ -97,21 +98,22 @@ ring_clk             FF     43.7 to 47.6         3.9       44.3
 
 The specification holds every tree within 89 ps of skew and 300 ps of insertion delay at SS and FF. The block's port budgets count from the mean arrival at its registers, so the top level must clock the block's ``clk`` pin early by the block's insertion delay, which puts the block's registers in step with the top-level registers that talk to them. The same holds for ``ring_clk``. The registers on port paths lie within 8.2 ps (``clk``) and 1.8 ps (``ring_clk``) of the mean at SS, and within 6.5 ps and 1.8 ps at FF (sign-off's clock check).
 
-``clk`` and ``ring_clk`` are asynchronous. Inside the block every crossing between them passes a synchronizer or carries data that a four-phase handshake holds stable, and each is bounded to one ``clk`` period in both modes. The top level needs no constraint of its own for them.
+``clk`` and ``ring_clk`` are asynchronous. Inside the block every crossing between them passes a synchronizer or carries data that a four-phase handshake holds stable, and each is bounded to one ``clk`` period in every mode. The top level needs no constraint of its own for them.
 
 Modes and test controls
 =======================
 
-The block has two modes. Capture (``scan_en`` at 0 with ``test_mode`` at 1) has no constraints of its own and was not timed by sign-off.
+The block has three modes.
 
-====== ================== ============= =============== ===============================================================
-mode   clock periods (ns) ``scan_en``   ``test_mode``   use
-====== ================== ============= =============== ===============================================================
-func   0.892857 and 10    0             0               normal operation, reset synchronizers in use
-shift  10 and 10          1             1               scan shift, clock gates opened, reset synchronizers bypassed
-====== ================== ============= =============== ===============================================================
+======= ================== =========== ============= ============================================================
+mode    clock periods (ns) ``scan_en`` ``test_mode`` use
+======= ================== =========== ============= ============================================================
+func    0.892857 and 10    0           0             normal operation, reset synchronizers in use
+shift   10 and 10          1           1             scan shift, clock gates opened, reset synchronizers bypassed
+capture 10 and 10          0, timed    1             one capture pulse on one clock, reset synchronizers bypassed
+======= ================== =========== ============= ============================================================
 
-The constraints of each mode fix the test controls by case analysis, and sign-off holds them constant in each mode. The specification (Clocks, modes and resets) states when they may change: only while both clocks are stopped or run at the shift period, and each change must arrive within 4 ns after a clock edge. The layout stages time the paths from both over seven core periods, which leaves 5.89 ns inside the block after the 357 ps outside. The ``scan_en`` tree is therefore built for slew and capacitance alone, and at SS its paths are longer than the core period (see Timing models). A top level must keep to the same protocol and either hold both controls constant in each mode or give their paths the same seven core periods.
+The constraints of ``func`` and ``shift`` fix the test controls by case analysis, and sign-off holds them constant in those modes. In ``capture`` only ``test_mode`` is fixed, and ``scan_en`` and both resets are timed as tester inputs (see Scan capture). The specification (Clocks, modes and resets, and Capture mode) states when they may change: ``test_mode`` only while both clocks are stopped, and ``scan_en`` within 4 ns after an edge of a running clock while the other is stopped. The layout stages time the paths from both over seven core periods, which leaves 5.89 ns inside the block after the 357 ps outside. The ``scan_en`` tree is therefore built for slew and capacitance alone, and at SS its paths are longer than the core period (see Timing models). A top level must keep to the same protocol and either hold both controls constant in each mode or give their paths the same seven core periods.
 
 At sign-off the worst slack was as follows.
 
@@ -138,7 +140,7 @@ In the layout stages the ring inputs have a hold margin of their own, as the inp
 Port budgets
 ============
 
-Each delay is the time that the top level may use outside the block, counted from the mean clock arrival at the block's registers, with 27 ps of setup and 8 ps of hold uncertainty on both clocks. The constraints of both modes drive every input with ``BUFx4_ASAP7_75t_L`` and load every output with 5 fF.
+Each delay is the time that the top level may use outside the block, counted from the mean clock arrival at the block's registers, with 27 ps of setup and 8 ps of hold uncertainty on both clocks. The constraints of every mode drive every input with ``BUFx4_ASAP7_75t_L`` and load every output with 5 fF.
 
 Functional mode:
 
@@ -166,7 +168,19 @@ ports                                                                  clock    
 ``scan_en``, ``test_mode`` (in)                                        clk      4,000             0
 ====================================================================== ======== ================= =================
 
-In both modes ``rst_n`` must reach the core reset synchronizer within 892.857 ps and ``ring_rst_n`` the ring reset synchronizer within 10 ns, with no hold requirement.
+Capture mode:
+
+============================================================== ================ ================= =================
+ports                                                          clock            outside, max (ps) outside, min (ps)
+============================================================== ================ ================= =================
+``csi_*``, ``det_*``, ``scan_in[7:0]``, ``scan_out[7:0]``      clk              4,000             0
+``ring_in_*``, ``ring_out_*``, ``scan_in[8]``, ``scan_out[8]`` ring_clk         4,000             0
+``test_mode``, ``rst_n`` (in)                                  clk              4,000             0
+``ring_rst_n`` (in)                                            ring_clk         4,000             0
+``scan_en`` (in)                                               clk and ring_clk 4,000             0
+============================================================== ================ ================= =================
+
+In ``func`` and ``shift`` ``rst_n`` must reach the core reset synchronizer within 892.857 ps and ``ring_rst_n`` the ring reset synchronizer within 10 ns, with no hold requirement. In ``capture`` both are timed as the table gives, and ``scan_en`` into either clock's flops is bounded by 10 ns from either clock's delay (see Scan capture).
 
 Resets
 ======
@@ -188,7 +202,55 @@ chain  clock    flops      ``scan_out`` gives
 8      ring_clk 214        ``scan_in`` as sent
 ====== ======== ========== ====================
 
-The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The lengths include the spare flops, 90 on ``clk`` and 7 on ``ring_clk``. Hold repair left 94 buffers on shift paths, and the ``scan_en`` tree has 588 buffers and inverters, 21 deep, to 10,288 pins (the project's netlist figures of the final netlist). The project's scan check shifted a pattern through every chain of the routed netlist. Capture was not simulated.
+The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The lengths include the spare flops, 90 on ``clk`` and 7 on ``ring_clk``. Hold repair left 94 buffers on shift paths, and the ``scan_en`` tree has 588 buffers and inverters, 21 deep, to 10,288 pins (the project's netlist figures of the final netlist). The project's scan check shifted a pattern through every chain of the routed netlist, and its capture check captured on each clock (see Scan capture).
+
+Scan capture
+============
+
+A scan test loads the chains in shift mode, pulses one clock once in capture mode and unloads the chains in shift mode while the next pattern loads. Capture runs at the tester's period of 10 ns. The block has no on-chip clock controller, so it offers no capture at 1.12 GHz, and a transition-fault test of the block needs a clock controller at the top level, which is outside this delivery.
+
+In ``capture`` the constraints fix ``test_mode`` at 1 and time ``scan_en``, ``rst_n`` and ``ring_rst_n`` as tester inputs (see Port budgets). With ``test_mode`` at 1 the resets bypass their synchronizers and reach the control registers as synchronous resets and the synchronizers' clears directly. Each synchronizer's clears take the reset through one delay cell, ``capture_delay_u_core_reset*`` and ``capture_delay_u_ring_reset*``, which the capture mode's removal check at FF needed.
+
+Every change of ``scan_en``, ``rst_n`` or ``ring_rst_n`` must fall between 0 and 4 ns after a rising edge of the clock that times it, counted from the clock's mean arrival at the block's registers (see Clocks), while the other clock is stopped or at that same edge. ``test_mode`` changes only while both clocks are stopped, at least one tester period before the next edge, because no mode of sign-off times its changes. Both clocks have a duty cycle of 50% and rest low when stopped. For a capture on ``clk``:
+
+#. With both clocks stopped, ``test_mode`` and ``scan_en`` rise, and the resets are high.
+#. Both clocks run at 10 ns and the chains load, with the resets steady.
+#. ``ring_clk`` stops, with its last shift edge no later than the last shift edge of ``clk``.
+#. Within 4 ns after the last shift edge of ``clk``, ``scan_en`` falls and ``rst_n`` takes its capture value.
+#. One rising edge of ``clk``, 10 ns after the last, captures.
+#. Within 4 ns after the capture edge, ``scan_en`` rises and ``rst_n`` returns high.
+#. ``ring_clk`` starts again, its first edge no earlier than 10 ns after the capture edge, and both clocks unload the chains.
+
+A capture on ``ring_clk`` is the same with the clocks and resets exchanged. The crossings inside the block keep their bound of one core period and no hold relation in ``capture``, which the order above makes safe.
+
+During the test every output register is in a chain, so ``det_*``, ``csi_tready`` and ``ring_out_*`` toggle with chain data, and the SRAMs are written from loaded addresses. The top level must keep the ring's next node and the detection consumer from taking transfers from test entry until the block leaves its functional reset. To leave test, with both clocks stopped, both resets fall, then ``scan_en`` and ``test_mode`` fall, and both clocks run at their functional periods with the resets held low for at least the minimum reset length (see Resets).
+
+The asynchronously cleared flops of the synchronizers are not in the chains. They hold 1 after two shift edges of their clock since their reset was last low, and a reset asserted in a capture clears them. The SRAMs have no test bypass, so a flop whose next-state logic or clock-gate enable reads SRAM read data captures unknown data. The test program must mask these flops, the memory shadow:
+
+===================================================== ===== =========================
+registers                                             flops read data of
+===================================================== ===== =========================
+``u_corner_turn.rd_stage``                            256   the corner-turn banks
+``u_doppler_store.read_stage``                        256   the Doppler store
+``u_power.map_stage``                                 64    the map
+``u_cfar.load_row``, the bits that take the read word 64    the map
+``u_ingest.estimate_i``, ``estimate_q``               48    the clutter register file
+``u_ingest.difference_i``, ``difference_q``           34    the clutter register file
+total                                                 722
+===================================================== ===== =========================
+
+The count is the same on every level (run record Scan capture mode).
+
+The recorded sign-off runs of the capture mode (run record Scan capture mode) gave these worst slacks in ps, with the reset and ``scan_en`` figures from the project's capture hold check on their parasitics:
+
+==================== =========== ========== ========== =================================== ============================
+level                setup at SS hold at FF hold at SS removal at FF, core and ring clears least ``scan_en`` hold at FF
+==================== =========== ========== ========== =================================== ============================
+1.12 GHz (change)    +492.1      +10.2      +27.6      +51.7 and +25.5                     +33.6
+1.28 GHz             +379.1      +10.4      +27.7      +46.3 and +22.2                     +21.6
+square derivative    +573.0      +9.4       +27.8      +33.1 and +35.4                     +10.9
+wide-bank derivative +460.9      +9.3       +26.6      +76.2 and +24.8                     +33.4
+==================== =========== ========== ========== =================================== ============================
 
 Timing models
 =============
@@ -280,6 +342,8 @@ The hand-off views are written from the layout of the metal-only change (``make 
 The base holds 45 groups of spare cells, 952 cells of 104.25 um2, on a grid of 27 um over the core and three groups in each channel between the corner-turn macros. Each group has two inverters, two buffers, four NAND2, four NOR2, two AND-OR and two OR-AND gates (LVT), two scan flops on ``clk`` and two HB3 delay cells (RVT), and a tie cell that holds every spare input low. The seven groups near the ring node have a third flop, on ``ring_clk``. The spare flops hang on their clock trees and sit in the scan chains. Every standard cell of the core lies within 17.4 um of a group (``make check-spares``).
 
 The change took 33 gates and 9 flops, in the groups beside the lanes' result stages, the power unit, the configuration crossing and the ring node (run record Metal-only change: STATUS bit 5). 777 spare gates and 88 spare flops remain for later changes, every group still holds a tie, and the groups of the channels, the ingest end and the CFAR are untouched.
+
+The change's copy of bit 5 on the ring side, which takes the crossing from ``clk``, is the spare flop ``spare_29_flop_2``, and the change's cone file and its sign-off configuration name it. A new base layout must keep that spare's name, or the change must name its new place. The change also taps the core's reset-release net (``_12401_``) with two spares 39 um and 52 um from its driver. That lowered the shift mode's bound from ``rst_n`` from +119.8 ps to +59.2 ps, which is met, and in the functional mode the path starts at the synchronizer.
 
 Fast speed grade
 ================

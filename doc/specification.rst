@@ -259,9 +259,9 @@ ring     ring_clk   10 ns, asynchronous to clk    ring node, shadow and committe
 
 ``clk`` runs at 1.12 GHz, seven times the 160 Msps baseband rate, which gives the period of 892.857 ps. ``ring_clk`` runs at 100 MHz. The Albion-ADE requirements (Targets) set both clocks, the two modes, scan shift at 100 MHz, full scan and clock gating.
 
-In ``func`` the clocks run at the periods above. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is opened by its test enable.
+In ``func`` the clocks run at the periods above. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is opened by its test enable. In ``capture`` ``test_mode`` is 1, and the tester pulses one clock once with ``scan_en`` at 0 between two loads of the chains, with the other clock stopped (see Capture mode).
 
-``scan_en`` and ``test_mode`` change only while both clocks are stopped or run at the shift period, and each change arrives within the shift mode's input budget of 4 ns after a clock edge. Sign-off holds them constant in each mode. The layout stages time them over seven core periods (5.89 ns inside the block after the 357 ps outside, no more than the 6 ns that the shift mode leaves), so that their buffer trees are built for slew, capacitance and fanout, and synthesis times them at the core period.
+``test_mode`` changes only while both clocks are stopped, and ``scan_en`` only as the test protocol allows (see Capture mode). Sign-off holds both constant in ``func`` and ``shift``, times ``scan_en`` in ``capture``, and holds ``test_mode`` constant in every mode, so no sign-off check times a change of ``test_mode``. The protocol's stopped clocks stand in for that check. The layout stages time them over seven core periods (5.89 ns inside the block after the 357 ps outside, no more than the 6 ns that the shift mode leaves), so that their buffer trees are built for slew, capacitance and fanout, and synthesis times them at the core period.
 
 Resets
 ------
@@ -284,6 +284,75 @@ Test
 ----
 
 Full scan uses the kit's SDFH flops, which have only an inverted output, so chains invert. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The eight chains on ``clk`` share its 10,033 scan flops, 9,943 of the design and 90 spares, 1,254 or 1,255 each, which shift in about 12.6 us at 100 MHz. Chain 8 holds the 207 flops of ``ring_clk`` and its 7 spares (stitch stage of the release 1.2 base). Each chain has one clock and ends on no synchronizer's first stage. The chains are stitched by location after placement and ordered again once the clock tree is built, so that neighbours share the buffer that drives their clock pins wherever placement allows. The asynchronously cleared flops of the reset synchronizers are the only flops outside the chains. Clock gates are the kit's ICG cells behind ``ade_clock_gate``, with ``scan_en`` on their test enable.
+
+Capture mode
+------------
+
+A scan test loads the chains in ``shift``, pulses one clock once in ``capture``, and unloads the chains in ``shift`` while the next pattern loads. Capture runs at the tester's period of 10 ns. The block has no on-chip clock controller, so it has no capture at 1.12 GHz, and transition faults are not tested.
+
+======= ========================================== ================= ============= ========================== ====================================================
+mode    ``clk``                                    ``ring_clk``      ``test_mode`` ``scan_en``                resets
+======= ========================================== ================= ============= ========================== ====================================================
+func    0.892857 ns (0.78125 ns in the fast grade) 10 ns             0             0                          through the synchronizers, bounded, no hold relation
+shift   10 ns                                      10 ns             1             1                          steady, bounded, no hold relation
+capture 10 ns, or stopped                          10 ns, or stopped 1             input timed on both clocks inputs timed on their own clock
+======= ========================================== ================= ============= ========================== ====================================================
+
+Both clocks come from the tester with a period of 10 ns, a duty cycle of 50% and no fixed phase between them, and a stopped clock rests low. The crossings between the domains therefore keep the functional bound of one core period (892.857 ps, 781.25 ps in the fast grade) and have no hold relation. A capture pulses one clock only, and the protocol below keeps the other clock's edges at least one tester period away from it, so no crossing launches and captures within one capture.
+
+``test_mode`` is 1 by case analysis. Every flop takes its functional input, and every clock gate passes the clock when its functional enable or ``scan_en`` is high. ``scan_en`` has an input delay on both clocks, so each flop and clock gate that it reaches has a hold check against its own clock: chains 0 to 7 and the clock gates of ingest, broadcast, lanes, CFAR and the detection output on ``clk``, and the SE pins of chain 8 on ``ring_clk``. Its paths into each clock's flops are bounded by one tester period, 10 ns, from either clock's delay. The crossing bound would count the 4 ns of input delay against one core period, which no layout can meet, and the longer bound holds because the protocol changes ``scan_en`` only while the other clock is stopped. The bound is written from the port, so it also takes the place of the setup check on the flops' own clock, with the same 10 ns. The crossings check of sign-off takes ``scan_en`` as a synchronous input and does not search scan paths, so these launches rest on the bound and the protocol alone. A crossing entry for them was tried and failed that check as matching no crossing, so the configurations do not list one. The layout stages keep their bound of seven core periods on the test controls, and sign-off checks the same paths in ``capture`` against the real window.
+
+With ``test_mode`` at 1 both reset synchronizers are bypassed. ``rst_n`` reaches the synchronous resets of the core's control registers and the asynchronous clears of the core's synchronizer directly, and ``ring_rst_n`` does the same on the ring side. In ``capture`` each reset is a tester input on its own clock, timed for setup and hold at the control registers and for recovery and removal at the clears. The clears of each synchronizer take the reset through one delay cell (``HB4xp67``). Their removal check at FF needs the removal time of 23 to 26 ps and 8 ps of hold uncertainty, plus the amount by which the clears' clock arrives after the mean arrival that the budget counts from. The reset reached the clears through one to four buffers, on the ring side one, too few for that, and on the square derivative the core synchronizer's clock arrived 25.6 ps after the mean. Before the cells were added, the ring synchronizer missed removal by 16.6 to 17.0 ps at FF and 16.2 to 17.3 ps at SS on the base, the metal-only change, the fast grade and the wide-bank derivative, and by 4.6 ps at FF on the square derivative, whose core synchronizer missed by 6.2 ps at FF (run record Scan capture mode).
+
+Every port keeps the shift mode's budget of 4 ns each way against its own clock, counted from the clock's mean arrival at the block's registers, as every port budget is:
+
+=================================================================================== ======================== ================= =================
+ports                                                                               clock                    outside, max (ps) outside, min (ps)
+=================================================================================== ======================== ================= =================
+``csi_*``, ``det_*``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``, ``rst_n`` ``clk``                  4,000             0
+``ring_in_*``, ``ring_out_*``, ``scan_in[8]``, ``scan_out[8]``, ``ring_rst_n``      ``ring_clk``             4,000             0
+``scan_en``                                                                         ``clk`` and ``ring_clk`` 4,000             0
+=================================================================================== ======================== ================= =================
+
+The SRAMs have no test bypass, and the chains do not load their contents. A flop whose next-state logic or clock-gate enable reads an SRAM's read data captures unknown data. These flops are the block's memory shadow. A test program must mask them, and a capture does not reach the logic between the read pins and them. A flop that only reads a shadow flop's output captures known data, because the shadow flop still holds its loaded value. The project's capture check finds the shadow from the routed netlist and counts it:
+
+===================================================== ===== =========================
+registers                                             flops read data of
+===================================================== ===== =========================
+``u_corner_turn.rd_stage``                            256   the corner-turn banks
+``u_doppler_store.read_stage``                        256   the Doppler store
+``u_power.map_stage``                                 64    the map
+``u_cfar.load_row``, the bits that take the read word 64    the map
+``u_ingest.estimate_i``, ``estimate_q``               48    the clutter register file
+``u_ingest.difference_i``, ``difference_q``           34    the clutter register file
+total                                                 722
+===================================================== ===== =========================
+
+The count is the same on all five levels (run record Scan capture mode).
+
+The asynchronously cleared flops of the two synchronizers are outside the chains. The first holds 1 after one edge of its clock with its reset high and the second after two, and both are cleared by a reset that is low in a capture, so a test program can take them as 1 after two shift edges since the reset was last low. The next flop of each synchronizer is in a chain.
+
+Test protocol
+^^^^^^^^^^^^^
+
+Each change of ``scan_en``, ``rst_n`` or ``ring_rst_n`` falls between 0 and 4 ns after a rising edge of the clock that times it, counted from that clock's mean arrival at the block's registers (integration notes, Clocks), while the other clock is stopped or at that same edge. ``test_mode`` changes only while both clocks are stopped, at least one tester period before the next edge. For a capture on ``clk``:
+
+#. With both clocks stopped, ``test_mode`` and ``scan_en`` rise, and the resets are high.
+#. Both clocks run at 10 ns and the chains load. The resets stay steady.
+#. ``ring_clk`` stops, with its last shift edge no later than the last shift edge of ``clk``.
+#. Within 4 ns after the last shift edge of ``clk``, ``scan_en`` falls, and ``rst_n`` takes its capture value.
+#. One rising edge of ``clk``, 10 ns after the last, captures.
+#. Within 4 ns after the capture edge, ``scan_en`` rises and ``rst_n`` returns high.
+#. ``ring_clk`` starts again, with its first edge no earlier than 10 ns after the capture edge, and both clocks unload the chains while the next pattern loads.
+
+A capture on ``ring_clk`` is the same with the clocks and resets exchanged.
+
+Through the test every output register is in a chain, so ``det_*``, ``csi_tready`` and ``ring_out_*`` carry chain data, and the SRAMs take reads and writes from loaded addresses and enables, which overwrite their contents. The top level keeps the ring's next node and the detection consumer from taking transfers from test entry until the block leaves its functional reset. To leave test, with both clocks stopped, both resets fall, then ``scan_en`` and ``test_mode`` fall, and both clocks run at their functional periods with the resets held low for at least the minimum reset length (see Resets). The block then starts as after any reset of both sides, with the clutter prime armed and no configuration until software commits one.
+
+Capture simulation
+^^^^^^^^^^^^^^^^^^
+
+The project's capture check runs on each level's routed netlist. It loads a random state through all nine chains, holds the inputs at random values, pulses one clock once with ``scan_en`` at 0 and ``test_mode`` at 1, unloads the chains and compares every bit with the next state that a reference gives from the same state. The reference is the level's synthesized netlist, which has no scan and no layout, with its flops set to the loaded state. ``clk`` captures in eight patterns, the second with ``rst_n`` asserted, and ``ring_clk`` in two, the second with ``ring_rst_n`` asserted. A last unload compares every place of every chain, which shows each chain's full length. Spare flops, which the synthesized netlist lacks, are predicted from their tied inputs, and the new registers of the metal-only change are compared through the spare flops that carry them. One flop of the change's layout, ``u_doppler_store.assembly[224]``, has no counterpart in the change's synthesized netlist and is only held to capture a known value. The memory shadow is found from the netlist's structure in both netlists, and the check stops if they differ. A flop behind a clock gate that no pattern opens is only seen to hold its value. The check fails on any mismatch, any unknown value outside the memory shadow, and any chain that does not unload its full length. It simulates without delays and with both clocks in phase, so it checks the capture logic, not the protocol's timing, which sign-off's timing of ``capture`` covers.
 
 Floorplan and clocking
 ======================

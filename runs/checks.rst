@@ -207,7 +207,7 @@ On the candidate layout of release 1.1 the scan enable item failed, because it f
 Open
 ====
 
-The reset check applies both resets together from all X and does not repeat each reset alone, which the testbench's reset runs cover with known values. The scan check proves shift only, not capture.
+The reset check applies both resets together from all X and does not repeat each reset alone, which the testbench's reset runs cover with known values. The scan check proves shift only, and the capture check below proves capture.
 
 The netlist figures rely on the names that the flow gives (``hold*`` for the hold repair and ``*_buffer`` for the port buffers), so a hold buffer under another name would not be counted. The leakage check takes Liberty's leakage at SS alone, in which fill and decaps have none, and the SRAM leakage that it prints rests on the kit's abstract views and is an estimate. The port hold check runs only after a sign-off run, whose FF parasitics it reads, and it does not check that these were extracted from the DEF that it reads. It times FF alone.
 
@@ -225,3 +225,19 @@ check-drop-in         DEF and the base's ``final.def``                       uni
 The drop-in check (``scripts/check_drop_in.py``) compares the two DEFs as text. It was seen to fail on copies of the grade's floorplan DEF with one pin moved by 288 nm (``csi_tdata[16]``), one pin on M6 in place of M4 (``det_tvalid``), one pin removed (``ring_in_valid``), one pin turned to FS, and the die 1.08 um taller with one reservation blockage moved, and it stops with a FAIL line on a missing file. The floorplan check failed on the grade with the ceiling set to 53%, and the read-back of the views failed on the grade's views with the base's period of 892.857 ps.
 
 On the grade's layout at commit 1bc9fdd the drop-in check gave ``pass units``, ``pass outline: DIEAREA ( 0 0 ) ( 207360 140400 )``, ``pass pins: 226 pins against 226`` and ``pass M7 blockages: 1080 against 1080 in the reference, every one the same``. The other results are in the run record Fast speed grade.
+
+Scan capture mode
+=================
+
+Two checks join every level's checks with the capture mode, and the read-back of the views gains a capture part (run record Scan capture mode).
+
+================== ============================================================================= ========================================================================================================================================================================================================================================================================
+target             input                                                                         rule
+================== ============================================================================= ========================================================================================================================================================================================================================================================================
+check-capture      routed netlist, chain table, synthesized netlist (and the change's spare map) ten patterns through all nine chains, eight captures on ``clk`` and two on ``ring_clk``, each clock's reset asserted in one; every compared bit equal to the synthesized netlist's next state, no unknown outside the memory shadow, every chain unloaded at full length
+check-capture-hold DEF, sign-off's FF and SS parasitics, capture constraints                     least hold or removal slack from ``scan_en``, ``rst_n`` and ``ring_rst_n`` at FF and SS, none below 0 ps
+================== ============================================================================= ========================================================================================================================================================================================================================================================================
+
+The capture check (``scripts/capture_inputs.py`` with ``tb/scan_capture_tb.sv``) was seen to fail with one flop's D input moved onto its neighbour's D net in a copy of the base's routed netlist (``CAPTURE_FAULT=4:449``: ``capture: FAIL, 1 chains wrong``). A first fault of that kind, on a flop whose clock gate no pattern opened, was not caught with three captures on ``clk``, and the check then took eight. It stops with a FAIL line when the memory shadow found in the two netlists differs, when a flop of the synthesized netlist has no place in a chain, or when a spare flop is neither tied nor mapped. The capture hold check is the port hold check with the capture constraints, both corners and the three inputs as its groups. It failed on the release 1.5 base, whose ring synchronizer had no delay cell (``FAIL  ring_rst_n hold: -17.0 ps at FF, at least 0 ps``). The capture part of the views' read-back failed on a copy of the change's views whose capture constraints had 300 ps of hold uncertainty (``FAIL  ff capture timing``, removal -265.4 ps at FF), and on views of the release 1.5 layout with the capture constraints added (removal -16.5 ps).
+
+The capture check runs without delays and with both clocks in phase, so it checks the capture logic and not the protocol's windows. A flop behind a clock gate that no pattern opens is only seen to hold its value (128 to 412 flops by level). Primary outputs are not compared, and the four asynchronously cleared flops of the synchronizers, which are outside the chains, are not checked.
