@@ -302,7 +302,7 @@ Both clocks come from the tester with a period of 10 ns, a duty cycle of 50% and
 
 ``test_mode`` is 1 by case analysis. Every flop takes its functional input, and every clock gate passes the clock when its functional enable or ``scan_en`` is high. ``scan_en`` has an input delay on both clocks, so each flop and clock gate that it reaches has a hold check against its own clock: chains 0 to 7 and the clock gates of ingest, broadcast, lanes, CFAR and the detection output on ``clk``, and the SE pins of chain 8 on ``ring_clk``. Its paths into each clock's flops are bounded by one tester period, 10 ns, from either clock's delay. The crossing bound would count the 4 ns of input delay against one core period, which no layout can meet, and the longer bound holds because the protocol changes ``scan_en`` only while the other clock is stopped. The bound is written from the port, so it also takes the place of the setup check on the flops' own clock, with the same 10 ns. The crossings check of sign-off takes ``scan_en`` as a synchronous input and does not search scan paths, so these launches rest on the bound and the protocol alone. A crossing entry for them was tried and failed that check as matching no crossing, so the configurations do not list one. The layout stages keep their bound of seven core periods on the test controls, and sign-off checks the same paths in ``capture`` against the real window.
 
-With ``test_mode`` at 1 both reset synchronizers are bypassed. ``rst_n`` reaches the synchronous resets of the core's control registers and the asynchronous clears of the core's synchronizer directly, and ``ring_rst_n`` does the same on the ring side. In ``capture`` each reset is a tester input on its own clock, timed for setup and hold at the control registers and for recovery and removal at the clears. The clears of each synchronizer take the reset through one delay cell (``HB4xp67``). Their removal check at FF needs the removal time of 23 to 26 ps and 8 ps of hold uncertainty, plus the amount by which the clears' clock arrives after the mean arrival that the budget counts from. The reset reached the clears through one to four buffers, on the ring side one, too few for that, and on the square derivative the core synchronizer's clock arrived 25.6 ps after the mean. Before the cells were added, the ring synchronizer missed removal by 16.6 to 17.0 ps at FF and 16.2 to 17.3 ps at SS on the base, the metal-only change, the fast grade and the wide-bank derivative, and by 4.6 ps at FF on the square derivative, whose core synchronizer missed by 6.2 ps at FF (run record Scan capture mode).
+With ``test_mode`` at 1 both reset synchronizers are bypassed. ``rst_n`` reaches the synchronous resets of the core's control registers and the asynchronous clears of the core's synchronizer directly, and ``ring_rst_n`` does the same on the ring side. In ``capture`` each reset is a tester input on its own clock, timed for setup and hold at the control registers and for recovery and removal at the clears. The clears of each synchronizer take the reset through one delay cell (``HB4xp67``). Their removal check at FF needs the removal time of 23 to 26 ps and 8 ps of hold uncertainty, plus the amount by which the clears' clock arrives after the mean arrival that the budget counts from. The reset reached the clears through one buffer on the ring side and up to four on the core side, too little delay for that, and on the square derivative the core synchronizer's clock arrived 25.6 ps after the mean. Before the cells were added, the ring synchronizer missed removal by 16.6 to 17.0 ps at FF and 16.2 to 17.3 ps at SS on the base, the metal-only change, the fast grade and the wide-bank derivative, and by 4.6 ps at FF on the square derivative, whose core synchronizer missed by 6.2 ps at FF (run record Scan capture mode).
 
 Every port keeps the shift mode's budget of 4 ns each way against its own clock, counted from the clock's mean arrival at the block's registers, as every port budget is:
 

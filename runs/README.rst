@@ -53,6 +53,11 @@ capture ECO, change           57d275a        sign-off, SIGNOFF PASS +32.0       
 capture ECO, fast grade       57d275a        sign-off, SIGNOFF PASS +28.9       0        +10.4        none     0       8,476 (+105)    capture.rst
 capture ECO, square           57d275a        sign-off, SIGNOFF PASS +35.6       0        +9.4         none     0       7,586 (+75)     capture.rst
 capture ECO, wide-bank        57d275a        sign-off, SIGNOFF PASS +32.4       0        +9.3         none     0       7,524 (+98)     capture.rst
+release 1.6, base             155534a        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.6, change           155534a        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.6, fast grade       155534a        release, SIGNOFF PASS  +28.9       0        +10.4        none     0       8,476 (+105)    release.rst
+release 1.6, square           155534a        release, SIGNOFF PASS  +35.6       0        +9.4         none     0       7,586 (+75)     release.rst
+release 1.6, wide-bank        155534a        release, SIGNOFF PASS  +32.4       0        +9.3         none     0       7,524 (+98)     release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The square derivative's first trial had the base's trimmed grid and was not committed in that form. The row of the released layouts in capture mode is a timing session on the release 1.5 layouts (run record Scan capture mode): its slacks are those of the capture mode, setup the least of any level (the fast grade's) and hold the worst removal (the base's ring synchronizer), and its cell area is the base's. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.

@@ -33,7 +33,7 @@ Setup held everywhere. The worst capture setup at SS was a configuration crossin
      23.0   79.2   library removal time
             -17.0   slack (VIOLATED)
 
-The input delay counts from the mean arrival of ``ring_clk`` at the block's registers (40.6 ps at FF), and the clear's own clock arrived 7.6 ps later. One buffer on the reset gave 21.6 ps against 23.0 ps of removal time, 8 ps of uncertainty and that lateness. No layout stage had ever repaired these paths, because ``func`` and ``shift`` bound the resets and cut their hold. The core synchronizer's reset passed four buffers in the base and met with +10.7 ps. In the square derivative its clears' clock arrived 25.6 ps after the mean, and it missed by 6.2 ps. ``scan_en`` kept at least +20.8 ps of hold at FF on every level, through the tree that the layout stages built for its seven-period bound.
+The input delay counts from the mean arrival of ``ring_clk`` at the block's registers (40.6 ps at FF), and the clear's own clock arrived 7.6 ps later. One buffer on the reset gave 21.6 ps against 23.0 ps of removal time, 8 ps of uncertainty and that lateness. No layout stage had ever repaired these paths, because ``func`` and ``shift`` bound the resets and cut their hold. The core synchronizer's reset passed four buffers in the base and met with +10.7 ps. In the square derivative its clears' clock arrived 25.6 ps after the mean, and it missed by 6.2 ps. ``scan_en`` kept at least +20.8 ps of hold at FF on every level, through the tree that the layout stages built for its seven-period bound. Through the bypass, ``rst_n`` reached the synchronous resets of the core's control registers with at least +68.3 ps of hold at FF in the base (``g_lane[2].u_lane.step_enable[6]``), and the ring's reset paths other than the clears were not read one by one. The ports met their budgets of 4 ns at both corners.
 
 First sign-off runs of the mode
 ===============================
