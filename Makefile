@@ -266,26 +266,44 @@ fast-bench-random: $(FAST_BUILD)/design.json
 # the CSI pins south, the detection and ring pins north and the scan pins
 # west. It lays out the change's synthesized netlist itself, so its design
 # description, RTL and testbench are the change's, and its stages are the
-# base's, run by a second make on its own folder and floorplan. Its leakage is
-# reported beside the change's, without the base's ceiling.
+# base's, run by a second make on its own folder and floorplan. Its leakage
+# check applies the base's ceiling. It is a drop-in
+# for its release 1.6 layout: its pins, outline and M7 reservation are held
+# to that release's floorplan, rebuilt from frozen settings in a folder of
+# its own.
 SQUARE_BLOCK = albion_ade_square
 SQUARE_BUILD = build/$(SQUARE_BLOCK)
+SQUARE_PIN_BLOCK = albion_ade_square_pins
+SQUARE_PIN_BUILD = build/$(SQUARE_PIN_BLOCK)
+SQUARE_PIN_DEF = $(SQUARE_PIN_BUILD)/floorplan/$(BLOCK).def
 eco_files = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(ECO_BUILD)/design.json)
 square_make = $(MAKE) --no-print-directory LAYOUT=$(SQUARE_BUILD) FLOW_LEVEL=$(SQUARE_BLOCK) \
+  FLOW_PIN_DEF=$(SQUARE_PIN_DEF) DROP_IN_REFERENCE=$(SQUARE_PIN_DEF) \
   SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_files)" EQUIV_DIR=$(SQUARE_BUILD)/equiv VIEW_BUILD=$(SQUARE_BUILD) \
-  RESET_X_DESIGN=$(ECO_BUILD)/design.json PORT_HOLD_SPEF=build/signoff/$(SQUARE_BLOCK)/parasitics/FF.spef \
-  LEAKAGE_LIMIT_UW=
+  RESET_X_DESIGN=$(ECO_BUILD)/design.json PORT_HOLD_SPEF=build/signoff/$(SQUARE_BLOCK)/parasitics/FF.spef
+
+# The derivative's own make reaches this rule through its floorplan's inputs
+# and hands its FLOW_PIN_DEF down, so it is cleared here, or the pin level
+# would take its own floorplan as an input. In the pin level's make the
+# floorplan stage's rule makes this file.
+ifneq ($(LAYOUT),$(SQUARE_PIN_BUILD))
+$(SQUARE_PIN_DEF): $(ECO_SYNTH_NETLIST) FORCE
+	$(MAKE) --no-print-directory LAYOUT=$(SQUARE_PIN_BUILD) FLOW_LEVEL=$(SQUARE_PIN_BLOCK) FLOW_PIN_DEF= \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_files)" floorplan
+endif
 
 SQUARE_TARGETS = equiv floorplan scan place stitch cts route vt-swap finish gds check-floorplan equiv-place views \
   check-views check-reset-x check-vt check-slices check-m7 check-clocks check-scan check-capture check-floorplan-final \
-  netlist-figures leakage check-port-hold check-spares path-groups maps clean-layout
-.PHONY: $(SQUARE_TARGETS:%=square-%) square-pictures square-early square-signoff-ci square-checks
+  netlist-figures leakage check-port-hold check-spares check-drop-in path-groups maps lane-density vt-cells clean-layout
+.PHONY: square-pins square-vt-units eco-vt-cells $(SQUARE_TARGETS:%=square-%) square-pictures square-early square-signoff-ci square-checks \
+  square-check-drop-in-placed
+square-pins: $(SQUARE_PIN_DEF)
 
-$(SQUARE_TARGETS:%=square-%): square-%: $(ECO_SYNTH_NETLIST)
+$(SQUARE_TARGETS:%=square-%): square-%: $(ECO_SYNTH_NETLIST) $(SQUARE_PIN_DEF)
 	$(square_make) $*
 
-square-pictures: $(ECO_SYNTH_NETLIST)
+square-pictures: $(ECO_SYNTH_NETLIST) $(SQUARE_PIN_DEF)
 	$(square_make) $(foreach stage,floorplan place route finish,$(SQUARE_BUILD)/$(stage)/$(BLOCK).png)
 
 square-early: square-place
@@ -298,9 +316,25 @@ square-early: square-place
 square-signoff-ci: $(ECO_BUILD)/design.json
 	$(SIGNOFF) run signoff/$(SQUARE_BLOCK).toml --only lock,design --out build/signoff/ci_square
 
-# the project checks on the derivative's layout and views
-square-checks: $(ECO_SYNTH_NETLIST)
-	$(square_make) -k $(LAYOUT_CHECKS) check-views
+# the project checks on the derivative's layout and views, and its pins,
+# outline and reservation against those of release 1.6
+square-checks: $(ECO_SYNTH_NETLIST) $(SQUARE_PIN_DEF)
+	$(square_make) -k $(LAYOUT_CHECKS) check-drop-in check-views
+
+# SLVT cells and leakage by unit and by slack against the change, which has
+# the same netlist
+eco-vt-cells: $(ECO_BUILD)/finish/$(BLOCK).odb
+	$(MAKE) --no-print-directory vt-cells LAYOUT=$(ECO_BUILD)
+
+square-vt-units: square-vt-cells eco-vt-cells
+	mkdir -p $(SQUARE_BUILD)/checks
+	python3 scripts/vt_units.py $(SQUARE_BUILD)/finish/vt_cells.tsv $(SQUARE_BUILD)/final.v \
+	  $(ECO_BUILD)/finish/vt_cells.tsv $(ECO_BUILD)/final.v > $(SQUARE_BUILD)/checks/vt_units.txt
+	cat $(SQUARE_BUILD)/checks/vt_units.txt
+
+# the same comparison on the placed design, for CI
+square-check-drop-in-placed: $(SQUARE_PIN_DEF) square-place
+	$(square_make) check-drop-in CHECK_DEF=$(SQUARE_BUILD)/place/$(BLOCK).def CHECKS=$(SQUARE_BUILD)/place
 
 # wide-bank derivative
 # The 1.12 GHz design of the metal-only change with the corner turn on two
@@ -428,6 +462,12 @@ maps: $(LAYOUT)/$(MAPS_STAGE)/$(BLOCK).def scripts/maps.tcl scripts/maps.py
 	  || { tail -n 20 $(LAYOUT)/$(MAPS_STAGE)/maps/maps.log; exit 1; }
 	python3 scripts/maps.py $(LAYOUT)/$(MAPS_STAGE)/maps
 
+# standard-cell density of each lane's tile and tier on a saved stage
+.PHONY: lane-density
+lane-density: $(LAYOUT)/$(MAPS_STAGE)/$(BLOCK).def scripts/lane_density.tcl scripts/lane_tiles.tcl
+	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/lane_density.tcl > $(LAYOUT)/$(MAPS_STAGE)/lane_density.log 2>&1; \
+	  status=$$?; grep '^lane-density:\|^FAIL\|rror' $(LAYOUT)/$(MAPS_STAGE)/lane_density.log; exit $$status
+
 # sign-off checks run in CI
 early: $(LAYOUT)/place/$(BLOCK).def
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $<
@@ -463,8 +503,8 @@ equiv-place: $(LAYOUT)/place/$(BLOCK).v
 
 ci: model-test signoff-ci eco-signoff-ci fast-signoff-ci place check-floorplan early equiv-place fast-place \
   fast-check-floorplan fast-check-drop-in-placed fast-early fast-equiv-place square-signoff-ci square-place \
-  square-check-floorplan square-early square-equiv-place wide-signoff-ci wide-place wide-check-floorplan \
-  wide-check-drop-in-placed wide-early wide-equiv-place
+  square-check-floorplan square-check-drop-in-placed square-early square-equiv-place wide-signoff-ci wide-place \
+  wide-check-floorplan wide-check-drop-in-placed wide-early wide-equiv-place
 
 clean-layout:
 	rm -rf $(LAYOUT)/floorplan $(LAYOUT)/scan $(LAYOUT)/place $(LAYOUT)/stitch $(LAYOUT)/cts $(LAYOUT)/route \
@@ -478,6 +518,14 @@ path-groups: $(LAYOUT)/$(PATH_GROUPS_STAGE)/$(BLOCK).odb scripts/path_groups.tcl
 	FLOW_STAGE=$(PATH_GROUPS_STAGE) $(PNR) scripts/path_groups.tcl > $(LAYOUT)/$(PATH_GROUPS_STAGE)/path_groups.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT)/$(PATH_GROUPS_STAGE)/path_groups.log; exit 1; }
 	grep '^groups:' $(LAYOUT)/$(PATH_GROUPS_STAGE)/path_groups.log
+
+# threshold voltage, leakage at SS and worst slack of every standard cell of
+# the finished layout, on its own extraction
+.PHONY: vt-cells
+vt-cells: $(LAYOUT)/finish/$(BLOCK).odb $(LAYOUT)/finish/$(BLOCK).spef scripts/vt_cells.tcl
+	FLOW_STAGE=finish $(PNR) scripts/vt_cells.tcl > $(LAYOUT)/finish/vt_cells.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/finish/vt_cells.log; exit 1; }
+	grep '^vt-cells:' $(LAYOUT)/finish/vt_cells.log
 
 # reference model self-test
 .PHONY: model-test

@@ -287,6 +287,86 @@ foreach target {R L} {
   }
 }
 
+# second pass, one batch at a time
+# A round swaps every cell of a deep path at once, so the path falls below
+# its guard and all of them go back, although it has room for some. A level
+# may give its SLVT cells left over a second pass (design(leakage_retry):
+# slack floor in ps and batch size), in order of slack: a batch moves to LVT,
+# and if any guard breaks it goes back and its cells are tried one at a time.
+if {[info exists design(leakage_retry)]} {
+  lassign $design(leakage_retry) retry_floor retry_batch
+  set retry {}
+  foreach inst $candidates {
+    set name [$inst getName]
+    if {[dict get $original $name] eq "SL" && ![dict exists $swapped $name]} {
+      set slack [cell_slack $inst]
+      if {$slack >= $retry_floor} {
+        lappend retry [list $slack $inst]
+      }
+    }
+  }
+  set retry [lmap entry [lsort -real -decreasing -index 0 $retry] {lindex $entry 1}]
+  # Paths already under a guard before this pass may not lose more, summed
+  # for setup at SS and for hold at each corner.
+  proc shortfall {} {
+    set totals {}
+    set checks [list ss max $::setup_guard]
+    foreach corner {ss ff} {
+      lappend checks $corner min [dict get $::hold_guard $corner]
+    }
+    foreach {corner delay guard} $checks {
+      set total 0.0
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -slack_max $guard \
+          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set total [expr {$total + $guard - [get_property $path slack]}]
+      }
+      lappend totals $total
+    }
+    return $totals
+  }
+  set ::retry_shortfall [shortfall]
+  proc try_swaps {insts} {
+    foreach inst $insts {
+      swap_to $inst L
+    }
+    set broken 0
+    foreach now [shortfall] before $::retry_shortfall {
+      if {$now > $before + 0.01} {
+        set broken 1
+      }
+    }
+    foreach now [electrical_counts] before $::electrical_before {
+      if {$now > $before} {
+        set broken 1
+      }
+    }
+    if {$broken} {
+      foreach inst $insts {
+        swap_to $inst SL
+      }
+      return 0
+    }
+    foreach inst $insts {
+      dict set ::swapped [$inst getName] L
+    }
+    return 1
+  }
+  set kept_retry 0
+  set tried_retry [llength $retry]
+  for {set first 0} {$first < [llength $retry]} {incr first $retry_batch} {
+    set batch [lrange $retry $first [expr {$first + $retry_batch - 1}]]
+    if {[try_swaps $batch]} {
+      incr kept_retry [llength $batch]
+      continue
+    }
+    foreach inst $batch {
+      incr kept_retry [try_swaps [list $inst]]
+    }
+  }
+  puts [format "leakage: second pass above %s ps, %d SLVT cells tried, %d to LVT, worst setup ss %.1f ps, hold ff %.1f ps" \
+    $retry_floor $tried_retry $kept_retry [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+}
+
 # swap list
 # It takes its name only once the checks below have passed, so that a
 # failed stage leaves no list for finish.tcl.

@@ -36,6 +36,8 @@ set groups {
   "corner-turn read staging" * {u_corner_turn.rd_stage*}
   "SRAM reads" {*.u_macro} *
   "SRAM inputs" * {*.u_macro}
+  "broadcast to lane operands" {u_broadcast.*} {g_lane*.u_lane.sample_*}
+  "lane operands (stage 4)" * {g_lane*.u_lane.sample_* g_lane*.u_lane.weight_*}
   "lane products (stage 5)" * {g_lane*.u_lane.product_*}
   "lane sums (stage 6)" * {g_lane*.u_lane.sum_*}
   "lane accumulators" * {g_lane*.u_lane.acc_*}
@@ -70,8 +72,27 @@ proc matches {name patterns} {
   return 0
 }
 
+# each lane's operands, products and sums apart
+set lane_parts {
+  operands {sample_* weight_*}
+  products {partial_* product_*}
+  sums {sum_*}
+}
+proc lane_part {end} {
+  if {![regexp {^g_lane\[([0-9]+)\]\.u_lane\.(.*)$} $end -> lane register]} {
+    return ""
+  }
+  foreach {part patterns} $::lane_parts {
+    if {[matches $register $patterns]} {
+      return "lane $lane $part"
+    }
+  }
+  return ""
+}
+
 set worst [dict create]
 set count [dict create]
+set lane_worst [dict create]
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 foreach path $paths {
   set start [point_name [get_property $path startpoint]]
@@ -95,6 +116,12 @@ foreach path $paths {
     }
   }
   dict incr count $found
+  set part [lane_part $end]
+  if {$part ne "" && $found ni {"scan enables and resets" "ring_clk and crossings"}} {
+    if {![dict exists $lane_worst $part] || $slack < [lindex [dict get $lane_worst $part] 0]} {
+      dict set lane_worst $part [list $slack $start $end]
+    }
+  }
   if {![dict exists $worst $found] || $slack < [lindex [dict get $worst $found] 0]} {
     dict set worst $found [list $slack $path $start $end]
   }
@@ -116,6 +143,25 @@ foreach {group from to} $groups {
     -fields {slew capacitance fanout} -digits 1 >> $file
   puts [format "groups: %-32s %7.1f ps over %5d endpoints, %s to %s (%s)" $group $slack [dict get $count $group] \
     $start $end [file tail $file]]
+}
+# The sequencer closes a loop in one cycle from ingest's slot flags through
+# its hold and issue logic, ingest's write request and back to the read
+# request at the corner-turn pin registers.
+set loop [find_timing_paths -path_delay max -from [get_cells u_ingest.*] -to [get_cells u_corner_turn.*]]
+if {[llength $loop] == 0} {
+  puts "groups: ingest to corner turn                no path"
+} else {
+  set path [lindex $loop 0]
+  set file [file join $reports loop.rpt]
+  report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay max \
+    -fields {slew capacitance fanout} -digits 1 > $file
+  puts [format "groups: %-32s %7.1f ps, %s to %s (%s)" "ingest to corner turn" [get_property $path slack] \
+    [point_name [get_property $path startpoint]] [point_name [get_property $path endpoint]] [file tail $file]]
+}
+
+foreach part [lsort -dictionary [dict keys $lane_worst]] {
+  lassign [dict get $lane_worst $part] slack start end
+  puts [format "groups: %-32s %7.1f ps, %s to %s" $part $slack $start $end]
 }
 puts [format "groups: worst slack %.1f ps, total negative slack %.1f ps at SS" [worst_slack -max] \
   [total_negative_slack -max]]

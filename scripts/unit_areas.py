@@ -34,17 +34,17 @@ def cell_sizes():
     return sizes
 
 
-def unit_of(name):
+def unit_of(name, lanes=False):
     if "." not in name or name.startswith("spare_"):
         return None
-    return re.sub(r"\[\d+\]", "", name.split(".")[0])
+    unit = name.split(".")[0]
+    return unit if lanes and unit.startswith("g_lane[") else re.sub(r"\[\d+\]", "", unit)
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    sizes = cell_sizes()
-    text = open(sys.argv[1]).read()
+def cell_units(path, lanes=False):
+    """Every cell of the netlist at PATH as (master, name, unit), each lane a
+    unit of its own where LANES is set."""
+    text = open(path).read()
     cells = []
     for found in re.finditer(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S):
         master, name, body = found.groups()
@@ -62,23 +62,30 @@ def main():
     queue = collections.deque()
     for index, (_, name, _) in enumerate(cells):
         if unit_of(name):
-            owner[index] = unit_of(name)
+            owner[index] = unit_of(name, lanes)
             queue.append(index)
     while queue:
         index = queue.popleft()
         for pin, net in cells[index][2].items():
             source = driver.get(net)
-            if pin not in OUTPUTS and source is not None and source not in owner and not unit_of(cells[source][1]):
+            if (pin not in OUTPUTS and source is not None and source not in owner
+                    and not unit_of(cells[source][1])):
                 owner[source] = owner[index]
                 queue.append(source)
+    return [(master, name, "spares" if name.startswith("spare_") else owner.get(index, "other"))
+            for index, (master, name, _) in enumerate(cells)]
 
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit(__doc__)
+    sizes = cell_sizes()
     area = collections.Counter()
-    for index, (master, name, _) in enumerate(cells):
+    for master, name, unit in cell_units(sys.argv[1]):
         if master.startswith(("TAPCELL", "FILL", "DECAP")):
             continue
         if master not in sizes:
             sys.exit(f"unit-areas: no LEF size for {master} ({name})")
-        unit = "spares" if name.startswith("spare_") else owner.get(index, "other")
         area[unit] += sizes[master]
     for unit, value in area.most_common():
         print(f"unit-areas: {unit:16s} {value:9.1f} um2")

@@ -89,19 +89,124 @@ switch $design(lanes_east) {
     flow::fail "unknown design(lanes_east) $design(lanes_east)"
   }
 }
-set lane_width [expr {($lanes_east - $lanes_west) / $lanes}]
 set column_offset 3.24
 set bit_pitch [expr {2 * $row_height}]
 set lane_bottom [expr {$broadcast_top + $row_height}]
+
+# Each lane is a span of x and the bottom of its accumulators. In one row of
+# columns they share the width evenly. In two tiers (design(lane_tiers)) the
+# lower lanes share it just above the broadcast stage, and the upper lanes
+# stand at the west and east ends of the tier above, either side of the gap
+# under the ring pins (design(upper_lane_gap), core x). The upper lanes'
+# operand registers are fixed at the foot of their columns, because the
+# placer would leave them at the broadcast stage and put the tier's height on
+# the products.
+set spans [dict create]
+set operand_rows {}
+if {[info exists design(lane_tiers)]} {
+  lassign $design(lane_tiers) lower upper
+  if {[llength $upper] != 2 || [llength $lower] + 2 != $lanes} {
+    flow::fail "design(lane_tiers) does not name the $lanes lanes with two in the upper tier"
+  }
+  set lower_width [expr {($lanes_east - $lanes_west) / [llength $lower]}]
+  foreach lane $lower {
+    set west [expr {$lanes_west + [lsearch $lower $lane] * $lower_width}]
+    dict set spans $lane [list $west [expr {$west + $lower_width}] $lane_bottom [expr {$west + $lower_width / 2}]]
+  }
+  lassign $design(upper_lane_gap) gap_west gap_east
+  set upper_bottom [expr {$lane_bottom + $design(lane_tier_height)}]
+  set operand_rows {sample_i weight_i weight_q sample_q}
+  set acc_bottom [expr {$upper_bottom + ([llength $operand_rows] + 1) * $row_height}]
+  # The east upper lane may reach past the store's pin channel to the store,
+  # which ends below the upper tier's top, so that it keeps a lane's area.
+  # Its registers stand in the middle of its part west of the channel, which
+  # no scripted site may enter.
+  set upper_east $lanes_east
+  if {[info exists design(upper_lanes_east)] && $design(upper_lanes_east) eq "doppler_west"} {
+    set upper_east [flow::um [[$doppler getBBox] xMin]]
+  }
+  foreach lane $upper west [list $lanes_west [expr {$lanes_west + $gap_east}]] \
+    east [list [expr {$lanes_west + $gap_west}] $upper_east] {
+    dict set spans $lane [list $west $east $acc_bottom [expr {($west + min($east, $lanes_east)) / 2}]]
+  }
+} else {
+  set lane_width [expr {($lanes_east - $lanes_west) / $lanes}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set west [expr {$lanes_west + $lane * $lane_width}]
+    dict set spans $lane [list $west [expr {$west + $lane_width}] $lane_bottom \
+      [expr {$lanes_west + ($lane + 0.5) * $lane_width}]]
+  }
+}
+
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set lane_center [expr {$lanes_west + ($lane + 0.5) * $lane_width}]
+  lassign [dict get $spans $lane] west east bottom lane_center
   foreach part {i q} side {-1 1} {
     set x [expr {$lane_center + $side * $column_offset}]
     for {set bit 0} {$bit < 36} {incr bit} {
-      set y [expr {$lane_bottom + $bit * $bit_pitch}]
+      set y [expr {$bottom + $bit * $bit_pitch}]
       flow::place_on_site [dict get $accumulators $lane,$part,$bit] $x $y
     }
   }
 }
-puts [format "slices: 256 read staging, 256 broadcast and %d accumulator flops fixed, lanes %.1f um wide" \
-  [dict size $accumulators] $lane_width]
+
+# upper lanes' operands, one register to a row, bit 0 in the middle of the
+# lane and the bits alternating to either side
+set operands 0
+if {[llength $operand_rows] > 0} {
+  set flops [flow::find_indexed {^g_lane\[([0-9]+)\]\.u_lane\.((?:sample|weight)_[iq])\[([0-9]+)\](?:\$|$)}]
+  set operand_pitch 1.62
+  foreach lane $upper {
+    lassign [dict get $spans $lane] west east bottom lane_center
+    foreach register $operand_rows row {0 1 2 3} {
+      set y [expr {$upper_bottom + $row * $row_height}]
+      for {set bit 0} {[dict exists $flops $lane,$register,$bit]} {incr bit} {
+        set slot [expr {$bit % 2 ? ($bit + 1) / 2 : -$bit / 2}]
+        flow::place_on_site [dict get $flops $lane,$register,$bit] [expr {$lane_center + $slot * $operand_pitch}] $y
+        incr operands
+      }
+    }
+  }
+  if {$operands != 112} {
+    flow::fail "found $operands operand flops in the upper lanes, expected 112"
+  }
+}
+
+# sequencer
+# Its registers on the one-cycle loop with ingest and the corner-turn pin
+# registers are fixed in rows just above the first bank, west of the
+# broadcast stage, so that the placer cannot draw the sequencer up to the
+# lanes (design(sequencer_anchor): core x of the first column, registers).
+set anchored 0
+if {[info exists design(sequencer_anchor)]} {
+  lassign $design(sequencer_anchor) anchor_x registers
+  set flops [flow::find_indexed {^u_sequencer\.([a-z_]+)(?:\[([0-9]+)\])?(?:\$|$)}]
+  set anchor_pitch 1.62
+  set per_row [expr {int(($bank_center - 16 * $column_pitch - $lanes_west - $anchor_x) / $anchor_pitch)}]
+  foreach register $registers {
+    set found {}
+    foreach key [dict keys $flops] {
+      if {[string match "$register,*" $key]} {
+        lappend found $key
+      }
+    }
+    set found [lsort -dictionary $found]
+    if {[llength $found] == 0} {
+      flow::fail "no sequencer register $register to anchor"
+    }
+    foreach key $found {
+      set x [expr {$lanes_west + $anchor_x + ($anchored % $per_row) * $anchor_pitch}]
+      set y [expr {$broadcast_bottom + ($anchored / $per_row) * $row_height}]
+      flow::place_on_site [dict get $flops $key] $x $y
+      incr anchored
+    }
+  }
+}
+
+if {[info exists design(lane_tiers)]} {
+  puts [format "slices: 256 read staging, 256 broadcast, %d accumulator and %d operand flops fixed, lanes %s in the lower tier %.1f um wide, %s in the upper tier from %.2f um" \
+    [dict size $accumulators] $operands $lower $lower_width $upper $upper_bottom]
+  puts "slices: $anchored sequencer flops fixed"
+} else {
+  puts [format "slices: 256 read staging, 256 broadcast and %d accumulator flops fixed, lanes %.1f um wide" \
+    [dict size $accumulators] $lane_width]
+}

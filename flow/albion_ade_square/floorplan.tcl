@@ -113,45 +113,51 @@ source [file join [file dirname [info script]] .. albion_ade grid.tcl]
 set reserved [flow::reserve_tracks M7 3]
 puts "floorplan: $reserved M7 tracks reserved"
 
-# pins
-# CSI, clk and rst_n on the south edge in front of the ingest gap; the ring
-# on the north edge over the east half of the lanes, the detection stream
-# east of it over the Doppler store's column; scan and test pins on the west
-# edge above the register file.
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
-set top [expr {$core_height + 2 * $margin}]
-set east [expr {$core_width + 2 * $margin}]
-set south_from [expr {$margin + $clutter_width}]
-set south_to [expr {$margin + $clutter_width + $ingest_gap}]
-set ring_from [expr {$margin + 0.5 * $lanes_east}]
-set ring_to [expr {$margin + $lanes_east}]
-set west_from [expr {$margin + $clutter_height + $design(keepout) + 2}]
 
-dict for {side patterns} $design(pin_sides) {
-  set ports [get_ports $patterns]
-  switch $side {
-    south {
-      set_io_pin_constraint -pin_names $ports -region bottom:$south_from-$south_to
-    }
-    north {
-      set ring {}
-      set detections {}
-      foreach port $ports {
-        if {[string match det_* [get_name $port]]} {
-          lappend detections $port
-        } else {
-          lappend ring $port
-        }
-      }
-      set_io_pin_constraint -pin_names $ring -region top:$ring_from-$ring_to
-      set_io_pin_constraint -pin_names $detections -region top:$ring_to-$east
-    }
-    west {
-      set_io_pin_constraint -pin_names $ports -region left:$west_from-$top
-    }
-    default {
-      flow::fail "no pin region for side $side"
-    }
+# pins of release 1.6
+# The pin ranges follow the register file, the ingest gap and the Doppler
+# store, and the pin placer packs each group at the start of its range, so a
+# change of the floorplan would move the pins. Every signal pin is put on the
+# layer and box that it has in the floorplan of release 1.6, because the
+# derivative is a drop-in for that release.
+set block [ord::get_db_block]
+set pin_def [flow::env FLOW_PIN_DEF]
+set handle [open $pin_def]
+set text [read $handle]
+close $handle
+if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != [$block getDbUnitsPerMicron]} {
+  flow::fail "$pin_def has no units of [$block getDbUnitsPerMicron] a micron"
+}
+set start [string first "\nPINS " $text]
+set end [string first "\nEND PINS" $text]
+if {$start < 0 || $end < $start} {
+  flow::fail "$pin_def has no PINS section"
+}
+set tech [ord::get_db_tech]
+set moved 0
+set pin_pattern {- (\S+) \+ NET \S+ [^;]*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+foreach {-> name layer_name x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern [string range $text $start $end]] {
+  set bterm [$block findBTerm $name]
+  set layer [$tech findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL"} {
+    flow::fail "pin $name on $layer_name of $pin_def has no port or layer here"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $bpin setPlacementStatus PLACED
+  incr moved
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
   }
 }
-place_pins -hor_layers M4 -ver_layers M5
+if {$moved != $signal_ports} {
+  flow::fail "$pin_def places $moved pins, the netlist has $signal_ports signal ports"
+}
+puts "floorplan: $moved pins placed as in [file tail $pin_def]"

@@ -31,3 +31,30 @@ set design(pin_layers) {south M5 north M5 west M4}
 set design(lanes_east) pin_channel
 set design(spare_grid) {6 6}
 set design(pdngen_options) {-skip_trim}
+
+# lanes in two tiers
+# Three lanes share the band's width just above the broadcast stage, 36.08 um
+# each, and two stand at the ends of the tier above, either side of the ring
+# node under the ring pins (core x 54.3 to 66 um). The lower tier is 146 rows
+# (39.42 um) tall, so that each lower lane keeps the 1,420 um2 that a lane had
+# in one row of five. The upper tier takes the 26.16 um left, the west lane
+# 54.3 um of it and the east lane the 56.27 um from the ring node to the
+# Doppler store, over the top of its pin channel.
+set design(lane_tiers) {{0 1 2} {3 4}}
+set design(lane_tier_height) 39.42
+set design(upper_lane_gap) {54.3 66.0}
+set design(upper_lanes_east) doppler_west
+
+# threshold swap
+# Trials of the two tiers left 271 to 288 uW of leakage at SS with the
+# spares, by small changes of the placement, with 2,000 or more SLVT cells
+# above 32 ps of slack after the swap (134 uW in one trial). The second pass
+# tries them one batch at a time (run record Square derivative, section
+# Second revision).
+set design(leakage_retry) {32 16}
+
+# sequencer
+# The registers behind ingest_hold, issue and ct_rd_req (specification,
+# Square derivative) are fixed just above the first bank, from the west side
+# of the ingest gap.
+set design(sequencer_anchor) {8.64 {running beam tone hop_count hop_target drain bin group step slot}}
