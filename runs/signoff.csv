@@ -61,20 +61,20 @@ albion_ade_square,bench_hop32_cube_cycles,81444
 albion_ade_square,bench_lanes,5
 albion_ade_square,bench_steady_from_ns,129096
 albion_ade_square,bench_steady_to_ns,180554
-albion_ade_square,cell_area_um2,7660.74
+albion_ade_square,cell_area_um2,7649.24
 albion_ade_square,core_area_um2,24186.5
 albion_ade_square,cube_lane_cycles,288160
 albion_ade_square,die_area_um2,25548.8
-albion_ade_square,excepted_endpoints,32518
+albion_ade_square,excepted_endpoints,32509
 albion_ade_square,exceptions,27
-albion_ade_square,hold_slack_ns,0.009403
+albion_ade_square,hold_slack_ns,0.008066
 albion_ade_square,max_delays_ns,10.8929
 albion_ade_square,period_ns,0.892857
-albion_ade_square,power_mw,69.9984
-albion_ade_square,setup_slack_ns,0.035609
+albion_ade_square,power_mw,69.6816
+albion_ade_square,setup_slack_ns,0.028501
 albion_ade_square,synth_cells,42652
-albion_ade_square,timed_endpoints,74799
-albion_ade_square,wire_length_um,301867
+albion_ade_square,timed_endpoints,74787
+albion_ade_square,wire_length_um,294109
 albion_ade_wide,bench_cube_cycles,57632
 albion_ade_wide,bench_hop32_cube_cycles,81444
 albion_ade_wide,bench_lanes,5
