@@ -324,7 +324,7 @@ square-checks: $(ECO_SYNTH_NETLIST) $(SQUARE_PIN_DEF)
 # SLVT cells and leakage by unit and by slack against the change, which has
 # the same netlist
 eco-vt-cells: $(ECO_BUILD)/finish/$(BLOCK).odb
-	$(MAKE) --no-print-directory vt-cells LAYOUT=$(ECO_BUILD)
+	$(MAKE) --no-print-directory vt-cells VT_LAYOUT=$(ECO_BUILD)
 
 square-vt-units: square-vt-cells eco-vt-cells
 	mkdir -p $(SQUARE_BUILD)/checks
@@ -521,11 +521,12 @@ path-groups: $(LAYOUT)/$(PATH_GROUPS_STAGE)/$(BLOCK).odb scripts/path_groups.tcl
 
 # threshold voltage, leakage at SS and worst slack of every standard cell of
 # the finished layout, on its own extraction
+VT_LAYOUT ?= $(LAYOUT)
 .PHONY: vt-cells
-vt-cells: $(LAYOUT)/finish/$(BLOCK).odb $(LAYOUT)/finish/$(BLOCK).spef scripts/vt_cells.tcl
-	FLOW_STAGE=finish $(PNR) scripts/vt_cells.tcl > $(LAYOUT)/finish/vt_cells.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT)/finish/vt_cells.log; exit 1; }
-	grep '^vt-cells:' $(LAYOUT)/finish/vt_cells.log
+vt-cells: $(VT_LAYOUT)/finish/$(BLOCK).odb $(VT_LAYOUT)/finish/$(BLOCK).spef scripts/vt_cells.tcl
+	FLOW_BUILD=$(VT_LAYOUT) FLOW_STAGE=finish $(PNR) scripts/vt_cells.tcl > $(VT_LAYOUT)/finish/vt_cells.log 2>&1 \
+	  || { tail -n 20 $(VT_LAYOUT)/finish/vt_cells.log; exit 1; }
+	grep '^vt-cells:' $(VT_LAYOUT)/finish/vt_cells.log
 
 # reference model self-test
 .PHONY: model-test
