@@ -341,7 +341,7 @@ That review read the requirements, the architecture's section Wide-bank derivati
    * - WR-3
      - The Albion-ADE architecture (section Wide-bank derivative), which the section cites, gives the level six SRAMs instead of seven. The base has seven (the register file, four corner-turn halves, the Doppler store and the map), and two 256x256 macros in place of four 256x128 leave five, as the section's target table, its restated rules and the integration notes say. A macro list or count taken from the architecture is one too many.
      - minor
-     - The specification and the integration notes give five, and the count in the architecture is listed as wrong in the README's open items.
+     - The specification and the integration notes give five, and the count in the architecture was listed as wrong in the README's open items until the item was dropped in release 1.6.
      - macro instances of the derivative's synthesized netlist (five, of four types), sign-off design check of ``albion_ade_wide``
    * - WR-4
      - The section gives the longest route from read staging to the broadcast stage as about 125 um. At the slice script's sites (staging columns 1.62 um either side of x 68.232 um from y 0, broadcast columns at 68.232 + (j - 16) x 2.16 um from y 85.35 um) the longest is bit 1, in the east column of row 0, to broadcast column 1, about 34.0 + 85.4 = 119 um. The same count gives 145.8 um for the base (bit 128 in channel B to column 0), in line with its 147 um.
@@ -450,3 +450,135 @@ The specification's section Capture mode was then reviewed in one round by anoth
      - minor
      - The reason is recorded in C-1 and in the specification: the entry fails the crossings check as matching no crossing.
      - crossings check of each level
+
+Square derivative lane plan
+===========================
+
+The Albion-ADE architecture's section Square derivative, lane plan and leakage was reviewed before any work on it by one reader with no part in it, against the requirements, the whole architecture, the released specification, the run records, the Makefile, the derivative's floorplan, slice, spare and leakage scripts, its locked limits and the kit's macro views. It found the band's size and free area, the units' areas, three 36 um lanes across the band, the accumulator columns in either tier and the broadcast stage's rows right, and the M7 reservation and the four-cycle broadcast unaffected. It did not check where the SLVT cells and the sequencer sat in release 1.6, IR drop, hold, congestion or chain lengths, and its wire delay in L-2 is an estimate. Rows L-1 to L-6 come from it.
+
+The specification's section Lane tiers of the derivative was then reviewed in one round by another reader with no part in it, from the requirements, the architecture and its review, the section, the slice, floorplan, capture ECO and pin reference scripts and settings, the Makefile, the layouts of the trials and of release 1.6, and the SLVT tables. It recomputed and found right the tiles' edges and areas, the 146 rows of the lower tier, the 56 operand registers a lane at their pitch, the 44 anchored sequencer flops against the RTL's loop, the ring pins' span, the release 1.6 SLVT counts, both floorplans byte for byte release 1.6's, the drop-in comparison of the placed and final layouts (226 pins and 833 blockages), every scripted site on its place, and the new script paths chosen by level settings alone. It read the section before the second pass of the threshold swap existed, on a build without it, and did not check sign-off, IR drop, DRC or the project's M7, clock, scan, capture and port hold checks, nor the second pass. Rows LR-1 to LR-17 come from it, and the section was fixed as they say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L-1
+     - The threshold swap already runs on the derivative's routed database, so 284.9 uW is its result, and a second pass of the same rule changes nothing. No record counted SLVT cells by unit, and the records disagreed on the count (640 against 2,518 - 1,773 = 745).
+     - serious
+     - SLVT cells and leakage were counted by unit and by slack on release 1.6's final netlists of the derivative and the change (``make square-vt-units``): the lanes held 647 of 752 extra cells, in their product cones, so the lanes were planned again. The two-tier trials then left 271 to 288 uW by small changes of the placement, and the rest came from a lever that the flow did not hold, a second pass of the swap one batch at a time with its gain stated first. The swap's 25 ps guard is unchanged. The release 1.4 record's count is corrected with a note.
+     - SLVT and leakage table by unit before and after (run record Square derivative, section Second revision); the derivative's leakage check with the 278.7 uW ceiling
+   * - L-2
+     - A sequencer in the upper tier puts about 480 um of wire on its one-cycle loop with ingest and the corner-turn pin registers, about 85 ps at SS.
+     - serious
+     - The sequencer's 44 loop registers are fixed just above the first bank, west of the broadcast stage. Left free in the first trial, its logic went to the upper tier. The upper lanes stand at the two ends of the upper tier with the ring node's column between them under the ring pins.
+     - placed path groups: sequencer and the worst path from ingest's slot flags to the corner-turn pin registers, against release 1.6's +74.5 ps group
+   * - L-3
+     - Only the accumulators were scripted, so the upper lanes' operand registers could stay at the broadcast stage and put the tier's height on the products.
+     - moderate
+     - The upper lanes' operand registers are fixed in the upper tier's first four rows under their accumulators. The path groups gain a broadcast-to-operand group and report operands, products and sums for each lane.
+     - placed path groups by lane beside the base and release 1.6
+   * - L-4
+     - The floorplan derives the north pin ranges from the store's place, so a store moved by one step moves the ring and detection pins, and a one-time LEF comparison holds nothing.
+     - moderate
+     - The derivative copies every signal pin from a floorplan rebuilt from release 1.6's frozen settings (``flow/albion_ade_square_pins``), and the drop-in check runs on its placed layout in CI and on its final layout in ``make square-checks``.
+     - drop-in check, seen to fail on a pin moved by one M5 track and on a store moved 1.08 um with the old pin placement (run record Square derivative, section Second revision)
+   * - L-5
+     - Halving the band gives each lane less area than in release 1.6 (1,095 and 1,271 against 1,420 um2).
+     - moderate
+     - Every tile holds at least 1,420 um2. Five such tiles fill the band, so the tier heights follow from that rule, and the units' densities by tile and tier are reported.
+     - ``make square-lane-density`` on the placed layout
+   * - L-6
+     - The shared slice script reruns every level's placement.
+     - minor
+     - Each new path in the slice script, the threshold swap and the capture ECO stage is chosen by a level setting, and the other levels' path is unchanged.
+     - ``cmp`` of the four other levels' final DEFs and netlists against a build of release 1.6 (release 1.7 record)
+   * - LR-1
+     - The first build with the tiers' final geometry left 287.6 uW, above the ceiling, and the trials' spread (271 to 288 uW) was wider than their margin.
+     - serious
+     - The second pass of the swap (specification, Lane tiers of the derivative) brought the kept layout to 221.3 uW. Every figure of the revision comes from that one build.
+     - leakage check with the ceiling and ``make square-vt-units`` on the kept layout
+   * - LR-2
+     - The section's figures came from a trial whose lane 4 operand bits 15 entered the store's pin channel by 0.20 um, which the slice check failed, and the run record section that it cited did not exist.
+     - serious
+     - Lane 4's registers stand on the middle of its part west of the channel. The figures come from the kept build, and the run record section is written.
+     - slice check on the kept layout
+   * - LR-3
+     - The ring node and the configuration synchronizers stand mostly in lane 3's tile west of their column, and the detection output mostly in lane 4's, with ``det_tready`` the block's worst setup path in the finish stage.
+     - moderate
+     - The section states where they stand and that no region holds them. They stay within 12 um of their pins, and sign-off's setup at SS on ``det_tready`` is given in the run record. Not fixed: no region or guide.
+     - sign-off setup at SS; port hold at FF
+   * - LR-4
+     - The text gave lane 4's centre as its tile's middle and 4.7 um of pin channel under it.
+     - moderate
+     - Corrected: the middle of its part west of the channel (87.12 um), 3.6 um of channel, with the store's ``clk``, ``ce_in`` and ``we_in`` pins there.
+     - ``lane_tiles`` and the slice log
+   * - LR-5
+     - The lower lanes' operand registers are not where the text said: lane 0's partly below the tier, lane 2's west of its tile.
+     - moderate
+     - Corrected and listed. The slice check's scope is stated (the scripted accumulators and upper operands). The lower operands stay unscripted.
+     - placed positions by lane in the run record
+   * - LR-6
+     - The tiers were sized by lane area, not by the units that they hold.
+     - moderate
+     - The section says why (five 1,420 um2 tiles fill the band) and gives the tiers' densities (54.6% and 44.1%).
+     - ``make square-lane-density``
+   * - LR-7
+     - Figures of one trial stood for another, and a fixed second delay cell at the core synchronizer's clears was tuned to a layout that did not need it.
+     - moderate
+     - The second cell was dropped. In the kept layout one cell gives removal of +40.7 ps at FF at the core synchronizer, and the capture ECO stage is release 1.6's.
+     - capture ECO stage log; capture hold check at FF and SS
+   * - LR-8
+     - Chain 8 and the spare groups' ``ring_clk`` flops changed with the ring node's place, which the integration notes did not say.
+     - moderate
+     - Documented in the specification and the integration notes (chain 8 of 212 flops with 4 spares, against 215 with 7).
+     - scan check; spare check
+   * - LR-9
+     - The clock paragraph described release 1.6's tree.
+     - moderate
+     - Both trees are described.
+     - clock check at SS and FF
+   * - LR-10
+     - ``det_tready`` setup, ring input hold and the sequencer group were not measured at sign-off.
+     - moderate
+     - Sign-off and the port hold check ran on the kept layout (run record Square derivative, section Second revision). The sequencer group's worst path is the cube counter's (+63.3 ps placed, below release 1.6's +74.5 ps), and the loop's worst path +213.0 ps.
+     - sign-off; port hold check; placed path groups
+   * - LR-11
+     - The other levels were not rebuilt with the changed shared scripts.
+     - moderate
+     - The base was rebuilt in a scratch build and its placed, capture ECO and final DEFs and its swap list equal release 1.6's. The release build compares all four.
+     - ``cmp`` in the release 1.7 record
+   * - LR-12
+     - The pin reference is rebuilt from shared scripts, so a change there moves it and the derivative together unseen.
+     - minor
+     - Listed, not fixed: no digest of release 1.6's pins is committed.
+     - none
+   * - LR-13
+     - The rule says the sequencer never stands in the upper tier, and 63 of its 245 registers do.
+     - minor
+     - The section says so and why, and the trial that fixed them too is recorded.
+     - count by tier in the run record
+   * - LR-14
+     - The tiles' edges were targets, not rows.
+     - minor
+     - The row values are given.
+     - ``lane_tiles``
+   * - LR-15
+     - Lane 3 ended at 54.30 um, not at the first ring pin.
+     - minor
+     - Corrected.
+     - none
+   * - LR-16
+     - The list of the other extra SLVT cells was incomplete.
+     - minor
+     - Completed.
+     - SLVT table
+   * - LR-17
+     - The spares' reach was release 1.6's.
+     - minor
+     - Updated to 19.3 um.
+     - spare check

@@ -378,7 +378,7 @@ A top level whose supply network used the 1.12 GHz macro's share (4.33 and 5.75 
 Square derivative
 =================
 
-The square derivative ``albion_ade_square`` is the 1.12 GHz macro with STATUS bit 5 on a square outline for a second SoC, with the PHY to its south and the host interconnect to its north (specification, Square derivative). Its netlist is the metal-only change's synthesized netlist, so its ports, function, constraints, port budgets, modes, test protocol and reset sequence are those given above. Its views are written by ``make square-views`` into ``build/albion_ade_square/views/``, with the same files and names as those of the 1.12 GHz macro, and ``make square-checks`` reads them back. The figures below come from its sign-off with ``--record`` and its project checks on the working build at commit 447a625 (run record Square derivative).
+The square derivative ``albion_ade_square`` is the 1.12 GHz macro with STATUS bit 5 on a square outline for a second SoC, with the PHY to its south and the host interconnect to its north (specification, Square derivative). Its netlist is the metal-only change's synthesized netlist, so its ports, function, constraints, port budgets, modes, test protocol and reset sequence are those given above. Its views are written by ``make square-views`` into ``build/albion_ade_square/views/``, with the same files and names as those of the 1.12 GHz macro, and ``make square-checks`` reads them back. The figures below come from its sign-off with ``--record`` and its project checks on the working build at commit dcb2344, the second revision with its lanes in two tiers (run record Square derivative, section Second revision). The revision is a drop-in for release 1.6's derivative: its die, signal pins, supply pins and M7 reservation are those of release 1.6, and only the figures of this section moved.
 
 The top level sees four differences: the outline, the pin places, the M7 reservation's track count and the supply current. The die is 159.84 x 159.84 um, with the core 2.16 um inside it on every side and the origin at the lower-left corner. The block must be placed in R0 or MX, as the 1.12 GHz macro, because its reserved tracks are counted from its west edge.
 
@@ -400,30 +400,32 @@ pins                                              edge       layer span (um)
 
 The signal pins have the macro's shape, 0.084 um deep and 0.024 um wide, and the spans are those of their centres. The supply pins are vertical M9 straps 1.6 um wide at a pitch of 10.752 um, ``VSS`` from x = 3.360 um and ``VDD`` from x = 8.736 um, running from the core's bottom to y = 157.689 um. The layers are used as in the 1.12 GHz macro, except that the pins of the south and north edges are on M5 and those of the west edge on M4, and that the grid's straps on M5 to M8 run to the core's edges.
 
-The M7 tracks lie at x = 0.016 + 0.064 n um for n = 0 to 2497. Every third one is reserved, 833 tracks at x = 0.016 + 0.192 k um for k = 0 to 832, the last at 159.760 um. The LEF blocks M7 from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 159.808 um to the east edge. The project's M7 check found no metal on or beside any reserved track among 9,015 M7 shapes.
+The M7 tracks lie at x = 0.016 + 0.064 n um for n = 0 to 2497. Every third one is reserved, 833 tracks at x = 0.016 + 0.192 k um for k = 0 to 832, the last at 159.760 um. The LEF blocks M7 from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 159.808 um to the east edge. The project's M7 check found no metal on or beside any reserved track among 7,930 M7 shapes.
 
 ======== =========== ====== ==================== ========= =============================
 clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
 ======== =========== ====== ==================== ========= =============================
-clk      892.857     SS     253.0 to 272.7       19.7      255.0
-clk                  FF     149.8 to 164.6       14.9      156.2
-ring_clk 10,000      SS     73.3 to 77.2         3.9       72.7
-ring_clk             FF     43.3 to 46.5         3.1       43.8
+clk      892.857     SS     256.0 to 272.3       16.3      251.3
+clk                  FF     149.2 to 165.3       16.0      150.1
+ring_clk 10,000      SS     70.0 to 73.1         3.1       68.4
+ring_clk             FF     41.6 to 44.3         2.7       41.5
 ======== =========== ====== ==================== ========= =============================
 
-The least hold at FF is +24.9 ps at the CSI inputs (``csi_tdata[30]``), +36.5 ps at ``det_tready``, +12.3 ps at the ring inputs (``ring_in_data[14]``) and +22.8 ps at ``scan_in`` (``scan_in[6]``). The block's least hold at FF is +9.4 ps, on a shift path inside lane 3, and its worst setup at SS +35.6 ps. The timing models give a minimum period of ``clk`` of 866.0 ps at SS and 553.5 ps at FF, and of ``ring_clk`` of 922.3 ps and 446.3 ps, and their slacks at 22 port checks stay within 6.2 ps (SS) and 1.4 ps (FF) of the flat block's.
+The least hold at FF is +33.8 ps at the CSI inputs, +50.5 ps at ``det_tready``, +18.9 ps at the ring inputs and +20.9 ps at ``scan_in``. The block's least hold at FF is +8.1 ps, on a shift path inside lane 3, and its worst setup at SS +28.5 ps, from ``det_tready`` into the detection output's registers. The timing models give a minimum period of ``clk`` of 868.0 ps at SS and 553.0 ps at FF, and of ``ring_clk`` of 916.7 ps and 443.6 ps, and their slacks at 22 port checks stay within 3.8 ps (SS) and 2.0 ps (FF) of the flat block's.
 
-The derivative takes 70.00 mW at TT in its workload run, about 100.0 mA at 0.70 V, of which 49.06 mW is in the SRAMs, 4.33 mW in the clock network and 0.94 mW is leakage. These are estimates, for the reasons under Estimates. The worst static drop of both rails lies at the clutter register file in the south-west corner, as in the 1.12 GHz macro.
+The derivative takes 69.68 mW at TT in its workload run, about 99.5 mA at 0.70 V, of which 49.06 mW is in the SRAMs, 4.21 mW in the clock network and 0.93 mW is leakage. Its standard-cell leakage at SS with the spares is 221.3 uW, against 284.9 uW in release 1.6. These are estimates, for the reasons under Estimates. The worst static drop of both rails lies at the clutter register file in the south-west corner, as in the 1.12 GHz macro.
 
 ============================== =============== ===============
 figure                         VDD             VSS
 ============================== =============== ===============
-static drop of the block       9.75 mV (1.39%) 8.29 mV (1.18%)
+static drop of the block       9.76 mV (1.39%) 8.30 mV (1.19%)
 limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
-left for the top level         4.25 mV (0.61%) 5.71 mV (0.82%)
+left for the top level         4.24 mV (0.61%) 5.70 mV (0.81%)
 ============================== =============== ===============
 
-The share left for the top level is 0.08 mV less on VDD and 0.04 mV less on VSS than the 1.12 GHz macro's, at about the same current (design review, SR-2).
+The share left for the top level is 0.09 mV less on VDD and 0.05 mV less on VSS than the 1.12 GHz macro's, at about the same current (design review, SR-2).
+
+For the test program the revision changes only the chains' contents. Chains 0 to 7 keep 1,251 or 1,252 flops each, and chain 8 on ``ring_clk`` holds 212 flops with 4 spare flops, against 215 with 7 in release 1.6, because three spare groups near the ring node lost their ``ring_clk`` flop when the ring node's registers moved. The order of the flops in every chain follows the new placement, so the patterns of release 1.6's derivative must be generated again from the revision's netlist (``build/albion_ade_square/final.v``) and chain list (``build/albion_ade_square/cts/chains.tsv``). The derivative keeps 64 spare flops on ``clk`` and 4 on ``ring_clk`` for later metal changes.
 
 Wide-bank derivative
 ====================

@@ -880,13 +880,13 @@ The south band's free width is 155.52 - (8.36 + 94.96 + 16.72) = 35.48 um. Inges
 Slices, spares, chains and clock of the derivative
 --------------------------------------------------
 
-The slice script places the read staging and the broadcast stage by the base's rules. The lanes end at the west side of the Doppler store's pin channel, found from the store's place: 122.27 - 14.04 = 108.23 um, so a lane is 21.65 um wide against 33.5 um in the base, and lane 4's Q column lies 7.6 um west of the channel (SQ-3). The slice check fails any scripted site inside a macro, a keep-out or the store's pin channel.
+The slice script places the read staging and the broadcast stage by the base's rules. The band west of the Doppler store's pin channel ends at 122.27 - 14.04 = 108.23 um, found from the store's place. Releases 1.4 to 1.6 stood the five lanes side by side across it, 21.65 um wide against 33.5 um in the base (SQ-3). The lanes now stand in two tiers, with the sequencer's loop registers fixed near ingest and channel A (section Lane tiers of the derivative). The slice check fails any scripted site inside a macro, a keep-out or the store's pin channel, and any lane register outside its lane's tile.
 
-The spare grid keeps the base's 27 um pitch about the core's middle with 6 columns and 6 rows, the base's channel groups in channels A and B, and the base's group contents. At placement every standard cell lies within 19.7 um of a group, against 30 um allowed.
+The spare grid keeps the base's 27 um pitch about the core's middle with 6 columns and 6 rows, the base's channel groups in channels A and B, and the base's group contents. At placement every standard cell lies within 19.3 um of a group in the two-tier layout (19.7 um in release 1.6), against 30 um allowed.
 
 The chains keep the base's plan: eight chains on ``clk`` and one on ``ring_clk``, stitched by location after placement and ordered again by leaf driver once the tree is built, with no chain ending on a synchronizer's first stage.
 
-``clk`` enters on the south edge in front of the ingest gap. The tree builder places its root buffer near the pin, at the foot of channel A, and its first branch buffers above the banks near the core's middle, so the trunk runs about 85 um north before it branches (SR-4). The clock check holds skew and insertion at SS and FF on the routed database. ``ring_clk`` enters on the north edge with the ring pins. The SRAMs' clock pins hang on the register tree as in the base.
+``clk`` enters on the south edge in front of the ingest gap. In release 1.6 the tree builder placed its root buffer near the pin, at the foot of channel A (35.2, 0.5 um), and its first branch buffer above the banks near the core's middle (50.5, 86.1 um), so the trunk ran about 85 um north before it branched (SR-4). In the two-tier layout the root buffer stands halfway up channel A (35.7, 38.1 um) and the first branch buffer in channel B (82.7, 64.3 um). The clock check holds skew and insertion at SS and FF on the routed database. ``ring_clk`` enters on the north edge with the ring pins. The SRAMs' clock pins hang on the register tree as in the base.
 
 Power grid and reservation of the derivative
 --------------------------------------------
@@ -894,6 +894,36 @@ Power grid and reservation of the derivative
 The grid is the base's, with the same layers, widths, pitches and offsets from the core's corner, so its M7 straps keep to free tracks on this outline too. One M7 track in three is reserved across the die: 833 tracks on the 159.84 um width. On this outline the last M8 strap ends 3.0 um below the core's top edge, and the grid's trim step cut the M7 straps back to that strap's edge, which left its vias without the enclosure that rule V7.M7.EN.1 asks. The derivative's grid is therefore built without the trim step, so every strap runs to the core's edges. The base keeps its trimmed grid.
 
 The static IR drop was estimated from the base's 9.67 mV on VDD and 8.25 mV on VSS (1.38% and 1.18%) with the same 69.66 mW in a core 12.5% smaller. With the grid's pitch unchanged, the drop of the standard cells rises with their power density, by 14% averaged over the core and by up to 22% over the area outside the macros, to between 11.0 and 11.75 mV (1.6 to 1.7%) on VDD and 9.4 to 10.0 mV on VSS, within the 14.0 mV of the requirements. The worst drop of both rails lies at the clutter register file, whose place and power are those of the base, and the derivative's sign-off measured 9.75 mV (1.39%) on VDD and 8.29 mV (1.18%) on VSS there, close to the base (run record Square derivative). The top level's share is given in the integration notes (SR-2).
+
+Lane tiers of the derivative
+----------------------------
+
+The derivative of releases 1.4 to 1.6 leaked 284.9 uW of standard-cell leakage at SS with its spares, 28.5 uW more than the metal-only change with the same netlist and above the base's ceiling of 278.7 uW, after the threshold swap by slack on its routed database. SLVT cells and their leakage were counted by unit and by the worst setup slack through each cell on release 1.6's final netlists of both levels (``make square-vt-units``, run record Square derivative, section Second revision). The derivative had 2,525 SLVT cells (144.1 uW) against the change's 1,773 (110.0 uW). The lanes held 647 of the 752 extra cells (lanes 0 to 4: +179, +205, +42, +33 and +188), in the cones of their product registers, and the other 105 were the ring node's +47, ingest's +34, the power unit's +28, the configuration synchronizers' +19 and the broadcast stage's +2, less 15 in the detection output and 10 in CFAR. The lanes were therefore planned again, and CFAR's region was left as it was. Of the extra cells, 617 had 45 ps or more of setup slack through them after the swap.
+
+The lanes begin one row above the broadcast stage, in the row at y 89.91 um (core coordinates), and the band west of the store's pin channel is 108.23 um wide and 65.61 um tall above them, 7,101 um2. In one row of five a lane's tile was 21.65 um wide and 1,420 um2. In two tiers each lane keeps at least that area, and because five such tiles fill the band, the tier heights follow from that rule and not from the units' areas. The units' densities that result are given below.
+
+============ ========= ============================== ============================== ============ ===========
+lane         tier      x (um)                         y (um)                         area (um2)   placed cells
+============ ========= ============================== ============================== ============ ===========
+0            lower     0 to 36.08                     89.91 to 129.33                1,422        45.3%
+1            lower     36.08 to 72.15                 89.91 to 129.33                1,422        57.9%
+2            lower     72.15 to 108.23                89.91 to 129.33                1,422        60.4%
+3            upper     0 to 54.30                     129.33 to 155.52               1,422        36.0%
+ring node    upper     54.30 to 66.00                 129.33 to 155.52               306
+4            upper     66.00 to 122.27                129.33 to 155.52               1,469        51.8%
+============ ========= ============================== ============================== ============ ===========
+
+The lower tier is 146 rows tall, the least that gives a 36.08 um lane 1,420 um2 (145 rows give 1,412 um2), and the upper tier takes the 97 rows left. Lane 4's area is net of 5 um2 of the store's keep-out. The densities are standard-cell area over each tile on the kept placement (``make square-lane-density``). The lower tier holds 54.6% and the upper 44.1%, because the lower tier also takes the broadcast stage's free logic and the lower lanes' operand logic, and the upper tier the ring node. Lane 4 runs from the ring node's column to the Doppler store, over the top 3.6 um of the store's pin channel, where the store's ``clk``, ``ce_in`` and ``we_in`` pins lie (y 132.68 to 132.78 um). The strip above the store, east of lane 4, takes most of the detection output under the detection pins (x 108.25 to 114.59 um).
+
+The ring pins lie at x 54.20 to 65.72 um, over the ring node's column, which is left to the placer as in release 1.6. On the kept placement 143 of the ring node's 158 registers and 107 of the configuration synchronizers' 122 stand just west of the column, in lane 3's tile, its sparsest, within 12 um of the ring pins, and 197 of the detection output's 333 registers stand in lane 4's tile beside the detection pins. No region holds these units (Albion-ADE design review, LR-3).
+
+Each lane's accumulators stand in two columns 3.24 um either side of a centre line, bit 0 at the bottom and two rows to a bit (19.44 um). The lower lanes' accumulators start in the tier's first row, next to the broadcast stage, on their tiles' centres. The upper lanes' 56 operand registers (``sample_i``, ``weight_i``, ``weight_q`` and ``sample_q``, 16, 12, 12 and 16 bits) are fixed in the tier's first four rows, one register to a row, bit 0 on the centre line and the bits 1.62 um apart to either side, and their accumulators start one row above them, at 130.68 um, and end at 150.12 um. Lane 3's centre line is its tile's middle (27.15 um). Lane 4's is the middle of its part west of the pin channel (87.12 um), because no scripted site may enter the channel, and at its tile's middle its widest operand bits did (run record Square derivative, section Second revision). The 39.42 um from the broadcast stage to the upper tier thus falls on the broadcast-to-operand path (stage 3 to 4) and not on the products (stage 4 to 5). The lower lanes' operand registers are left to the placer. On the kept placement it put lane 1's among its columns, lane 2's west of its tile near the broadcast stage's middle (x 47.5 to 70.5 um), and lane 0's beside the broadcast stage's west end, partly below the tier (down to y 80.2 um). The slice check holds every scripted lane register, the accumulators and the upper operands, inside its lane's tile and tier.
+
+The sequencer closes a loop in one cycle: ingest's slot flags feed its ``ingest_hold``, which ingest's ``ct_wr_req`` follows, and that gates ``issue`` and ``ct_rd_req`` at the corner-turn pin registers. Its 44 registers behind those three signals (``running``, ``beam``, ``tone``, ``hop_count``, ``hop_target``, ``drain``, ``bin``, ``group``, ``step`` and ``slot``) are fixed in four rows just above bank ``u_ct_b0h0``'s keep-out (85.32 to 86.13 um), 13 to a row from x 8.64 um over the ingest gap to 28.08 um, west of the broadcast stage's first column at 30.19 um. The rest of the sequencer is left to the placer. Its per-lane command registers stand by their lanes, and 63 of its 245 registers, the cube counter, the tags and the configuration copies that the detection output and the ring node read, stand in the upper tier near those units. A trial that fixed these too gained nothing and lost hold (run record Square derivative, section Second revision).
+
+The threshold swap keeps its guards and its rounds by slack. After them the derivative's SLVT cells with 32 ps or more of setup slack get a second pass (``design(leakage_retry)``), in order of slack, 16 at a time: a batch moves to LVT and stays there only if no path falls below its guard and no slew, capacitance or fanout count rises, and otherwise each of its cells is tried alone. The rounds move every cell of a deep path at once, so the path falls below its guard and all of them go back, although it has room for some. In the kept layout the second pass moved 1,717 of 2,214 such cells.
+
+The revision is a drop-in for release 1.6's derivative. The die, every signal pin's place, layer and shape, the supply pins and the M7 reservation are those of release 1.6, whose floorplan is rebuilt from frozen settings (``flow/albion_ade_square_pins``), and the derivative's floorplan copies every signal pin from it. The drop-in check compares the derivative's placed and final layouts with that floorplan in ``make square-checks`` and in CI. The netlist, the macro places, the grid, the spare grid and its group contents, the chains' plan and the clock's entry are unchanged. The chains and the spare groups' flops follow the new placement: the ring node moved, so three spare groups near it no longer hold a ``ring_clk`` flop, and chain 8 holds 212 flops, 4 of them spares, against release 1.6's 215 with 7 (integration notes, section Square derivative).
 
 Wide-bank derivative
 ====================

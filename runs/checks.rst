@@ -241,3 +241,10 @@ check-capture-hold DEF, sign-off's FF and SS parasitics, capture constraints    
 The capture check (``scripts/capture_inputs.py`` with ``tb/scan_capture_tb.sv``) was seen to fail with one flop's D input moved onto its neighbour's D net in a copy of the base's routed netlist (``CAPTURE_FAULT=4:449``: ``capture: FAIL, 1 chains wrong``). A first fault of that kind, on a flop whose clock gate no pattern opened, was not caught with three captures on ``clk``, and the check then took eight. It stops with a FAIL line when the memory shadow found in the two netlists differs, when a flop of the synthesized netlist has no place in a chain, or when a spare flop is neither tied nor mapped. The capture hold check is the port hold check with the capture constraints, both corners and the three inputs as its groups. It failed on the release 1.5 base, whose ring synchronizer had no delay cell (``FAIL  ring_rst_n hold: -17.0 ps at FF, at least 0 ps``). The capture part of the views' read-back failed on a copy of the change's views whose capture constraints had 300 ps of hold uncertainty (``FAIL  ff capture timing``, removal -265.4 ps at FF), and on views of the release 1.5 layout with the capture constraints added (removal -16.5 ps).
 
 The capture check runs without delays and with both clocks in phase, so it checks the capture logic and not the protocol's windows. A flop behind a clock gate that no pattern opens is only seen to hold its value (128 to 412 flops by level). Primary outputs are not compared, and the four asynchronously cleared flops of the synchronizers, which are outside the chains, are not checked.
+
+Square derivative, second revision
+==================================
+
+The revision adds three checks to the derivative's and changes one for every level (run record Square derivative, section Second revision). The leakage check applies the base's ceiling of 278.7 uW to the derivative, and failed release 1.6's final layout of it (``FAIL  leakage: 284.9 uW of standard cells with the spares at SS (4.3 uW of spares), limit 278.7 uW``). The drop-in check compares the derivative's placed layout in CI and its final layout in ``make square-checks`` with the floorplan rebuilt from release 1.6's frozen settings. It failed a copy of the derivative's floorplan with ``det_tdata[0]`` moved by one M5 track (``changed 1: det_tdata[0]``) and a floorplan built with the Doppler store 1.08 um west and the pins placed again (``changed 200``), and it passed the same store move with the pins copied. The slice check's new part holds every scripted lane register, the accumulators and the upper lanes' operand registers, inside its lane's tile and tier (``scripts/lane_tiles.tcl``). It failed an accumulator moved from lane 1 into lane 2, the same accumulator moved up into lane 3, a base accumulator moved from lane 2 into lane 3, and settings without ``design(upper_lane_gap)`` or a layout without the Doppler store (``no lane tiles``), and it passed on release 1.6's five layouts, where each lane is one column of the band. The lane density report (``make square-lane-density``) gives each tile's cell area and judges nothing.
+
+The lane part holds only the scripted registers, so the lower lanes' operand registers and the units around the ring pins are not held to a tile. Each tier's bottom edge is taken at the bottom of the row that holds it, because the slice script fixes a register in the row that holds its target.
