@@ -63,6 +63,11 @@ square tiers, trial 2         before dcb2344 place                  +26.6       
 square tiers, trial 3         before dcb2344 place                  +5.0        0        not run      not run  not run 7,485           square.rst
 square tiers, trial 4         before dcb2344 place                  +10.0       0        not run      not run  not run 7,464           square.rst
 square, second revision       dcb2344        sign-off, SIGNOFF PASS +28.5       0        +8.1         none     0       7,576 (+74)     square.rst
+release 1.7, base             4bdc34d        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.7, change           4bdc34d        release, SIGNOFF PASS  +32.0       0        +10.2        none     0       7,565 (+104)    release.rst
+release 1.7, fast grade       4bdc34d        release, SIGNOFF PASS  +28.9       0        +10.4        none     0       8,476 (+105)    release.rst
+release 1.7, square           4bdc34d        release, SIGNOFF PASS  +28.5       0        +8.1         none     0       7,576 (+74)     release.rst
+release 1.7, wide-bank        4bdc34d        release, SIGNOFF PASS  +32.4       0        +9.3         none     0       7,524 (+98)     release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The square derivative's first trial had the base's trimmed grid and was not committed in that form. The row of the released layouts in capture mode is a timing session on the release 1.5 layouts (run record Scan capture mode): its slacks are those of the capture mode, setup the least of any level (the fast grade's) and hold the worst removal (the base's ring synchronizer), and its cell area is the base's. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
