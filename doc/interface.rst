@@ -122,7 +122,7 @@ Writes to read-only registers and to unused addresses are acknowledged and chang
    * - 0x08
      - STATUS
      - RO
-     - 0 core holds a configuration, 1 cube running, 2 framing error sticky, 3 transfer active, 4 committed since ring reset, 5 saturation sticky
+     - 0 core holds a configuration, 1 cube running (from a cube's start to the last issue of its B(15)), 2 framing error sticky, 3 transfer active, 4 committed since ring reset, 5 saturation sticky
      - 0
    * - 0x09
      - FRAMING_ERRORS
@@ -308,7 +308,7 @@ Each reset input must be held low for at least four ``ring_clk`` periods (40 ns,
 Fast speed grade
 ================
 
-The fast speed grade, signed off as the level ``albion_ade_fast``, has the ports, pin places, stream protocols, ring frames, registers, outcomes and reset sequence given above. ``clk`` runs at 1.28 GHz (781.25 ps). Apart from that period and the budgets below, the one difference at a port is the path of ``det_tready``. It drives only the load of the output register, through one gate to its enable or to the enable of its clock gate, and no longer pops the FIFO. Each detection is still transferred once, the stream runs at full rate while ``det_tready`` is held high, and ``det_tvalid`` with its word stays until a transfer. A holding entry behind the output register keeps one more detection than at 1.12 GHz, so the block takes six detections from CFAR before CFAR stops under back-pressure.
+The fast speed grade, signed off as the level ``albion_ade_fast``, has the ports, pin places, stream protocols, ring frames, registers, outcomes and reset sequence given above. ``clk`` runs at 1.28 GHz (781.25 ps). Apart from that period and the budgets below, the one difference at a port is the path of ``det_tready``. It drives only the load of the output register, through one gate to its enable or to the enable of its clock gate, and no longer pops the FIFO. Each detection is still transferred once, the stream runs at full rate while ``det_tready`` is held high, and ``det_tvalid`` with its word stays until a transfer. The holding entry takes one of the FIFO's four places, so the block holds five detections between CFAR and the pins, as at 1.12 GHz.
 
 Edge counts on ``clk`` are unchanged, so they take less time. The minimum length of each reset stays 40 ns, which is 52 ``clk`` periods in the grade. The port budgets outside the block keep their values in ps, and the block keeps what they leave of the 754.3 ps of a cycle after 27 ps of setup uncertainty.
 

@@ -27,7 +27,7 @@ The clutter register file holds one estimate for each antenna and tone at addres
 
 ``>>>`` is an arithmetic right shift (rounding toward minus infinity) and ``sat16`` clamps to -32768 and 32767. I and Q are handled alike and apart. The estimate stays within the range of the samples that formed it, so 24 bits never overflow.
 
-While the clutter prime is armed, a snapshot loads ``c' = 256 * x`` and outputs ``y = 0`` for all 128 beats. The prime is armed by a core reset, by the ``clutter_clear`` command, and by every framing error. Arming takes effect at the first beat of the next snapshot. The prime is disarmed when a primed snapshot ends with ``csi_tlast`` on beat 127, which is the snapshot that then commits. A ``clutter_clear`` that arrives in the cycle of that disarm leaves the prime armed for the next snapshot. The snapshot after it is not primed, even when its first beats are taken while the primed snapshot's last word still waits for its commit. A framing error re-arms the prime because the beats of a misframed snapshot have already moved estimates of the wrong antennas, and only a full reload removes that residue.
+While the clutter prime is armed, a snapshot loads ``c' = 256 * x`` and outputs ``y = 0`` for all 128 beats. The prime is armed by a core reset, by the ``clutter_clear`` command, and by every framing error. Arming takes effect at the first beat of the next snapshot. The prime is disarmed when a primed snapshot ends with ``csi_tlast`` on beat 127, which is the snapshot that then commits. A ``clutter_clear`` that arrives in the cycle of that disarm leaves the prime armed for the next snapshot. One that arrives earlier in a primed snapshot has no further effect. The snapshot after it is not primed, even when its first beats are taken while the primed snapshot's last word still waits for its commit. A framing error re-arms the prime because the beats of a misframed snapshot have already moved estimates of the wrong antennas, and only a full reload removes that residue.
 
 Word format
 -----------
@@ -275,7 +275,7 @@ Each reset must be held low for at least four ``ring_clk`` periods (40 ns, 45 ``
 ========================= ==================================================================================================
 reset                     effect
 ========================= ==================================================================================================
-core reset alone          ``csi_tready`` and ``det_tvalid`` low; slots invalid, write pointer, commit count and tag zero; cube, CFAR and detection FIFO emptied; clutter prime armed and beats discarded through the next ``csi_tlast``; configuration and status counts cleared; core-ready low. The ring keeps its registers and resends the committed set when core-ready rises.
+core reset alone          ``csi_tready`` and ``det_tvalid`` low; slots invalid, write pointer, commit count and tag zero; cube, CFAR and detection FIFO emptied; clutter prime armed and beats discarded through the next ``csi_tlast``; configuration cleared, so that ingest uses ``clutter_shift`` 0 until a set loads, and status counts cleared; core-ready low. The ring keeps its registers and resends the committed set when core-ready rises.
 ring reset alone          ``ring_out_valid`` low and arriving frames dropped; shadow registers to their reset values; the resend flag and the shown status cleared; handshakes idle. The committed set keeps its contents (see Configuration and status). The core keeps its configuration and goes on.
 both                      both of the above; the core holds no configuration until software commits again, except for a pending transfer as described in Configuration and status.
 ========================= ==================================================================================================
@@ -522,7 +522,7 @@ L   Doppler pass  beam pass  issue steps  waits w     interval   interval x L   
 
 The measured intervals are FIGURE cube_cycles of the ``workload`` run. The four-lane figure is from commit 0b2dd25 (run record First full synthesis and lane count, section Choice) and the five-lane figure from the run record Sign-off of the frozen RTL. L = 5 keeps the least margin, because neither 256 nor 48 is a multiple of 5 and the last group of every pass leaves lanes idle.
 
-At larger ``cube_hop`` the next cube waits for the last snapshot it needs. At L = 5 the first new snapshot commits just after D(15), which ends 16 x 1,664 + 14 x 1,920 + 14 x 16 = 53,728 cycles after the cube's first issue, and the others follow every 896 cycles. The interval therefore stays at 57,632 cycles up to ``cube_hop`` = 5, and is about 53,728 + 9 x 896 = 61,792 cycles at ``cube_hop`` = 10 and 53,728 + 31 x 896 = 81,504 cycles at ``cube_hop`` = 32 (estimates). The ``hop32`` run measured 81,444 cycles at ``cube_hop`` = 32 (figure ``bench_hop32_cube_cycles`` of the run record Sign-off of the frozen RTL).
+At larger ``cube_hop`` the next cube waits for the last snapshot it needs. At L = 5 the first new snapshot commits just after D(15), which ends 16 x 1,664 + 14 x 1,920 + 14 x 16 = 53,728 cycles after the cube's first issue, and the others follow every 896 cycles. The interval therefore stays at 57,632 cycles up to ``cube_hop`` = 4 and is 57,648 at ``cube_hop`` = 5, whose fifth snapshot commits during B(15). It is about 53,728 + 9 x 896 = 61,792 cycles at ``cube_hop`` = 10 and 53,728 + 31 x 896 = 81,504 cycles at ``cube_hop`` = 32 (estimates). The ``hop32`` run measured 81,444 cycles at ``cube_hop`` = 32 (figure ``bench_hop32_cube_cycles`` of the run record Sign-off of the frozen RTL).
 
 Broadcast path and ports at SS
 ------------------------------
