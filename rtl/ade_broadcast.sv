@@ -48,11 +48,14 @@ module ade_broadcast
   end
 
 `ifndef SYNTHESIS
-  // checks wait until reset has acted
+  // checks wait until reset has acted and for their look-back after it
   logic checks_on;
 
-  ade_check_start u_check_start (
+  ade_check_start #(
+    .LOOKBACK (BROADCAST_CYCLES)
+  ) u_check_start (
     .clk       (clk),
+    .rst_n     (rst_n),
     .checks_on (checks_on)
   );
 

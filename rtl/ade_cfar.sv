@@ -452,6 +452,7 @@ module ade_cfar
 
   ade_check_start u_check_start (
     .clk       (clk),
+    .rst_n     (rst_n),
     .checks_on (checks_on)
   );
 

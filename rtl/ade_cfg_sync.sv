@@ -3,7 +3,7 @@ module ade_cfg_sync
 (
   input  logic    ring_clk,
   input  logic    ring_rst_n,
-  input  logic    ring_cfg_start,
+  input  logic    ring_cfg_commit,
   input  config_t ring_cfg,
   input  logic    ring_cfg_have,
   output logic    ring_cfg_busy,
@@ -65,17 +65,16 @@ module ade_cfg_sync
   logic ready_before;
   logic resend;
   logic resend_waiting;
-  logic send_clutter_clear;
-  logic send_status_clear;
+  logic send_command;
   logic launch;
 
   assign cfg_idle = !cfg_req && !cfg_ack_seen;
   assign resend = ring_cfg_have && core_ready_seen && !ready_before;
-  assign launch = cfg_idle && (ring_cfg_start || resend || resend_waiting);
+  assign launch = cfg_idle && (ring_cfg_commit || resend || resend_waiting);
 
   // a commit in the same cycle as a resend request is refused, so the
   // command bits of an accepted commit are never sent as 0
-  assign ring_cfg_busy = ring_cfg_start || cfg_req || cfg_ack_seen || resend_waiting || resend;
+  assign ring_cfg_busy = cfg_req || cfg_ack_seen || resend_waiting || resend;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -97,13 +96,11 @@ module ade_cfg_sync
     end
   end
 
+  // the command bits travel in the committed set and count only for a commit,
+  // never for a resend
   always_ff @(posedge ring_clk) begin
-    if (launch && ring_cfg_start) begin
-      send_clutter_clear <= ring_cfg.clutter_clear;
-      send_status_clear <= ring_cfg.status_clear;
-    end else if (launch) begin
-      send_clutter_clear <= 1'b0;
-      send_status_clear <= 1'b0;
+    if (launch) begin
+      send_command <= ring_cfg_commit;
     end
   end
 
@@ -157,8 +154,8 @@ module ade_cfg_sync
       if (cfg_load) begin
         core_cfg_valid <= 1'b1;
       end
-      clutter_clear <= cfg_load && send_clutter_clear;
-      status_clear <= cfg_load && send_status_clear;
+      clutter_clear <= cfg_load && send_command && ring_cfg.clutter_clear;
+      status_clear <= cfg_load && send_command && ring_cfg.status_clear;
     end
   end
 
@@ -204,11 +201,12 @@ module ade_cfg_sync
 
   ade_check_start u_check_start (
     .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
     .checks_on (checks_on)
   );
 
   // checks
-  start_when_idle: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !checks_on) ring_cfg_start |-> cfg_idle);
+  commit_when_idle: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !checks_on) ring_cfg_commit |-> cfg_idle);
 `endif
 
 endmodule

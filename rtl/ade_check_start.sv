@@ -1,5 +1,8 @@
-module ade_check_start (
+module ade_check_start #(
+  parameter int LOOKBACK = 1
+) (
   input  logic clk,
+  input  logic rst_n,
   output logic checks_on
 );
 
@@ -15,6 +18,20 @@ module ade_check_start (
     end
   end
 
-  assign checks_on = check_edges == 2'd3;
+  // A reset may last a single edge, as in a scan capture with rst_n low, and
+  // then clears a pipeline whose older contents a check would look back to.
+  // The checks therefore wait after every reset until their look-back lies
+  // wholly after its release.
+  int unsigned edges_out_of_reset = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      edges_out_of_reset <= 0;
+    end else if (edges_out_of_reset < LOOKBACK) begin
+      edges_out_of_reset <= edges_out_of_reset + 1;
+    end
+  end
+
+  assign checks_on = check_edges == 2'd3 && edges_out_of_reset >= LOOKBACK;
 
 endmodule

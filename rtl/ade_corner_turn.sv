@@ -182,6 +182,7 @@ module ade_corner_turn
 
   ade_check_start u_check_start (
     .clk       (clk),
+    .rst_n     (rst_n),
     .checks_on (checks_on)
   );
 

@@ -132,6 +132,7 @@ module ade_det_out (
 
   ade_check_start u_check_start (
     .clk       (clk),
+    .rst_n     (rst_n),
     .checks_on (checks_on)
   );
 

@@ -110,6 +110,7 @@ module ade_doppler_store
 
   ade_check_start u_check_start (
     .clk       (clk),
+    .rst_n     (rst_n),
     .checks_on (checks_on)
   );
 

@@ -327,6 +327,7 @@ module ade_power
 
   ade_check_start u_check_start (
     .clk       (clk),
+    .rst_n     (rst_n),
     .checks_on (checks_on)
   );
 

@@ -10,7 +10,7 @@ module ade_ring
   output logic [RING_W-1:0] ring_out_data,
 
   input  logic              cfg_busy,
-  output logic              cfg_start,
+  output logic              cfg_commit,
   output config_t           cfg_committed,
   output logic              cfg_have,
   input  status_t           status
@@ -101,19 +101,16 @@ module ade_ring
   end
 
   // committed set
-  logic accept;
-
-  assign accept = commit && !refuse;
+  // An accepted commit is handed over as it is decoded, so that the request
+  // rises on the edge that answers the frame, at least one edge before a ring
+  // reset that began meanwhile clears the ring's registers.
+  assign cfg_commit = commit && !refuse;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      cfg_start <= 1'b0;
       cfg_have <= 1'b0;
-    end else begin
-      if (accept) begin
-        cfg_have <= 1'b1;
-      end
-      cfg_start <= accept;
+    end else if (cfg_commit) begin
+      cfg_have <= 1'b1;
     end
   end
 
@@ -121,7 +118,7 @@ module ade_ring
   // reset begins can still be sampling it. cfg_have is cleared instead, so
   // nothing is sent from the set before the next commit rewrites it.
   always_ff @(posedge ring_clk) begin
-    if (accept) begin
+    if (cfg_commit) begin
       cfg_committed <= '{
         status_clear:  frame_data[2],
         clutter_clear: frame_data[1],

@@ -53,7 +53,7 @@ module albion_ade
   status_t core_status;
   status_t ring_status;
   config_t ring_committed;
-  logic    ring_cfg_start;
+  logic    ring_cfg_commit;
   logic    ring_cfg_have;
   logic    ring_cfg_busy;
 
@@ -65,7 +65,7 @@ module albion_ade
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .cfg_busy       (ring_cfg_busy),
-    .cfg_start      (ring_cfg_start),
+    .cfg_commit     (ring_cfg_commit),
     .cfg_committed  (ring_committed),
     .cfg_have       (ring_cfg_have),
     .status         (ring_status)
@@ -74,7 +74,7 @@ module albion_ade
   ade_cfg_sync u_cfg_sync (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_core_rst_n),
-    .ring_cfg_start    (ring_cfg_start),
+    .ring_cfg_commit   (ring_cfg_commit),
     .ring_cfg          (ring_committed),
     .ring_cfg_have     (ring_cfg_have),
     .ring_cfg_busy     (ring_cfg_busy),
@@ -320,6 +320,7 @@ module albion_ade
 
   ade_check_start u_check_start (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .checks_on (checks_on)
   );
 

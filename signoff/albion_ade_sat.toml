@@ -80,8 +80,8 @@ reason = "acknowledges and the core-ready level from the core side, each into a 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.cfg_committed", "u_cfg_sync.send_clutter_clear", "u_cfg_sync.send_status_clear"]
-reason = "the committed set and its command bits stay stable while the configuration request is high, and the core loads them only once it sees the synchronized request"
+from = ["u_ring.cfg_committed", "u_cfg_sync.send_command"]
+reason = "the committed set with its command bits, and the flag that marks a commit from a resend, stay stable while the configuration request is high, and the core loads them only once it sees the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
