@@ -33,11 +33,17 @@ foreach {port prefix} $design(reset_synchronizers) {
   if {[llength $pins] == 0} {
     flow::fail "no $design(reset_clear_pin) pin in $prefix"
   }
+
+  # Repair can split the clears over buffers of their own when the flops
+  # stand apart. Each such net then gets its delay cell.
   set nets [lsort -unique [lmap iterm $pins {$iterm getNet}]]
-  if {[llength $nets] != 1} {
-    flow::fail "the clears of $prefix lie on [llength $nets] nets"
+  set group 0
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets] {
+    set loads [lmap iterm $pins {if {[$iterm getNet] eq $net} {set iterm} else continue}]
+    set key [expr {$group == 0 ? $prefix : "${prefix}_$group"}]
+    dict set delays $key [list $port $loads $net]
+    incr group
   }
-  dict set delays $prefix [list $port $pins [lindex $nets 0]]
 }
 
 # room beside the clears
