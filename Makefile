@@ -792,3 +792,38 @@ $(BENCH_RANDOM)/%.log: $(BENCH_RANDOM)/rtl.f
 # the same runs on the metal-only change's RTL and testbench
 eco-bench-random: $(ECO_BUILD)/design.json
 	$(MAKE) bench-random BENCH_DESIGN=$< BENCH_TB=$(ECO_BUILD)/src/tb/albion_ade_tb.sv BENCH_RANDOM=$(ECO_BUILD)/bench_random
+
+# the reset-case testbench on each RTL, from the same start states
+# Sign-off runs it in its coverage and mutants checks, but not in its bench
+# check and not at a release, so these targets run it there.
+RESET_CASES_TB = tb/reset_cases_tb.sv
+RESET_CASES_TESTS = commit_at_ring_reset capture_reset
+RESET_CASES = $(BENCH_RANDOM)/reset_cases
+RESET_CASES_PERIOD = 0.892857
+RESET_CASES_RUNS = $(foreach start,$(BENCH_STARTS),$(RESET_CASES_TESTS:%=$(RESET_CASES)/%.$(start).log))
+
+.PHONY: reset-cases eco-reset-cases fast-reset-cases wide-reset-cases
+reset-cases: $(RESET_CASES_RUNS)
+	@status=0; for log in $(RESET_CASES_RUNS); do \
+	  if tail -n 2 $$log | head -n 1 | grep -q '^BENCH PASS$$' && tail -n 1 $$log | grep -q '^exit 0$$' \
+	    && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "reset-cases: $$verdict $$(basename $$log .log)"; \
+	done; exit $$status
+
+$(RESET_CASES)/rtl.f: $(BENCH_DESIGN) $(RTL_FILES) $(RESET_CASES_TB) $(wildcard tb/macros/*.v) scripts/sim_inputs.py
+	@mkdir -p $(@D)
+	DESIGN_JSON=$(BENCH_DESIGN) python3 scripts/sim_inputs.py $@ $(RESET_CASES_TB)
+
+$(RESET_CASES)/%.log: $(RESET_CASES)/rtl.f $(wildcard tests/reset_cases/*.hex)
+	$(call simulate_start,reset_cases_tb,$<,$@.run,$(subst .,,$(suffix $*)),+test=$(basename $*) \
+	  +period_ns=$(RESET_CASES_PERIOD))
+	mv $@.run $@
+
+eco-reset-cases: $(ECO_BUILD)/design.json
+	$(MAKE) reset-cases BENCH_DESIGN=$< BENCH_RANDOM=$(ECO_BUILD)/bench_random
+
+fast-reset-cases: $(FAST_BUILD)/design.json
+	$(MAKE) reset-cases BENCH_DESIGN=$< BENCH_RANDOM=$(FAST_BUILD)/bench_random RESET_CASES_PERIOD=$(FAST_PERIOD_NS)
+
+wide-reset-cases: $(WIDE_BUILD)/design.json
+	$(MAKE) reset-cases BENCH_DESIGN=$< BENCH_RANDOM=$(WIDE_BUILD)/bench_random

@@ -53,6 +53,7 @@ target                what it builds or checks
 ``equiv``             equivalence of a netlist with the RTL
 ``bench-random``      the twelve testbench runs from random start states (seeds 1 to 4 and all ones), outside CI
 ``eco-bench-random``  the same runs on the change's patched RTL and testbench, outside CI
+``reset-cases``       the two runs of the reset-case testbench from the same start states, outside CI, also ``eco-``, ``fast-`` and ``wide-reset-cases``
 ``fast-sources``      the fast grade's sources: the patched copy with ``ADE_FAST`` and ``clk`` at 0.78125 ns, ``build/albion_ade_fast/design.json``
 ``fast-gds``          the fast grade from synthesis to ``build/albion_ade_fast/final.gds``, on the base's floorplan and pins (``fast-synth``, ``fast-place`` and the other stages alike)
 ``fast-views``        the fast grade's hand-off views in ``build/albion_ade_fast/views/``

@@ -142,7 +142,7 @@ SRAM wrappers      ``ade_sram_*``    one per macro type, around the kit's macro
 clock gate         ade_clock_gate    the kit's ICG with test enable
 synchronizer       ade_sync          two-flop synchronizer
 reset synchronizer ade_reset_sync    two asynchronously cleared flops and two plain flops, test bypass
-assertion start    ade_check_start   simulation only: counts the first edges of a clock and holds the RTL assertions off until reset has acted
+assertion start    ade_check_start   simulation only: holds the RTL assertions off until reset has acted, and after every reset until their look-back lies after its release
 ================== ================= =================================================================================================================
 
 Memories
@@ -219,7 +219,7 @@ Back-pressure travels from ``det_tready`` through the detection FIFO, CFAR, the 
 Configuration and status
 ========================
 
-Configuration is written over the ring into shadow registers on ``ring_clk``. A write of the commit bit copies the shadow registers and the command bits into the committed set, which stays stable while a four-phase handshake carries it to the core. The core loads it into its configuration register and from then on holds a configuration. The core starts no cube until it holds one.
+Configuration is written over the ring into shadow registers on ``ring_clk``. A write of the commit bit copies the shadow registers and the command bits into the committed set, which stays stable while a four-phase handshake carries it to the core. The request of an accepted commit rises on the ``ring_clk`` edge that sends its frame on with the acknowledge flag set, so a ring reset that begins meanwhile takes effect at least one ``ring_clk`` period later. The core loads it into its configuration register and from then on holds a configuration. The core starts no cube until it holds one.
 
 Core-ready is a core register that is low while the core is in reset and is set when the core leaves reset. The ring reads it through a two-flop synchronizer. The ring keeps a flag, cleared by a ring reset and set by the first accepted commit. When the synchronized core-ready level rises and the flag is set, the ring sends the committed set again, with the command bits clear, so a core reset alone loses no setting. After a ring reset alone the flag is clear, nothing is sent, and the core keeps the settings it holds.
 
@@ -610,6 +610,19 @@ A bit-exact reference model in Python (``model/``) writes stimulus and expected 
    * - ``ring``
      - Frames for other nodes and acknowledged frames passed on unchanged, reads and writes of every register, read-only and unused addresses, a refused commit, and the STATUS bits.
      - DR-13
+
+A second testbench, ``reset_cases_tb``, checks two reset cases against the model's files in ``tests/reset_cases/``, which its own generator writes. Sign-off runs it in its coverage and mutants checks on every level, and ``make reset-cases`` with the ``eco-``, ``fast-`` and ``wide-`` variants runs it in the simulator from random start states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - checks
+   * - ``commit_at_ring_reset``
+     - A commit of new shifts taken on ``ring_clk`` edge fall + 1 of a ring reset, in mid-cube. The frame leaves on fall + 2 with its acknowledge, the ring's frames, registers and STATUS follow the ring reset column of the interface, and every cube that starts after the load is computed with the new settings.
+   * - ``capture_reset``
+     - Three scan captures with ``rst_n`` low in test mode, in a running cube, during a configuration transfer and with the core idle, each followed by shifting with both clocks, with every RTL assertion active. After test exit and a reset of both sides the block reads its reset state and computes a cube.
 
 Fast speed grade
 ================

@@ -21,17 +21,19 @@ module ade_check_start #(
   // A reset may last a single edge, as in a scan capture with rst_n low, and
   // then clears a pipeline whose older contents a check would look back to.
   // The checks therefore wait after every reset until their look-back lies
-  // wholly after its release.
+  // wholly after its release. The count runs one edge past the look-back,
+  // because a simulator may read the disable condition after the edge's
+  // updates rather than before them.
   int unsigned edges_out_of_reset = 0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       edges_out_of_reset <= 0;
-    end else if (edges_out_of_reset < LOOKBACK) begin
+    end else if (edges_out_of_reset <= LOOKBACK) begin
       edges_out_of_reset <= edges_out_of_reset + 1;
     end
   end
 
-  assign checks_on = check_edges == 2'd3 && edges_out_of_reset >= LOOKBACK;
+  assign checks_on = check_edges == 2'd3 && edges_out_of_reset > LOOKBACK;
 
 endmodule

@@ -77,3 +77,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture"]
 reason = "test_mode bypasses both reset synchronizers, and the tester drives each reset as an input timed on its own clock, rst_n on clk and ring_rst_n on ring_clk, with setup, hold, recovery and removal checked"
+
+# runs in coverage and mutants; the bench check takes only the main testbench
+[[extra_bench]]
+top = "reset_cases_tb"
+files = ["tb/reset_cases_tb.sv"]
+plusargs = ["+test=commit_at_ring_reset", "+test=capture_reset"]
