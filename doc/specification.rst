@@ -620,7 +620,7 @@ A second testbench, ``reset_cases_tb``, checks two reset cases against the model
    * - run
      - checks
    * - ``commit_at_ring_reset``
-     - A commit of new shifts taken on ``ring_clk`` edge fall + 1 of a ring reset, in mid-cube. The frame leaves on fall + 2 with its acknowledge, the ring's frames, registers and STATUS follow the ring reset column of the interface, and every cube that starts after the load is computed with the new settings.
+     - A commit of new shifts with ``status_clear``, taken on ``ring_clk`` edge fall + 1 of a ring reset in mid-cube. The frame leaves on fall + 2 with its acknowledge, the ring's frames, registers and STATUS follow the ring reset column of the interface, the cube count reads 0 after the reset, and every cube that starts after the load is computed with the new settings.
    * - ``capture_reset``
      - Three scan captures with ``rst_n`` low in test mode, in a running cube, during a configuration transfer and with the core idle, each followed by shifting with both clocks, with every RTL assertion active. After test exit and a reset of both sides the block reads its reset state and computes a cube.
 

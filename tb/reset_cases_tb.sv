@@ -453,10 +453,11 @@ module reset_cases_tb;
   endtask
 
   // run 1
-  // The COMMAND frame is taken on edge E = fall + 1 of a ring reset and must leave on
-  // fall + 2 with its acknowledge. Edges are counted from the last one before the fall.
+  // The COMMAND frame, a commit with status_clear, is taken on edge E = fall + 1 of a ring
+  // reset and must leave on fall + 2 with its acknowledge. Edges are counted from the last
+  // one before the fall.
   task automatic commit_at_ring_reset();
-    logic [47:0] sent = frame(1'b1, REG_COMMAND, 32'h1);
+    logic [47:0] sent = frame(1'b1, REG_COMMAND, 32'h5);
     logic [47:0] read_id = frame(1'b0, REG_ID, 32'h0);
     longint      fall_edge;
     int          edge_number;
@@ -483,7 +484,7 @@ module reset_cases_tb;
         2: begin
           if (ring_out_valid !== 1'b1)
             fail("COMMAND frame taken on fall + 1 not sent on fall + 2");
-          else if (ring_out_data !== answer(sent, 32'h1))
+          else if (ring_out_data !== answer(sent, 32'h5))
             fail($sformatf("COMMAND frame taken on fall + 1 sent as %012h", ring_out_data));
         end
         11: begin
@@ -528,11 +529,11 @@ module reset_cases_tb;
     // after the ring reset the core is running, the shadows are reset and nothing is resent
     wait (ring_edges >= ring_rise_edge + 10);
     check_register(REG_STATUS, 32'h3, "a cube running after the ring reset");
-    check_register(REG_CUBES, cubes_before, "the same cube after the ring reset");
+    check_register(REG_CUBES, 32'h0, "the cube count cleared by the commit's status_clear");
     check_shadows_reset("after the ring reset");
 
     // one more snapshot once the second cube has started gives a third
-    wait_register(REG_CUBES, 32'hFFFF, cubes_before + 1, 5000, "the second cube");
+    wait_register(REG_CUBES, 32'hFFFF, 32'h1, 5000, "the second cube");
     source_end = snapshot_end(34);
 
     // the cube running at the commit keeps set A, every later cube takes set B
