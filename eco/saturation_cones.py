@@ -61,7 +61,9 @@ def reset_ok(name, port):
 
 core_ok = reset_ok("u_core_reset", "rst_n")
 ring_ok = reset_ok("u_ring_reset", "ring_rst_n")
-SIGNALS["core_ok"] = {"function": core_ok}
+# The core's reset reaches the whole die through its tree, so each gate takes
+# it from the tree's nearest net rather than loading the tree's root.
+SIGNALS["core_ok"] = {"function": core_ok, "nearest": True}
 SIGNALS["status_load"] = {
     "function": lambda r: [o & q & (1 - a) for o, q, a in zip(core_ok(r), r.bit("u_cfg_sync.u_status_req.q"),
                                                              r.bit("u_cfg_sync.status_ack"))],

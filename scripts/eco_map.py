@@ -285,6 +285,7 @@ def main():
     # signals of the base, found by function
     report = []
     resolved = {}
+    nearest_nets = {}
     for name, spec in cones["SIGNALS"].items():
         target = pack(spec["function"](reader))
         care = pack(spec["care"](reader)) if "care" in spec else MASK
@@ -305,6 +306,14 @@ def main():
         resolved[name] = found
         report.append(f"signal {name}: {'inverse of ' if found[1] else ''}{found[0]}, "
                       f"driven by {base.driver[found[0]][0]}")
+        # A signal that a buffer tree spreads over the die, such as a reset,
+        # is taken at each gate from the tree's net nearest to the gate.
+        if spec.get("nearest") and not found[1]:
+            nearest_nets[name] = [net for net, value in base_values.items()
+                                  if net in base.driver and ((value ^ target) & care) == 0
+                                  and positions.get(base.driver[net][0])]
+            report.append(f"signal {name}: {len(nearest_nets[name])} placed nets compute it, "
+                          f"each gate takes the nearest")
 
     # spares by kind, with places and clocks
     spares = {}
@@ -379,9 +388,13 @@ def main():
         net = base.registers[matches[0]]
         return net, base_values[net], positions.get(matches[0])
 
-    def source_of(text):
+    def source_of(text, near=None):
         """The net, its values and the place of its driver, for a source of the cone file."""
         kind, _, name = text.partition(":")
+        if kind == "signal" and near is not None and name in nearest_nets:
+            net = min(nearest_nets[name], key=lambda candidate: math.hypot(
+                positions[base.driver[candidate][0]][0] - near[0], positions[base.driver[candidate][0]][1] - near[1]))
+            return net, base_values[net], positions[base.driver[net][0]]
         if kind in ("signal", "signaln"):
             net, inverted = resolved[name]
             value = base_values[net]
@@ -446,7 +459,14 @@ def main():
         inputs = {}
         input_values = []
         points = []
+        local = []
         for pin, source in zip(pins, gate["inputs"]):
+            kind_of_source, _, name_of_source = source.partition(":")
+            if kind_of_source == "signal" and name_of_source in nearest_nets:
+                local.append((pin, source))
+                inputs[pin] = None
+                input_values.append(None)
+                continue
             net, value, place = source_of(source)
             inputs[pin] = net
             input_values.append(value)
@@ -458,6 +478,11 @@ def main():
         if not points:
             fail(f"gate {gate['name']}: no placed input or load to put it near")
         anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        for pin, source in local:
+            net, value, place = source_of(source, anchor)
+            inputs[pin] = net
+            input_values[pins.index(pin)] = value
+            points.append(place)
         spare = nearest(master, anchor)
         out = new_net(gate["name"])
         edits.append((kind, spare, inputs, output, out))
