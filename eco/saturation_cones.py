@@ -123,13 +123,18 @@ GATES = [
     for lane in range(LANES)
 ] + [
     # power sums
+    # The beam sum's carry comes at the end of its adder, so the gates after
+    # it stand by the flag's flop and the register inputs travel instead.
     {"name": "subarray_nonzero", "kind": "NAND2",
      "inputs": ["qn:u_power.power_subarray[0]", "qn:u_power.power_subarray[1]"]},
-    {"name": "beam_clip_n", "kind": "NAND2", "inputs": ["gate:subarray_nonzero", "signal:beam_carry"]},
-    {"name": "beam_clip", "kind": "NOR2", "inputs": ["qn:u_power.power_valid", "gate:beam_clip_n"]},
+    {"name": "beam_clip_n", "kind": "NAND2", "inputs": ["gate:subarray_nonzero", "signal:beam_carry"],
+     "near": "flop:sum_clipped"},
+    {"name": "beam_clip", "kind": "NOR2", "inputs": ["qn:u_power.power_valid", "gate:beam_clip_n"],
+     "near": "flop:sum_clipped"},
     {"name": "map_add", "kind": "NOR2", "inputs": ["qn:u_power.rmw_stage", "q:u_power.pair_first_tone"]},
     {"name": "map_carry", "kind": "NAND2", "inputs": ["signaln:map_carry_low", "signaln:map_carry_high"]},
-    {"name": "power_clip", "kind": "AO21", "inputs": ["gate:map_add", "gate:map_carry", "gate:beam_clip"]},
+    {"name": "power_clip", "kind": "AO21", "inputs": ["gate:map_add", "gate:map_carry", "gate:beam_clip"],
+     "near": "flop:sum_clipped"},
     # sticky bit
     {"name": "clipped_01", "kind": "NAND2", "inputs": ["flop:lane0_clipped", "flop:lane1_clipped"]},
     {"name": "clipped_23", "kind": "NAND2", "inputs": ["flop:lane2_clipped", "flop:lane3_clipped"]},

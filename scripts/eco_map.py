@@ -478,6 +478,11 @@ def main():
         if not points:
             fail(f"gate {gate['name']}: no placed input or load to put it near")
         anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        # a gate on a late path can be held by the end of that path instead
+        if "near" in gate:
+            _, _, anchor = source_of(gate["near"])
+            if anchor is None:
+                fail(f"gate {gate['name']}: {gate['near']} has no place")
         for pin, source in local:
             net, value, place = source_of(source, anchor)
             inputs[pin] = net
