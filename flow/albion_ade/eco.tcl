@@ -18,6 +18,21 @@ repair_timing -setup -setup_margin $repair_setup_margin
 # strung four or five of those instead.
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $repair_hold_margin
+
+# A level can limit the repair on global routes to the ends that miss a
+# margin of its own, with the option that the hook route_hold_repair gives.
+# Without it the repair also padded ends that already met the margin, and on
+# the layouts of the mended RTL it took 969 hold buffers for two missing ends
+# in the fast grade and 688 for three in the square derivative. Such a
+# margin has to cover the whole change to extraction, which padding used to
+# hide. A scan input of the square derivative lost 8.3 ps from its estimate
+# on global routes to its extracted slack at FF, and kept 0.1 ps over its
+# port margin at a repair margin of 4 ps and -0.1 ps at 8 ps.
+set hold_repair_options {}
+if {$repair_parasitics eq "-global_routing" && [info exists design(route_hold_missed_margin)]} {
+  set repair_hold_margin $design(route_hold_missed_margin)
+  flow::hook route_hold_repair
+}
+repair_timing -hold -hold_margin $repair_hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 detailed_placement

@@ -45,6 +45,13 @@ set design(lane_tier_height) 39.42
 set design(upper_lane_gap) {54.3 66.0}
 set design(upper_lanes_east) doppler_west
 
+# route
+# The hold repair on global routes mends only the ends that miss its own
+# margin of 12 ps. Padding the others as well took 688 hold buffers on the
+# layout of the mended RTL and put the cell area without spares at 7,636.1
+# um2, over 7,600 um2.
+set design(route_hold_missed_margin) 12
+
 # threshold swap
 # Trials of the two tiers left 271 to 288 uW of leakage at SS with the
 # spares, by small changes of the placement, with 2,000 or more SLVT cells
