@@ -73,4 +73,4 @@ target                what it builds or checks
 Pictures
 ========
 
-The picture in the README is the final layout of the metal-only change, the one that the hand-off views give (``build/albion_ade_sat/final.def`` of the release 1.7 run at commit 4bdc34d, byte for byte that of release 1.6). It is drawn by ``scripts/layout_picture.tcl`` at a width of 560 pixels, as ``make pictures FLOW_IMAGE_WIDTH=560`` draws it into ``build/albion_ade_sat/finish/albion_ade.png``. Spare cells are too small to tell apart at this scale.
+The picture in the README is the final layout of the metal-only change, the one that the hand-off views give (``build/albion_ade_sat/final.def`` of the release 1.8 run at commit 3346afb). It is drawn by ``scripts/layout_picture.tcl`` at a width of 560 pixels, as ``make pictures FLOW_IMAGE_WIDTH=560`` draws it into ``build/albion_ade_sat/finish/albion_ade.png``. Spare cells are too small to tell apart at this scale.

@@ -4,7 +4,7 @@ Albion-ADE integration
 
 ``albion_ade`` is delivered to the chip's top level as a hard macro of 207.36 x 140.40 um in ASAP7. It uses M1 to M7 for signals and M8 and M9 for power, and it keeps every third M7 track free across the whole block for the top level's radio-control routes. Its function is given in the Albion-ADE specification and its ports in the Albion-ADE interface document.
 
-Unless a section names another run, every figure below comes from the working build of commit 78bff0f, whose final DEFs the release 1.2 run rebuilt byte for byte (run record Releases, Release 1.2). The release 1.3 run, on another machine, rebuilt final DEFs byte for byte equal to those of a rebuild of 78bff0f on that machine, with the same sign-off figures (run record Releases, Release 1.3). Its layout is that of the metal-only change (see Saturation status and spare cells) on the base of release 1.2, which carries the spare cells. The sign-off run of that layout was recorded and gave SIGNOFF PASS with 29 checks passed, and the worst slack, mean clock arrival, IR drop and power figures are its own. The other figures come from the project's checks and the read-back of the views on the same layout.
+Every figure below comes from the release 1.8 build of commit 3346afb (run record Releases, section Release 1.8), whose recording sign-off runs wrote ``runs/signoff.csv`` (run record Commit at a ring reset, capture reset), and each derivative section names its own level's runs on that build. The block's layout is that of the metal-only change (see Saturation status and spare cells) on a base laid out again from the mended RTL, which carries the spare cells. The sign-off run of that layout was recorded and gave SIGNOFF PASS with 29 checks passed, and the worst slack, mean clock arrival, IR drop and power figures are its own. The other figures come from the project's checks and the read-back of the views on the same layout.
 
 Views
 =====
@@ -40,16 +40,16 @@ The block must be placed in R0 or MX, so that its M7 tracks fall on the top leve
 Pins
 ====
 
-Signal pins lie at the die edge, 0.084 um deep and 0.024 um wide. The LEF gives the exact place of each pin, and the spans below are those of the pin centres.
+Signal pins lie at the die edge, 0.084 um deep and 0.024 um wide. The LEF gives the exact place of each pin, and the spans below are those of the pin centres. The pins were placed again with the mended netlist, so those of the west and east edges lie elsewhere than in earlier releases.
 
 ============================================================ ============== ===== ==================
 pins                                                         edge           layer span (um)
 ============================================================ ============== ===== ==================
-``csi_tdata``, ``csi_tvalid``, ``csi_tlast``, ``csi_tready`` west           M4    y 38.89 to 48.59
-``clk``                                                      west           M4    y 68.46
-``rst_n``                                                    west           M4    y 89.77
-``det_tdata``, ``det_tvalid``, ``det_tlast``, ``det_tready`` east           M4    y 89.48 to 115.31
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``  east           M4    y 89.77 to 120.30
+``csi_tdata``, ``csi_tvalid``, ``csi_tlast``, ``csi_tready`` west           M4    y 38.99 to 42.83
+``clk``                                                      west           M4    y 65.48
+``rst_n``                                                    west           M4    y 38.89
+``det_tdata``, ``det_tvalid``, ``det_tlast``, ``det_tready`` east           M4    y 74.41 to 100.43
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``  east           M4    y 47.24 to 64.14
 ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``        south          M5    x 118.00 to 188.46
 ``VDD``, ``VSS``                                             over the block M9    19 straps each
 ============================================================ ============== ===== ==================
@@ -78,7 +78,7 @@ The LEF blocks M1 to M6, M8 and M9 over the whole block, so the top level routes
 M7 reservation
 ==============
 
-The block's M7 tracks are vertical, at x = 0.016 + 0.064 n um for n = 0 to 3239. Every third one (n = 3k) is reserved, which gives 1,080 tracks at x = 0.016 + 0.192 k um for k = 0 to 1079, the last at 207.184 um. Inside the block each reserved track carries a routing blockage of the M7 width (0.032 um) over the full die height, and all metal keeps one M7 spacing (0.032 um) from it. The project's M7 check found no metal on or beside any of the 1,080 tracks among 9,002 M7 shapes.
+The block's M7 tracks are vertical, at x = 0.016 + 0.064 n um for n = 0 to 3239. Every third one (n = 3k) is reserved, which gives 1,080 tracks at x = 0.016 + 0.192 k um for k = 0 to 1079, the last at 207.184 um. Inside the block each reserved track carries a routing blockage of the M7 width (0.032 um) over the full die height, and all metal keeps one M7 spacing (0.032 um) from it. The project's M7 check found no metal on or beside any of the 1,080 tracks among 9,269 M7 shapes.
 
 The reservation is delivered in two forms. ``albion_ade_m7_reservation.def`` holds the block's outline, its M7 track grid and the 1,080 blockages in the block's own coordinates, for the top level to check against its own reservation. ``albion_ade.lef`` blocks M7 only between the reserved tracks, from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 207.232 um to the east edge, so that a top-level wire on a reserved track keeps M7 spacing to every obstruction. The reserved tracks themselves are left open in the LEF, because they are the top level's to use. A top-level route crosses the block on M7 alone, since M6 and M8 are blocked.
 
@@ -90,13 +90,13 @@ Both clocks enter at single pins and are buffered inside the block, and the SRAM
 ======== =========== ====== ==================== ========= =============================
 clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
 ======== =========== ====== ==================== ========= =============================
-clk      892.857     SS     236.5 to 260.2       23.7      237.6
-clk                  FF     140.1 to 158.1       18.0      143.1
-ring_clk 10,000      SS     75.2 to 79.5         4.3       74.3
-ring_clk             FF     43.7 to 47.6         3.9       44.3
+clk      892.857     SS     231.1 to 260.4       29.3      234.1
+clk                  FF     138.1 to 154.2       16.1      142.4
+ring_clk 10,000      SS     62.5 to 66.6         4.1       61.6
+ring_clk             FF     37.4 to 40.4         3.0       37.4
 ======== =========== ====== ==================== ========= =============================
 
-The specification holds every tree within 89 ps of skew and 300 ps of insertion delay at SS and FF. The block's port budgets count from the mean arrival at its registers, so the top level must clock the block's ``clk`` pin early by the block's insertion delay, which puts the block's registers in step with the top-level registers that talk to them. The same holds for ``ring_clk``. The registers on port paths lie within 8.2 ps (``clk``) and 1.8 ps (``ring_clk``) of the mean at SS, and within 6.5 ps and 1.8 ps at FF (sign-off's clock check).
+The specification holds every tree within 89 ps of skew and 300 ps of insertion delay at SS and FF. The block's port budgets count from the mean arrival at its registers, so the top level must clock the block's ``clk`` pin early by the block's insertion delay, which puts the block's registers in step with the top-level registers that talk to them. The same holds for ``ring_clk``. The registers on port paths lie within 7.4 ps (``clk``) and 1.0 ps (``ring_clk``) of the mean at SS, and within 3.7 ps and 1.5 ps at FF (sign-off's clock check).
 
 ``clk`` and ``ring_clk`` are asynchronous. Inside the block every crossing between them passes a synchronizer or carries data that a four-phase handshake holds stable, and each is bounded to one ``clk`` period in every mode. The top level needs no constraint of its own for them.
 
@@ -120,19 +120,19 @@ At sign-off the worst slack was as follows.
 ====== ====================== ======================
 mode   setup at SS (ps)       hold at FF (ps)
 ====== ====================== ======================
-func   +32.0                  +10.2
-shift  +59.2                  +10.2
+func   +34.3                  +10.3
+shift  +85.1                  +10.3
 ====== ====================== ======================
 
-The least hold slack of the block is +10.2 ps at FF, away from the ports, on a scan path between two registers of lane 2 (``g_lane[2].u_lane.sample_i[0]`` to ``g_lane[2].u_lane.sample_i[15]``). The least at each group of input ports is given below, all under a minimum budget of 0 ps outside. The figures come from the project's port hold check, which times the final layout at FF on the parasitics of the sign-off run.
+The least hold slack of the block is +10.3 ps at FF, away from the ports, on a scan path between two registers of lane 4 (``g_lane[4].u_lane.sample_q[5]`` to ``g_lane[4].u_lane.sample_i[10]``). The least at each group of input ports is given below, all under a minimum budget of 0 ps outside. The figures come from the project's port hold check, which times the final layout at FF on the parasitics of the sign-off run.
 
 =================================================== ===================== ====================
 inputs                                              least hold at FF (ps) worst port
 =================================================== ===================== ====================
-``csi_tvalid``, ``csi_tdata``, ``csi_tlast``        +40.8                 ``csi_tdata[16]``
-``det_tready``                                      +39.2                 ``det_tready``
-``ring_in_valid``, ``ring_in_data``                 +21.1                 ``ring_in_valid``
-``scan_in``                                         +14.0                 ``scan_in[8]``
+``csi_tvalid``, ``csi_tdata``, ``csi_tlast``        +33.2                 ``csi_tdata[8]``
+``det_tready``                                      +47.4                 ``det_tready``
+``ring_in_valid``, ``ring_in_data``                 +17.6                 ``ring_in_valid``
+``scan_in``                                         +16.7                 ``scan_in[8]``
 =================================================== ===================== ====================
 
 In the layout stages the ring inputs have a hold margin of their own, as the inputs on ``clk`` have (see Views), and the port hold check fails any group below +10 ps at FF. A top level that times the block flat, with its own extraction, should check these paths again, ``scan_in[8]`` first, since it keeps the least margin.
@@ -199,17 +199,17 @@ chain  clock    flops      ``scan_out`` gives
 ====== ======== ========== ====================
 0 to 6 clk      1,254 each ``scan_in`` as sent
 7      clk      1,255      ``scan_in`` inverted
-8      ring_clk 214        ``scan_in`` as sent
+8      ring_clk 210        ``scan_in`` as sent
 ====== ======== ========== ====================
 
-The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The lengths include the spare flops, 90 on ``clk`` and 7 on ``ring_clk``. Hold repair left 94 buffers on shift paths, and the ``scan_en`` tree has 588 buffers and inverters, 21 deep, to 10,288 pins (the project's netlist figures of the final netlist). The project's scan check shifted a pattern through every chain of the routed netlist, and its capture check captured on each clock (see Scan capture).
+The chains are ordered by the clock tree, whole groups of flops on one leaf buffer after another, and chains 0 to 7 start and end near the scan pins on the south edge. No chain ends on a synchronizer flop. The lengths include the spare flops, 90 on ``clk`` and 5 on ``ring_clk``. Hold repair left 95 buffers on shift paths, and the ``scan_en`` tree has 561 buffers and inverters, 18 deep, to 10,284 pins (the project's netlist figures of the final netlist). The project's scan check shifted a pattern through every chain of the routed netlist, and its capture check captured on each clock (see Scan capture).
 
 Scan capture
 ============
 
 A scan test loads the chains in shift mode, pulses one clock once in capture mode and unloads the chains in shift mode while the next pattern loads. Capture runs at the tester's period of 10 ns. The block has no on-chip clock controller, so it offers no capture at 1.12 GHz, and a transition-fault test of the block needs a clock controller at the top level, which is outside this delivery.
 
-In ``capture`` the constraints fix ``test_mode`` at 1 and time ``scan_en``, ``rst_n`` and ``ring_rst_n`` as tester inputs (see Port budgets). With ``test_mode`` at 1 the resets bypass their synchronizers and reach the control registers as synchronous resets and the synchronizers' clears directly. Each synchronizer's clears take the reset through one delay cell, ``capture_delay_u_core_reset*`` and ``capture_delay_u_ring_reset*``, which the capture mode's removal check at FF needed.
+In ``capture`` the constraints fix ``test_mode`` at 1 and time ``scan_en``, ``rst_n`` and ``ring_rst_n`` as tester inputs (see Port budgets). With ``test_mode`` at 1 the resets bypass their synchronizers and reach the control registers as synchronous resets and the synchronizers' clears directly. Each synchronizer's clears take the reset through one delay cell on every net that they lie on (``capture_delay_u_core_reset*`` and ``capture_delay_u_ring_reset*``), which the capture mode's removal check at FF needed. The clears lie on one net a synchronizer, except in the wide-bank derivative, where those of ``u_core_reset`` lie on two nets and take two delay cells.
 
 Every change of ``scan_en``, ``rst_n`` or ``ring_rst_n`` must fall between 0 and 4 ns after a rising edge of the clock that times it, counted from the clock's mean arrival at the block's registers (see Clocks), while the other clock is stopped or at that same edge. ``test_mode`` changes only while both clocks are stopped, at least one tester period before the next edge, because no mode of sign-off times its changes. Both clocks have a duty cycle of 50% and rest low when stopped. For a capture on ``clk``:
 
@@ -241,15 +241,15 @@ total                                                 722
 
 The count is the same on every level (run record Scan capture mode).
 
-The recorded sign-off runs of the capture mode (run record Scan capture mode) gave these worst slacks in ps, with the reset and ``scan_en`` figures from the project's capture hold check on their parasitics:
+The recorded sign-off runs of the capture mode gave these worst slacks in ps, with the reset and ``scan_en`` figures from the project's capture hold check on their parasitics:
 
 ==================== =========== ========== ========== =================================== ============================
 level                setup at SS hold at FF hold at SS removal at FF, core and ring clears least ``scan_en`` hold at FF
 ==================== =========== ========== ========== =================================== ============================
-1.12 GHz (change)    +492.1      +10.2      +27.6      +51.7 and +25.5                     +33.6
-1.28 GHz             +379.1      +10.4      +27.7      +46.3 and +22.2                     +21.6
-square derivative    +573.0      +9.4       +27.8      +33.1 and +35.4                     +10.9
-wide-bank derivative +460.9      +9.3       +26.6      +76.2 and +24.8                     +33.4
+1.12 GHz (change)    +379.5      +10.3      +25.4      +76.1 and +19.6                     +26.1
+1.28 GHz             +390.0      +8.7       +28.5      +67.1 and +35.1                     +15.4
+square derivative    +581.8      +1.3       +29.4      +22.0 and +33.0                     +18.5
+wide-bank derivative +389.3      +9.0       +25.1      +10.6 and +23.8                     +35.5
 ==================== =========== ========== ========== =================================== ============================
 
 Timing models
@@ -262,23 +262,23 @@ The models' delay arcs (clock to output) carry no derate, while their setup and 
 ==================== ================ ======= =======
 arc                  pin              SS (ps) FF (ps)
 ==================== ================ ======= =======
-clock to output, max ``det_tvalid``   386.6   218.0
-clock to output, min ``det_tvalid``   320.4   186.0
-setup                ``csi_tdata[0]`` 12.3    -29.7
-hold                 ``csi_tdata[0]`` 90.1    77.6
-setup                ``scan_en``      1,198.5 592.4
-setup                ``test_mode``    622.6   283.2
-minimum period       ``clk``          867.2   545.1
-minimum period       ``ring_clk``     751.3   370.2
+clock to output, max ``det_tvalid``   377.9   213.3
+clock to output, min ``det_tvalid``   315.5   183.6
+setup                ``csi_tdata[0]`` -4.0    -34.6
+hold                 ``csi_tdata[0]`` 93.9    80.8
+setup                ``scan_en``      1,200.2 581.8
+setup                ``test_mode``    542.5   255.9
+minimum period       ``clk``          872.2   541.4
+minimum period       ``ring_clk``     876.3   436.8
 ==================== ================ ======= =======
 
-The clock-to-output rows are taken at a 5 fF load on the port, beside the pin's own 0.23 fF, and include the top level's 5% derate. All arcs are taken at zero input slew, and the setup and hold rows give the larger of the rising and falling values. The setup and the long hold at ``csi_tdata[0]`` follow from the insertion delay of ``clk`` inside the block, which the top level takes back by clocking the block's pin early, and from the delay cells that hold repair placed on the CSI inputs. The setup arcs of ``scan_en`` and ``test_mode`` against ``clk``, added to the 357 ps budget outside, exceed the core period at SS, because the layout stages time these paths over seven core periods. They are met only under the protocol of Modes and test controls.
+The clock-to-output rows are taken at a 5 fF load on the port, beside the pin's own 1.03 fF, and include the top level's 5% derate. All arcs are taken at zero input slew, and the setup and hold rows give the larger of the rising and falling values. The setup and the long hold at ``csi_tdata[0]`` follow from the insertion delay of ``clk`` inside the block, which the top level takes back by clocking the block's pin early, and from the delay cells that hold repair placed on the CSI inputs. The setup arcs of ``scan_en`` and ``test_mode`` against ``clk``, added to the 357 ps budget outside, exceed the core period at SS, because the layout stages time these paths over seven core periods. They are met only under the protocol of Modes and test controls.
 
-At a one-instance top level with the block's budgets counted from the ``clk`` pin, the model's slack at 22 port checks of each corner stays within 1 ps of the flat block's under the same constraints, except at ``csi_tvalid`` (setup 3.2 ps less at SS and 1.2 ps less at FF) and ``det_tready`` (setup 3.7 ps less at SS), where the model is pessimistic.
+At a one-instance top level with the block's budgets counted from the ``clk`` pin, the model's slack at 22 port checks of each corner stays within 1 ps of the flat block's under the same constraints, except at ``csi_tvalid`` (setup 5.7 ps less at SS and 1.3 ps less at FF) and ``det_tready`` (setup 2.7 ps less at SS and 1.1 ps less at FF), where the model is pessimistic.
 
-The models leave out the timing exceptions given with ``-to`` or ``-through``, which here are the bounds between the two clocks. The arcs of ``scan_en`` and ``test_mode`` against ``ring_clk`` therefore take credit for the ring clock's insertion delay, which the block's bound on that crossing (one ``clk`` period, clock latency ignored) does not. In the five-lane run with 10 ps of hold repair margin (run record Scan stitching, clock tree and routing), an earlier layout, their setup slack at SS came out 51 ps above the flat block's. That comparison was not repeated on a later layout. These two inputs must get the same bound at the top level and be judged by flat timing. The arcs of ``rst_n`` and ``ring_rst_n`` are setup arcs made from the block's bounds on the resets. The models' area (15,653.6 um2) is the area of the cells and macros, not of the outline, which the LEF gives.
+The models leave out the timing exceptions given with ``-to`` or ``-through``, which here are the bounds between the two clocks. The arcs of ``scan_en`` and ``test_mode`` against ``ring_clk`` therefore take credit for the ring clock's insertion delay, which the block's bound on that crossing (one ``clk`` period, clock latency ignored) does not. In the five-lane run with 10 ps of hold repair margin (run record Scan stitching, clock tree and routing), an earlier layout, their setup slack at SS came out 51 ps above the flat block's. That comparison was not repeated on a later layout. These two inputs must get the same bound at the top level and be judged by flat timing. The arcs of ``rst_n`` and ``ring_rst_n`` are setup arcs made from the block's bounds on the resets. The models' area (15,664.5 um2) is the area of the cells and macros, not of the outline, which the LEF gives.
 
-The kit's extraction rules have one corner, so both models rest on the same parasitics, and the fast model is not taken at minimum RC. Read with the router's timer and the test controls at 0, the netlist, functional constraints and parasitics give the functional setup slack of the metal-only change's stage exactly (+25.6 ps at SS) and +28.0 ps of hold at SS. The stage itself reported +24.5 ps of hold, on ``scan_in[8]``, because it counts the layout stages' own hold margin at the inputs. The shift constraints give +48.8 ps and +28.0 ps. Sign-off, which extracts again and uses another timer, reported +32.0 ps and +59.2 ps of setup at SS.
+The kit's extraction rules have one corner, so both models rest on the same parasitics, and the fast model is not taken at minimum RC. Read with the router's timer and the test controls at 0, the netlist, functional constraints and parasitics give the functional setup slack of the metal-only change's stage exactly (+20.7 ps at SS) and +25.6 ps of hold at SS. The stage reported the same hold, on a path inside lane 1, where the layout stages' own hold margin at the inputs plays no part. The shift constraints give +90.8 ps and +25.6 ps. Sign-off, which extracts again and uses another timer, reported +34.3 ps and +85.1 ps of setup at SS.
 
 Estimates
 =========
@@ -293,17 +293,17 @@ The requirements share the 2% static IR-drop limit between the levels, because t
 ============================== =============== ===============
 figure                         VDD             VSS
 ============================== =============== ===============
-static drop of the block       9.67 mV (1.38%) 8.25 mV (1.18%)
+static drop of the block       9.69 mV (1.38%) 8.25 mV (1.18%)
 limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
-left for the top level         4.33 mV (0.62%) 5.75 mV (0.82%)
+left for the top level         4.31 mV (0.62%) 5.75 mV (0.82%)
 ============================== =============== ===============
 
-The worst drop of both rails is at the clutter register file (``u_ingest.u_clutter.u_macro``) near the west edge. The block takes 69.66 mW at TT in the workload run, about 99.5 mA at 0.70 V. Of this, 49.06 mW is in the seven SRAMs, 4.17 mW in the clock network and 0.94 mW is leakage.
+The worst drop of both rails is at the clutter register file (``u_ingest.u_clutter.u_macro``) near the west edge. The block takes 69.72 mW at TT in the workload run, about 99.6 mA at 0.70 V. Of this, 49.06 mW is in the seven SRAMs, 4.15 mW in the clock network and 0.94 mW is leakage.
 
 Checks of the views
 ===================
 
-``make check-views`` reads the views in five sessions, none of which opens the design database. The layout, constraints and model sessions run in OpenROAD. The netlist and shift sessions run in the router, whose timer gave the layout stages' figures. ``CHECK_VIEWS`` points the target at a copy of the views, which is then checked as it stands.
+``make check-views`` reads the views in six sessions, none of which opens the design database. The layout, constraints and model sessions run in OpenROAD. The netlist, shift and capture sessions run in the router, whose timer gave the layout stages' figures. ``CHECK_VIEWS`` points the target at a copy of the views, which is then checked as it stands.
 
 ====================== ======================================================================================================================
 check                  rule
@@ -321,8 +321,8 @@ GDS outline            the top cell has one DIEAREA shape, equal to the LEF's SI
 GDS pin labels         every LEF pin, supplies included, has a label on one of its own shapes, and no label names anything else
 constraints ports      each mode's constraints name exactly the netlist's ports, inputs only as inputs and outputs only as outputs
 port budgets           every port of each mode has a minimum and a maximum delay, except the clocks and the resets, which have their bounds
-clocks                 ``clk`` at 892.857 ps and ``ring_clk`` at 10 ns in ``func``, both at 10 ns in ``shift``, each on its own port
-test controls          ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``
+clocks                 ``clk`` at 892.857 ps and ``ring_clk`` at 10 ns in ``func``, both at 10 ns in ``shift`` and ``capture``, each on its own port
+test controls          ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``, ``test_mode`` alone at 1 in ``capture``
 model ports            each model has exactly the netlist's ports
 model clocks           each model has ``clk`` and ``ring_clk`` as its clock pins
 model timing           at a one-instance top level, each port slack at most 2 ps above and 10 ps below the flat block's
@@ -330,6 +330,7 @@ minimum period         for both clocks, the SS minimum period within the clock p
 netlist timing         with the test controls at 0, the netlist, functional constraints and parasitics give the last layout stage's functional SS setup slack within 1 ps and a hold slack at most 1 ps below that stage's
 functional timing      the same files are met at SS
 shift timing           the netlist, shift constraints and parasitics are met at SS
+capture timing         the netlist, capture constraints and parasitics are met at SS and FF, the recovery and removal at the clears included
 ====================== ======================================================================================================================
 
 Each kind of damage to a view was seen to make the target fail, as recorded in the run record Hand-off views of both modes. The check does not compare the GDS's shapes with the DEF, and it cannot see pin directions in the GDS.
@@ -337,102 +338,102 @@ Each kind of damage to a view was seen to make the target fail, as recorded in t
 Saturation status and spare cells
 =================================
 
-The hand-off views are written from the layout of the metal-only change (``make views`` into ``build/albion_ade_sat/views/``), which adds STATUS bit 5, the sticky saturation bit of the interface document, to the frozen base. The base keeps the RTL, synthesized netlist, outline, macro placement and pin plan of release 1.1, and was placed and routed again with the spare cells and the ring inputs' hold margin. The change keeps the base's cells, places, ports, pins, supply layers and clock tree, and adds only metal and vias. The figures of the other sections are those of this layout.
+The hand-off views are written from the layout of the metal-only change (``make views`` into ``build/albion_ade_sat/views/``), which adds STATUS bit 5, the sticky saturation bit of the interface document, to the frozen base. The base is laid out again from the mended RTL, on the outline of earlier releases with its macros placed by the same rules, and carries the spare cells and the ring inputs' hold margin. The change keeps the base's cells, places, ports, pins, supply layers and clock tree, and adds only metal and vias. The figures of the other sections are those of this layout.
 
-The base holds 45 groups of spare cells, 952 cells of 104.25 um2, on a grid of 27 um over the core and three groups in each channel between the corner-turn macros. Each group has two inverters, two buffers, four NAND2, four NOR2, two AND-OR and two OR-AND gates (LVT), two scan flops on ``clk`` and two HB3 delay cells (RVT), and a tie cell that holds every spare input low. The seven groups near the ring node have a third flop, on ``ring_clk``. The spare flops hang on their clock trees and sit in the scan chains. Every standard cell of the core lies within 17.4 um of a group (``make check-spares``).
+The base holds 45 groups of spare cells, 950 cells of 103.52 um2, on a grid of 27 um over the core and three groups in each channel between the corner-turn macros. Each group has two inverters, two buffers, four NAND2, four NOR2, two AND-OR and two OR-AND gates (LVT), two scan flops on ``clk`` and two HB3 delay cells (RVT), and a tie cell that holds every spare input low. The five groups near the ring node have a third flop, on ``ring_clk``. The spare flops hang on their clock trees and sit in the scan chains. Every standard cell of the core lies within 17.4 um of a group (``make check-spares``).
 
-The change took 33 gates and 9 flops, in the groups beside the lanes' result stages, the power unit, the configuration crossing and the ring node (run record Metal-only change: STATUS bit 5). 777 spare gates and 88 spare flops remain for later changes, every group still holds a tie, and the groups of the channels, the ingest end and the CFAR are untouched.
+The change took 33 gates and 9 flops, in the groups beside the lanes' result stages, the power unit, the configuration crossing and the ring node, and in three groups among the CFAR's cells (run record Metal-only change: STATUS bit 5). 777 spare gates and 86 spare flops remain for later changes, every group still holds a tie, and the groups of the channels and the ingest end are untouched.
 
-The change's copy of bit 5 on the ring side, which takes the crossing from ``clk``, is the spare flop ``spare_29_flop_2``, and the change's cone file and its sign-off configuration name it. A new base layout must keep that spare's name, or the change must name its new place. The change also taps the core's reset-release net (``_12401_``) with two spares 39 um and 52 um from its driver. That lowered the shift mode's bound from ``rst_n`` from +119.8 ps to +59.2 ps, which is met, and in the functional mode the path starts at the synchronizer.
+The change's copy of bit 5 in the core's status copy (``u_cfg_sync.status_holding[35]``, on ``clk``), from which the ring side takes the crossing, is the spare flop ``spare_29_flop_0``, and the change's cone file and its sign-off configuration name it. A new base layout must keep that spare's name, or the change must name its new place. The ring side's copy is ``spare_14_flop_2``. The core's reset release reaches the die through a buffer tree of 44 placed nets from ``_12387_``, and each of the change's two gates that take it (``spare_17_orand_1`` and ``spare_21_orand_0``) takes it from the tree's nearest net (``net2403`` and ``net2388``), so that neither loads the tree's root. In the shift mode the change's path from ``rst_n`` through ``spare_17_orand_1`` into ``spare_21_flop_1`` keeps +112.1 ps. The mode's bound from ``rst_n`` is +85.1 ps, on the base's own path into ``u_ingest.framing_sticky`` (+91.7 ps on the base), and in the functional mode the path starts at the synchronizer.
 
 Fast speed grade
 ================
 
-The fast speed grade ``albion_ade_fast`` is the same block closed at 1.28 GHz (specification, Fast speed grade). Its views are written by ``make fast-views`` into ``build/albion_ade_fast/views/``, with the same files and names as those of the 1.12 GHz macro, and the figures below come from its sign-off and project checks on the working build (run record Fast speed grade). The release 1.3 run at commit f65a397 gave the same figures (run record Releases, section Release 1.3).
+The fast speed grade ``albion_ade_fast`` is the same block closed at 1.28 GHz (specification, Fast speed grade). Its views are written by ``make fast-views`` into ``build/albion_ade_fast/views/``, with the same files and names as those of the 1.12 GHz macro, and the figures below come from its recorded sign-off and project checks on the release 1.8 build (run record Commit at a ring reset, capture reset).
 
 The outline, the LEF's pins with their layers and places, the supply pins on M9 and the M7 reservation equal those of the 1.12 GHz macro, as the drop-in check holds them, so the grade takes the macro's place at the top level unchanged. The ports, their functions and the reset sequence are the same. A port sees two differences. ``clk`` runs at 781.25 ps, and ``det_tready`` reaches only the clock gate of the detection output register, which holds the stream's behaviour at the pins as it was.
 
 ======== =========== ====== ==================== ========= =============================
 clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
 ======== =========== ====== ==================== ========= =============================
-clk      781.25      SS     238.0 to 266.9       28.9      243.1
-clk                  FF     144.8 to 163.9       19.1      148.6
+clk      781.25      SS     248.8 to 272.6       23.9      249.8
+clk                  FF     146.6 to 166.2       19.7      150.0
 ======== =========== ====== ==================== ========= =============================
 
-The port budgets outside the block keep their values in ps (CSI 360, detections 445, ring 4,500), so the block's inside takes what they leave of the shorter cycle. The scan and test inputs on ``clk`` keep 40% of the period outside, 312.5 ps. The registers on port paths lie within 11.7 ps of the mean arrival at SS and 8.4 ps at FF. The least hold at FF is +51.6 ps at the CSI inputs, +37.7 ps at ``det_tready``, +23.2 ps at the ring inputs and +26.8 ps at ``scan_in``, and the block's least hold at FF is +10.4 ps.
+The port budgets outside the block keep their values in ps (CSI 360, detections 445, ring 4,500), so the block's inside takes what they leave of the shorter cycle. The scan and test inputs on ``clk`` keep 40% of the period outside, 312.5 ps. The registers on port paths lie within 6.4 ps of the mean arrival at SS and 6.6 ps at FF. The least hold at FF is +21.4 ps at the CSI inputs, +31.8 ps at ``det_tready``, +23.3 ps at the ring inputs and +16.7 ps at ``scan_in``, and the block's least hold at FF is +8.7 ps.
 
-The timing models are written as for the 1.12 GHz macro. Their minimum period of ``clk`` is 756.1 ps at SS and 498.1 ps at FF, and their slacks at 22 port checks stay within 3.1 ps (SS) and 1.2 ps (FF) of the flat block's (read-back of the views). Their other arcs are in the models and are not repeated here.
+The timing models are written as for the 1.12 GHz macro. Their minimum period of ``clk`` is 758.0 ps at SS and 523.4 ps at FF, and their slacks at 22 port checks stay within 5.7 ps (SS) and 1.3 ps (FF) of the flat block's (read-back of the views). Their other arcs are in the models and are not repeated here.
 
-The grade takes 83.40 mW at TT in its workload run, about 119.1 mA at 0.70 V, against 69.66 mW for the 1.12 GHz macro. Of this, 56.00 mW is in the SRAMs, with 4.58 mW per 256x128 or 64x256 macro and 2.29 mW per smaller one added for the IR check, and 0.92 mW is leakage. These are estimates, for the reasons under Estimates.
+The grade takes 83.48 mW at TT in its workload run, about 119.3 mA at 0.70 V, against 69.72 mW for the 1.12 GHz macro. Of this, 56.01 mW is in the SRAMs, with 4.58 mW per 256x128 or 64x256 macro and 2.29 mW per smaller one added for the IR check, and 0.93 mW is leakage. These are estimates, for the reasons under Estimates.
 
 ============================== =============== ===============
 figure                         VDD             VSS
 ============================== =============== ===============
-static drop of the block       11.1 mV (1.58%) 9.41 mV (1.34%)
+static drop of the block       11.1 mV (1.58%) 9.42 mV (1.35%)
 limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
-left for the top level         2.9 mV (0.42%)  4.59 mV (0.66%)
+left for the top level         2.9 mV (0.42%)  4.58 mV (0.65%)
 ============================== =============== ===============
 
-A top level whose supply network used the 1.12 GHz macro's share (4.33 and 5.75 mV at 99.5 mA) would drop about 5.2 and 6.9 mV at the grade's current, more than the grade leaves it, so the grade is a drop-in at the pins and not for such a network, which must be checked again (design review, FG-8).
+A top level whose supply network used the 1.12 GHz macro's share (4.31 and 5.75 mV at 99.6 mA) would drop about 5.2 and 6.9 mV at the grade's current, more than the grade leaves it, so the grade is a drop-in at the pins and not for such a network, which must be checked again (design review, FG-8).
 
 Square derivative
 =================
 
-The square derivative ``albion_ade_square`` is the 1.12 GHz macro with STATUS bit 5 on a square outline for a second SoC, with the PHY to its south and the host interconnect to its north (specification, Square derivative). Its netlist is the metal-only change's synthesized netlist, so its ports, function, constraints, port budgets, modes, test protocol and reset sequence are those given above. Its views are written by ``make square-views`` into ``build/albion_ade_square/views/``, with the same files and names as those of the 1.12 GHz macro, and ``make square-checks`` reads them back. The figures below come from its sign-off with ``--record`` and its project checks on the working build at commit dcb2344, the second revision with its lanes in two tiers (run record Square derivative, section Second revision). The revision is a drop-in for release 1.6's derivative: its die, signal pins, supply pins and M7 reservation are those of release 1.6, and only the figures of this section moved.
+The square derivative ``albion_ade_square`` is the 1.12 GHz macro with STATUS bit 5 on a square outline for a second SoC, with the PHY to its south and the host interconnect to its north (specification, Square derivative). Its netlist is the metal-only change's synthesized netlist, so its ports, function, constraints, port budgets, modes, test protocol and reset sequence are those given above. Its views are written by ``make square-views`` into ``build/albion_ade_square/views/``, with the same files and names as those of the 1.12 GHz macro, and ``make square-checks`` reads them back. The figures below come from its recorded sign-off and its project checks on the release 1.8 build (run record Commit at a ring reset, capture reset), with its lanes in two tiers as in the second revision (run record Square derivative, section Second revision). Its die, supply pins and M7 reservation are those of release 1.6's derivative, but its signal pins were placed again with the mended netlist and lie as the table below gives.
 
 The top level sees four differences: the outline, the pin places, the M7 reservation's track count and the supply current. The die is 159.84 x 159.84 um, with the core 2.16 um inside it on every side and the origin at the lower-left corner. The block must be placed in R0 or MX, as the 1.12 GHz macro, because its reserved tracks are counted from its west edge.
 
 ================================================= ========== ===== ==================
 pins                                              edge       layer span (um)
 ================================================= ========== ===== ==================
-``csi_tdata``, ``csi_tvalid``, ``csi_tlast``,     south      M5    x 10.57 to 13.84
+``csi_tdata``, ``csi_tvalid``, ``csi_tlast``,     south      M5    x 12.68 to 17.58
 ``csi_tready``
-``rst_n``                                         south      M5    x 18.92
+``rst_n``                                         south      M5    x 19.31
 ``clk``                                           south      M5    x 19.40
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      north      M5    x 56.36 to 67.88
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      north      M5    x 56.36 to 69.42
 ``ring_out_*``
 ``det_tdata``, ``det_tvalid``, ``det_tlast``,     north      M5    x 110.41 to 116.75
 ``det_tready``
-``scan_in``, ``scan_out``, ``scan_en``,           west       M4    y 38.89 to 120.20
+``scan_in``, ``scan_out``, ``scan_en``,           west       M4    y 38.89 to 122.60
 ``test_mode``
 ``VDD``, ``VSS``                                  over block M9    14 and 15 straps
 ================================================= ========== ===== ==================
 
 The signal pins have the macro's shape, 0.084 um deep and 0.024 um wide, and the spans are those of their centres. The supply pins are vertical M9 straps 1.6 um wide at a pitch of 10.752 um, ``VSS`` from x = 3.360 um and ``VDD`` from x = 8.736 um, running from the core's bottom to y = 157.689 um. The layers are used as in the 1.12 GHz macro, except that the pins of the south and north edges are on M5 and those of the west edge on M4, and that the grid's straps on M5 to M8 run to the core's edges.
 
-The M7 tracks lie at x = 0.016 + 0.064 n um for n = 0 to 2497. Every third one is reserved, 833 tracks at x = 0.016 + 0.192 k um for k = 0 to 832, the last at 159.760 um. The LEF blocks M7 from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 159.808 um to the east edge. The project's M7 check found no metal on or beside any reserved track among 7,930 M7 shapes.
+The M7 tracks lie at x = 0.016 + 0.064 n um for n = 0 to 2497. Every third one is reserved, 833 tracks at x = 0.016 + 0.192 k um for k = 0 to 832, the last at 159.760 um. The LEF blocks M7 from 0.064 + 0.192 k to 0.160 + 0.192 k um and from 159.808 um to the east edge. The project's M7 check found no metal on or beside any reserved track among 10,533 M7 shapes.
 
 ======== =========== ====== ==================== ========= =============================
 clock    period (ps) corner insertion delay (ps) skew (ps) mean arrival at sign-off (ps)
 ======== =========== ====== ==================== ========= =============================
-clk      892.857     SS     256.0 to 272.3       16.3      251.3
-clk                  FF     149.2 to 165.3       16.0      150.1
-ring_clk 10,000      SS     70.0 to 73.1         3.1       68.4
-ring_clk             FF     41.6 to 44.3         2.7       41.5
+clk      892.857     SS     246.4 to 265.7       19.3      246.0
+clk                  FF     142.1 to 161.8       19.7      148.3
+ring_clk 10,000      SS     70.2 to 72.8         2.6       69.0
+ring_clk             FF     41.4 to 44.0         2.6       41.5
 ======== =========== ====== ==================== ========= =============================
 
-The least hold at FF is +33.8 ps at the CSI inputs, +50.5 ps at ``det_tready``, +18.9 ps at the ring inputs and +20.9 ps at ``scan_in``. The block's least hold at FF is +8.1 ps, on a shift path inside lane 3, and its worst setup at SS +28.5 ps, from ``det_tready`` into the detection output's registers. The timing models give a minimum period of ``clk`` of 868.0 ps at SS and 553.0 ps at FF, and of ``ring_clk`` of 916.7 ps and 443.6 ps, and their slacks at 22 port checks stay within 3.8 ps (SS) and 2.0 ps (FF) of the flat block's.
+The least hold at FF is +26.0 ps at the CSI inputs, +32.4 ps at ``det_tready``, +22.4 ps at the ring inputs and +19.4 ps at ``scan_in``. The block's least hold at FF is +1.3 ps, on the write data into the corner-turn macro ``u_corner_turn.u_ct_b1h1.u_macro`` (from ``u_corner_turn.macro_wdata[160]``), which rests on the SRAM views (see Estimates). Its worst setup at SS is +31.2 ps, inside lane 0 from a weight register into a product register. The timing models give a minimum period of ``clk`` of 867.8 ps at SS and 532.7 ps at FF, and of ``ring_clk`` of 795.2 ps and 395.8 ps, and their slacks at 22 port checks stay within 2.4 ps (SS) and 1.2 ps (FF) of the flat block's.
 
-The derivative takes 69.68 mW at TT in its workload run, about 99.5 mA at 0.70 V, of which 49.06 mW is in the SRAMs, 4.21 mW in the clock network and 0.93 mW is leakage. Its standard-cell leakage at SS with the spares is 221.3 uW, against 284.9 uW in release 1.6. These are estimates, for the reasons under Estimates. The worst static drop of both rails lies at the clutter register file in the south-west corner, as in the 1.12 GHz macro.
+The derivative takes 69.87 mW at TT in its workload run, about 99.8 mA at 0.70 V, of which 49.06 mW is in the SRAMs, 4.28 mW in the clock network and 0.93 mW is leakage. Its standard-cell leakage at SS with the spares is 202.7 uW. These are estimates, for the reasons under Estimates. The worst static drop of both rails lies at the clutter register file in the south-west corner, as in the 1.12 GHz macro.
 
 ============================== =============== ===============
 figure                         VDD             VSS
 ============================== =============== ===============
-static drop of the block       9.76 mV (1.39%) 8.30 mV (1.19%)
+static drop of the block       9.74 mV (1.39%) 8.28 mV (1.18%)
 limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
-left for the top level         4.24 mV (0.61%) 5.70 mV (0.81%)
+left for the top level         4.26 mV (0.61%) 5.72 mV (0.82%)
 ============================== =============== ===============
 
-The share left for the top level is 0.09 mV less on VDD and 0.05 mV less on VSS than the 1.12 GHz macro's, at about the same current (design review, SR-2).
+The share left for the top level is 0.05 mV less on VDD and 0.03 mV less on VSS than the 1.12 GHz macro's, at about the same current (design review, SR-2).
 
-For the test program the revision changes only the chains' contents. Chains 0 to 7 keep 1,251 or 1,252 flops each, and chain 8 on ``ring_clk`` holds 212 flops with 4 spare flops, against 215 with 7 in release 1.6, because three spare groups near the ring node lost their ``ring_clk`` flop when the ring node's registers moved. The order of the flops in every chain follows the new placement, so the patterns of release 1.6's derivative must be generated again from the revision's netlist (``build/albion_ade_square/final.v``) and chain list (``build/albion_ade_square/cts/chains.tsv``). The derivative keeps 64 spare flops on ``clk`` and 4 on ``ring_clk`` for later metal changes.
+For the test program, chain 0 holds 1,251 flops and returns ``scan_in`` inverted, chains 1 to 7 hold 1,252 flops each, and chain 8 on ``ring_clk`` holds 210 flops with 4 spare flops. The order of the flops in every chain follows the new placement, so the patterns of earlier releases' derivative must be generated again from this netlist (``build/albion_ade_square/final.v``) and chain list (``build/albion_ade_square/cts/chains.tsv``). The derivative keeps 64 spare flops on ``clk`` and 4 on ``ring_clk`` for later metal changes.
 
 Wide-bank derivative
 ====================
 
 The wide-bank derivative ``albion_ade_wide`` is the 1.12 GHz macro with STATUS bit 5 whose corner-turn buffer stands in two 256x256 SRAMs, one for each bank, in place of four 256x128 halves (specification, Wide-bank derivative). Its function, ports, constraints, port budgets, modes, test protocol and reset sequence are those given above. Its views are written by ``make wide-views`` into ``build/albion_ade_wide/views/``, with the same files and names as those of the 1.12 GHz macro, and ``make wide-checks`` reads them back and compares the final layout's outline, pins and M7 reservation with those of the 1.12 GHz macro.
 
-The derivative takes the place of the 1.12 GHz macro at the top level unchanged. The die, the LEF's pins with their layers and places, the supply pins on M9 and the M7 reservation are those of the 1.12 GHz macro, as the drop-in check holds them, and the block must be placed in R0 or MX as that macro is. Its figures below come from its recorded sign-off and project checks at commit c92398a (run record Wide-bank derivative). ``clk`` has 235.4 to 260.1 ps of insertion and 24.7 ps of skew at SS, and 140.9 to 157.2 ps and 16.4 ps at FF. The least hold at the input ports at FF is +42.0 ps for CSI, +36.4 ps for the detections, +23.0 ps for the ring and +27.7 ps for scan. The timing models agree with the block's own timing within 3.4 ps at SS and 1.2 ps at FF at the 22 ports compared.
+The derivative takes the place of the 1.12 GHz macro at the top level unchanged. The die, the LEF's pins with their layers and places, the supply pins on M9 and the M7 reservation are those of the 1.12 GHz macro, as the drop-in check holds them, and the block must be placed in R0 or MX as that macro is. Its figures below come from its recorded sign-off and project checks on the release 1.8 build (run record Commit at a ring reset, capture reset). ``clk`` has 242.1 to 267.3 ps of insertion and 25.2 ps of skew at SS, and 141.8 to 159.6 ps and 17.8 ps at FF. The least hold at the input ports at FF is +28.1 ps for CSI, +40.1 ps for the detections, +24.0 ps for the ring and +26.9 ps for scan. The timing models agree with the block's own timing within 3.2 ps at SS and 1.2 ps at FF at the 22 ports compared.
 
 The block holds five SRAMs, which are empty cells in the GDS as in the 1.12 GHz macro. A top level that reads the block's netlist flat needs the kit's views of ``fakeram7_256x256`` in place of those of ``fakeram_256x128``.
 
@@ -445,14 +446,14 @@ instances                                              macro              count
 ``u_power.u_map.u_macro``                              fakeram_256x64     1
 ====================================================== ================== =====
 
-The sign-off IR check adds 8 mW to each 256x256 macro, 4 mW to the 64x256 and 2 mW to each smaller one, 24 mW in all as in the 1.12 GHz macro. The 8 mW are those of the two 256x128 halves that each 256x256 replaces, and they are the derivative's own target, held in its locked limits. The SRAMs' leakage in the kit's views is 644.5 uW against the 1.12 GHz macro's 902.3 uW. The block's power at TT in its workload run is 63.16 mW, of which 42.79 mW is the SRAMs' as Liberty states it, against 69.66 mW for the 1.12 GHz macro. These figures are estimates, for the reasons under Estimates.
+The sign-off IR check adds 8 mW to each 256x256 macro, 4 mW to the 64x256 and 2 mW to each smaller one, 24 mW in all as in the 1.12 GHz macro. The 8 mW are those of the two 256x128 halves that each 256x256 replaces, and they are the derivative's own target, held in its locked limits. The SRAMs' leakage in the kit's views is 644.5 uW against the 1.12 GHz macro's 902.3 uW. The block's power at TT in its workload run is 63.18 mW, of which 42.79 mW is the SRAMs' as Liberty states it, against 69.72 mW for the 1.12 GHz macro. These figures are estimates, for the reasons under Estimates.
 
-The specification estimates the block's drop at about that of the 1.12 GHz macro, so the top level's supply share is estimated as that macro's, 4.33 mV on VDD and 5.75 mV on VSS. Sign-off measured 9.65 mV on VDD and 8.22 mV on VSS, so the block leaves the top level slightly more than the 1.12 GHz macro does.
+The specification estimates the block's drop at about that of the 1.12 GHz macro, so the top level's supply share is estimated as that macro's, 4.31 mV on VDD and 5.75 mV on VSS. Sign-off measured 9.67 mV on VDD and 8.24 mV on VSS, so the block leaves the top level slightly more than the 1.12 GHz macro does.
 
 ============================== =============== ===============
 figure                         VDD             VSS
 ============================== =============== ===============
-static drop of the block       9.65 mV (1.38%) 8.22 mV (1.17%)
+static drop of the block       9.67 mV (1.38%) 8.24 mV (1.18%)
 limit for both levels together 14.0 mV (2%)    14.0 mV (2%)
-left for the top level         4.35 mV         5.78 mV
+left for the top level         4.33 mV         5.76 mV
 ============================== =============== ===============

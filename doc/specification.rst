@@ -245,7 +245,7 @@ Metal-only change
 
 A functional change after the base layers are fixed is made as an ECO on the routed database of the frozen design, on the spare cells, in metal and vias only. The frozen RTL and the flow scripts stay as they are, so that make rebuilds the base. The change to the RTL, the reference model and the tests is a patch in ``eco/``, which make applies to a copy in the build folder. The patched RTL is synthesized, and the fan-in cone of each new register is mapped onto spares, with nets of the base netlist that compute the same function as inputs. A script on the base's routed database connects the spares and reroutes the changed nets. It adds, removes and moves no cell. The filler placement runs after it and must find no gap, and the routed result is extracted and timed. The change has its own sign-off configuration with the same limits and a frozen table, which holds the base layers, the ports, pins and outline, the supply layers and the clock tree to the base.
 
-The saturation status is the first such change. Its new registers are the five lane flags, the power unit's flag and its sticky bit on ``clk``, bit 5 of the core's status holding register on ``clk``, and bit 5 of the status shown by the ring on ``ring_clk``. Each takes a spare flop of a group within 30 um of the logic that it samples. The lane flags need only an OR-AND gate each, because the clip of each part exists in the base netlist as the select of the result stage's saturation. The carries of the subarray sum and of both map sums exist as the selects of their saturating adders, and six gates qualify them as stated under Saturation status. The sticky bit with its clear and reset takes eight gates, the holding copy two, and the shown copy three. The read takes two. A NOR gate forms a read of STATUS answered by this node from two base nets (an answered read and the address decode), and an AND-OR gate ORs the shown bit into bit 5 of the output data register's input. The change needs 26 gates and 9 flops, with a spare inverter wherever a flop's true output is needed.
+The saturation status is the first such change. Its new registers are the five lane flags, the power unit's flag and its sticky bit on ``clk``, bit 5 of the core's status holding register on ``clk``, and bit 5 of the status shown by the ring on ``ring_clk``. Each takes a spare flop of a group within 30 um of the logic that it samples, except the holding copy's bit, whose spare the change's sign-off configuration names as the source of the status crossing. The lane flags need only an OR-AND gate each, because the clip of each part exists in the base netlist as the select of the result stage's saturation. The carries of the subarray sum and of both map sums exist as the selects of their saturating adders, and six gates qualify them as stated under Saturation status. The sticky bit with its clear and reset takes eight gates, the holding copy two, and the shown copy three. The read takes two. A NOR gate forms a read of STATUS answered by this node from two base nets (an answered read and the address decode), and an AND-OR gate ORs the shown bit into bit 5 of the output data register's input. The change needs 26 gates and 9 flops, with a spare inverter wherever a flop's true output is needed.
 
 Clocks, modes and resets
 ========================
@@ -627,7 +627,7 @@ A second testbench, ``reset_cases_tb``, checks two reset cases against the model
 Fast speed grade
 ================
 
-The fast speed grade is the same block closed at 1.28 GHz (781.25 ps), eight times the 160 Msps baseband rate, for SoCs that run the sensing path at that rate. It is signed off as a second level, ``albion_ade_fast``, against the locked sign-off limits of that level, and it is a drop-in for the 1.12 GHz macro. The top module ``albion_ade``, the ports, the die of 207.36 x 140.40 um, the pin places and the M7 reservation are those of release 1.2. The function is that of the design handed off at release 1.2, STATUS bit 5 included, and ``LANES`` stays 5. The targets are those under Targets, except for the three below (Albion-ADE architecture, section Fast speed grade). The 1.12 GHz base and its metal-only change stay as released.
+The fast speed grade is the same block closed at 1.28 GHz (781.25 ps), eight times the 160 Msps baseband rate, for SoCs that run the sensing path at that rate. It is signed off as a second level, ``albion_ade_fast``, against the locked sign-off limits of that level, and it is a drop-in for the 1.12 GHz macro. The top module ``albion_ade``, the ports, the die of 207.36 x 140.40 um, the pin places and the M7 reservation are those of the 1.12 GHz macro of the same release. The function is that of the 1.12 GHz metal-only change, STATUS bit 5 included, and ``LANES`` stays 5. The targets are those under Targets, except for the three below (Albion-ADE architecture, section Fast speed grade).
 
 ================================ ===================================================== ==========================================================
 target                           1.12 GHz                                              fast grade
@@ -936,7 +936,7 @@ The sequencer closes a loop in one cycle: ingest's slot flags feed its ``ingest_
 
 The threshold swap keeps its guards and its rounds by slack. After them the derivative's SLVT cells with 32 ps or more of setup slack get a second pass (``design(leakage_retry)``), in order of slack, 16 at a time: a batch moves to LVT and stays there only if no path falls below its guard and no slew, capacitance or fanout count rises, and otherwise each of its cells is tried alone. The rounds move every cell of a deep path at once, so the path falls below its guard and all of them go back, although it has room for some. In the kept layout the second pass moved 1,717 of 2,214 such cells.
 
-The revision is a drop-in for release 1.6's derivative. The die, every signal pin's place, layer and shape, the supply pins and the M7 reservation are those of release 1.6, whose floorplan is rebuilt from frozen settings (``flow/albion_ade_square_pins``), and the derivative's floorplan copies every signal pin from it. The drop-in check compares the derivative's placed and final layouts with that floorplan in ``make square-checks`` and in CI. The netlist, the macro places, the grid, the spare grid and its group contents, the chains' plan and the clock's entry are unchanged. The chains and the spare groups' flops follow the new placement: the ring node moved, so three spare groups near it no longer hold a ``ring_clk`` flop, and chain 8 holds 212 flops, 4 of them spares, against release 1.6's 215 with 7 (integration notes, section Square derivative).
+The derivative's pins come from a reference floorplan built from the frozen settings of release 1.6 (``flow/albion_ade_square_pins``), and its floorplan copies every signal pin from it. The drop-in check compares the derivative's placed and final layouts with that floorplan in ``make square-checks`` and in CI. The reference places its pins from the netlist, so it gave release 1.6's floorplan byte for byte only while the netlist was release 1.6's. With the mended RTL of release 1.8 its pins moved, and the derivative is no longer a drop-in for release 1.6 at the pins. The die, the supply pins, the M7 reservation, the pin sides, layers and groups, the macro places, the grid, the spare grid and the chains' plan are unchanged. The chains and the spare groups' flops follow the placement (integration notes, section Square derivative).
 
 Wide-bank derivative
 ====================

@@ -68,8 +68,16 @@ release 1.7, change           4bdc34d        release, SIGNOFF PASS  +32.0       
 release 1.7, fast grade       4bdc34d        release, SIGNOFF PASS  +28.9       0        +10.4        none     0       8,476 (+105)    release.rst
 release 1.7, square           4bdc34d        release, SIGNOFF PASS  +28.5       0        +8.1         none     0       7,576 (+74)     release.rst
 release 1.7, wide-bank        4bdc34d        release, SIGNOFF PASS  +32.4       0        +9.3         none     0       7,524 (+98)     release.rst
+mended RTL, change, first     8b65681        sign-off, 5 items fail -44.2       -44.5    not read     none     0       7,577 (+104)    ring_reset.rst
+mended RTL, fast, first       8b65681        project check fails    +27.5       0        +9.3         none     0       8,507 (+105)    ring_reset.rst
+mended RTL, square, first     8b65681        project check fails    +30.4       0        +8.9         none     0       7,636 (+74)     ring_reset.rst
+mended RTL, base              8b65681        sign-off, SIGNOFF PASS +34.4       0        +10.3        none     0       7,577 (+104)    ring_reset.rst
+mended RTL, change            84349e0        sign-off, SIGNOFF PASS +34.3       0        +10.3        none     0       7,577 (+104)    ring_reset.rst
+mended RTL, fast grade        84349e0        sign-off, SIGNOFF PASS +27.2       0        +8.7         none     0       8,444 (+105)    ring_reset.rst
+mended RTL, square            84349e0        sign-off, SIGNOFF PASS +31.2       0        +1.3         none     0       7,590 (+74)     ring_reset.rst
+mended RTL, wide-bank         8b65681        sign-off, SIGNOFF PASS +36.0       0        +9.0         none     0       7,444 (+97)     ring_reset.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
-The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The square derivative's first trial had the base's trimmed grid and was not committed in that form. The row of the released layouts in capture mode is a timing session on the release 1.5 layouts (run record Scan capture mode): its slacks are those of the capture mode, setup the least of any level (the fast grade's) and hold the worst removal (the base's ring synchronizer), and its cell area is the base's. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
+The rows of the mended RTL come from one clean clone: its first rows are the first sign-off runs of the levels that then failed an item or a project check, and its other rows are the recording runs. The first run of the change's hold at FF was not read before the run's folder was reused. The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The square derivative's first trial had the base's trimmed grid and was not committed in that form. The row of the released layouts in capture mode is a timing session on the release 1.5 layouts (run record Scan capture mode): its slacks are those of the capture mode, setup the least of any level (the fast grade's) and hold the worst removal (the base's ring synchronizer), and its cell area is the base's. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
 
-Other records: ``power_recovery_rtl.rst`` (the assertion start in one module and the hold buffer figures), ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants, random start states and testbench changes), ``views.rst`` (the hand-off views and their read-back), ``closure.rst`` (the worst paths at sign-off and the findings of the layout review), ``synthesis.rst`` (cell counts and the lane count), ``eco_saturation.rst`` (the metal-only change: cones, spares, routing and its failures), ``fast_grade.rst`` (the fast speed grade at 1.28 GHz: its placed trial, added stages, routed layout, sign-off and project checks), ``saturation_tests.rst`` (the tests of STATUS bit 5 in the metal-only change's patch, its bench, coverage and mutant figures, and the faults they were seen to fail on), ``square.rst`` (the square derivative: unit areas, its placed and routed trials with density and congestion maps, sign-off, project checks and the checks seen to fail, and the second revision with its SLVT count by unit, the two-tier trials, the swap's second pass and the kept layout), ``wide.rst`` (the wide-bank derivative: its sources and the released levels, both trials with the cell area miss of the first, maps, path groups beside the base, sign-off and project checks), ``capture.rst`` (the scan capture mode: the paths read on the released layouts, the first sign-off runs of the mode, the capture ECO stage, the recorded sign-off of every level and the capture check).
+Other records: ``power_recovery_rtl.rst`` (the assertion start in one module and the hold buffer figures), ``checks.rst`` (the project's own checks and the bad inputs each was seen to fail on), ``bench.rst`` (coverage, mutants, random start states and testbench changes), ``views.rst`` (the hand-off views and their read-back), ``closure.rst`` (the worst paths at sign-off and the findings of the layout review), ``synthesis.rst`` (cell counts and the lane count), ``eco_saturation.rst`` (the metal-only change: cones, spares, routing and its failures), ``fast_grade.rst`` (the fast speed grade at 1.28 GHz: its placed trial, added stages, routed layout, sign-off and project checks), ``saturation_tests.rst`` (the tests of STATUS bit 5 in the metal-only change's patch, its bench, coverage and mutant figures, and the faults they were seen to fail on), ``square.rst`` (the square derivative: unit areas, its placed and routed trials with density and congestion maps, sign-off, project checks and the checks seen to fail, and the second revision with its SLVT count by unit, the two-tier trials, the swap's second pass and the kept layout), ``wide.rst`` (the wide-bank derivative: its sources and the released levels, both trials with the cell area miss of the first, maps, path groups beside the base, sign-off and project checks), ``capture.rst`` (the scan capture mode: the paths read on the released layouts, the first sign-off runs of the mode, the capture ECO stage, the recorded sign-off of every level and the capture check), ``ring_reset.rst`` (the commit at a ring reset and the capture reset: the faults, the mend, the reset-case testbench, and the layouts of the mended RTL with the flow's faults that they showed and their fixes).

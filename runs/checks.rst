@@ -248,3 +248,8 @@ Square derivative, second revision
 The revision adds three checks to the derivative's and changes one for every level (run record Square derivative, section Second revision). The leakage check applies the base's ceiling of 278.7 uW to the derivative, and failed release 1.6's final layout of it (``FAIL  leakage: 284.9 uW of standard cells with the spares at SS (4.3 uW of spares), limit 278.7 uW``). The drop-in check compares the derivative's placed layout in CI and its final layout in ``make square-checks`` with the floorplan rebuilt from release 1.6's frozen settings. It failed a copy of the derivative's floorplan with ``det_tdata[0]`` moved by one M5 track (``changed 1: det_tdata[0]``) and a floorplan built with the Doppler store 1.08 um west and the pins placed again (``changed 200``), and it passed the same store move with the pins copied. The slice check's new part holds every scripted lane register, the accumulators and the upper lanes' operand registers, inside its lane's tile and tier (``scripts/lane_tiles.tcl``). It failed an accumulator moved from lane 1 into lane 2, the same accumulator moved up into lane 3, a base accumulator moved from lane 2 into lane 3, and settings without ``design(upper_lane_gap)`` or a layout without the Doppler store (``no lane tiles``), and it passed on release 1.6's five layouts, where each lane is one column of the band. The lane density report (``make square-lane-density``) gives each tile's cell area and judges nothing.
 
 The lane part holds only the scripted registers, so the lower lanes' operand registers and the units around the ring pins are not held to a tile. Each tier's bottom edge is taken at the bottom of the row that holds it, because the slice script fixes a register in the row that holds its target.
+
+Reset-case testbench
+====================
+
+``make reset-cases`` and its ``eco-``, ``fast-`` and ``wide-`` variants run the two runs of the reset-case testbench in the simulator from the five start states of ``bench-random``, and pass a run only when its last line but one is ``BENCH PASS``, its exit status is 0 and no ``BENCH FAIL`` appears, because the simulator goes on after a failed assertion. On a copy of the tree with the RTL of commit 921431b, before the mend of the ring and of the assertions, ``make reset-cases BENCH_STARTS=1`` failed both runs (``reset-cases: FAIL commit_at_ring_reset.1``, ``reset-cases: FAIL capture_reset.1``), the first on the cube count that the lost commit's ``status_clear`` left standing and the second on ``a_step_arrives`` (run record Commit at a ring reset, capture reset).
