@@ -76,6 +76,11 @@ mended RTL, change            84349e0        sign-off, SIGNOFF PASS +34.3       
 mended RTL, fast grade        84349e0        sign-off, SIGNOFF PASS +27.2       0        +8.7         none     0       8,444 (+105)    ring_reset.rst
 mended RTL, square            84349e0        sign-off, SIGNOFF PASS +31.2       0        +1.3         none     0       7,590 (+74)     ring_reset.rst
 mended RTL, wide-bank         8b65681        sign-off, SIGNOFF PASS +36.0       0        +9.0         none     0       7,444 (+97)     ring_reset.rst
+release 1.8, base             3346afb        release, SIGNOFF PASS  +34.4       0        +10.3        none     0       7,577 (+104)    release.rst
+release 1.8, change           3346afb        release, SIGNOFF PASS  +34.3       0        +10.3        none     0       7,577 (+104)    release.rst
+release 1.8, fast grade       3346afb        release, SIGNOFF PASS  +27.2       0        +8.7         none     0       8,444 (+105)    release.rst
+release 1.8, square           3346afb        release, SIGNOFF PASS  +31.2       0        +1.3         none     0       7,590 (+74)     release.rst
+release 1.8, wide-bank        3346afb        release, SIGNOFF PASS  +36.0       0        +9.0         none     0       7,444 (+97)     release.rst
 ============================= ============== ====================== =========== ======== ============ ======== ======= =============== =============
 
 The rows of the mended RTL come from one clean clone: its first rows are the first sign-off runs of the levels that then failed an item or a project check, and its other rows are the recording runs. The first run of the change's hold at FF was not read before the run's folder was reused. The rows marked sign-off groups ran the sign-off command's slack, electrical and power groups alone (and more, as their records say), each on its own branch from the release 1.0 build. Their commits are those of the branches, b159297 and c2772f0, which reached the main line as 4b41c79 and ac114a9. The fast grade's rows are at 1.28 GHz (781.25 ps), the others at 1.12 GHz. The square derivative's first trial had the base's trimmed grid and was not committed in that form. The row of the released layouts in capture mode is a timing session on the release 1.5 layouts (run record Scan capture mode): its slacks are those of the capture mode, setup the least of any level (the fast grade's) and hold the worst removal (the base's ring synchronizer), and its cell area is the base's. The row of the spare cells ran the slack and electrical groups on its own branch from the release 1.1 build, and its cell area leaves out the 62 um2 of spare cells, given in brackets.
