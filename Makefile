@@ -267,10 +267,9 @@ fast-bench-random: $(FAST_BUILD)/design.json
 # west. It lays out the change's synthesized netlist itself, so its design
 # description, RTL and testbench are the change's, and its stages are the
 # base's, run by a second make on its own folder and floorplan. Its leakage
-# check applies the base's ceiling. It is a drop-in
-# for its release 1.6 layout: its pins, outline and M7 reservation are held
-# to that release's floorplan, rebuilt from frozen settings in a folder of
-# its own.
+# check applies the base's ceiling. Its pins, outline and M7 reservation
+# are held to a reference floorplan, built from frozen settings in a folder
+# of its own.
 SQUARE_BLOCK = albion_ade_square
 SQUARE_BUILD = build/$(SQUARE_BLOCK)
 SQUARE_PIN_BLOCK = albion_ade_square_pins
@@ -317,7 +316,7 @@ square-signoff-ci: $(ECO_BUILD)/design.json
 	$(SIGNOFF) run signoff/$(SQUARE_BLOCK).toml --only lock,design --out build/signoff/ci_square
 
 # the project checks on the derivative's layout and views, and its pins,
-# outline and reservation against those of release 1.6
+# outline and reservation against those of its reference floorplan
 square-checks: $(ECO_SYNTH_NETLIST) $(SQUARE_PIN_DEF)
 	$(square_make) -k $(LAYOUT_CHECKS) check-drop-in check-views
 

@@ -640,7 +640,7 @@ outline                          about 3:2 at 53% starting utilization          
 Grade parameters
 ----------------
 
-One RTL serves both grades. The define ``ADE_FAST``, which only the grade's design description sets, selects the grade at elaboration through the parameters of ``ade_pkg`` below. Without it every parameter keeps its 1.12 GHz value and no stage is added, so synthesis gives the netlists of release 1.2 byte for byte and the base and its metal-only change rebuild as released.
+One RTL serves both grades. The define ``ADE_FAST``, which only the grade's design description sets, selects the grade at elaboration through the parameters of ``ade_pkg`` below. Without it every parameter keeps its 1.12 GHz value and no stage is added.
 
 ======================= ======== ========== ==========================================================================
 parameter               1.12 GHz fast grade meaning
@@ -817,7 +817,7 @@ The testbench's sink holds were sized for the five detections that the output re
 Square derivative
 =================
 
-The square derivative, ``albion_ade_square``, is the 1.12 GHz block with STATUS bit 5 laid out again for a second SoC, whose radio subsystem gives it a square slot with the PHY to the south and the host interconnect to the north (Albion-ADE architecture, section Square derivative). It is the same netlist as the metal-only change. The saturation patch is applied to a copy of the RTL without the fuzz, synthesized at the default define and 1.12 GHz, and the derivative lays out that synthesized netlist itself, so the two are one file. Its design description, RTL and testbench are the change's. The outline, the pin sides and the physical design that follows from them are new. Every other target under Targets holds unchanged, and the base, the metal-only change and the fast grade stay as released.
+The square derivative, ``albion_ade_square``, is the 1.12 GHz block with STATUS bit 5 laid out again for a second SoC, whose radio subsystem gives it a square slot with the PHY to the south and the host interconnect to the north (Albion-ADE architecture, section Square derivative). It is the same netlist as the metal-only change. The saturation patch is applied to a copy of the RTL without the fuzz, synthesized at the default define and 1.12 GHz, and the derivative lays out that synthesized netlist itself, so the two are one file. Its design description, RTL and testbench are the change's. The outline, the pin sides and the physical design that follows from them are new. Every other target under Targets holds unchanged.
 
 Outline of the derivative
 -------------------------
@@ -941,7 +941,7 @@ The derivative's pins come from a reference floorplan built from the frozen sett
 Wide-bank derivative
 ====================
 
-The wide-bank derivative, ``albion_ade_wide``, is the 1.12 GHz block with STATUS bit 5 built with the kit's 256x256 SRAM for the corner-turn buffer. Each bank of the buffer is one ``fakeram7_256x256`` in place of two ``fakeram_256x128`` halves (Albion-ADE architecture, section Wide-bank derivative). Every other unit, the function, the pass schedule and the ports are those of the metal-only change, so the cube takes the same cycles. The level is a drop-in for the 1.12 GHz macro, with its top module, ports, die of 207.36 x 140.40 um, pin places and M7 reservation. The targets are those under Targets, except for the three below. The base, the metal-only change, the fast grade and the square derivative stay as released.
+The wide-bank derivative, ``albion_ade_wide``, is the 1.12 GHz block with STATUS bit 5 built with the kit's 256x256 SRAM for the corner-turn buffer. Each bank of the buffer is one ``fakeram7_256x256`` in place of two ``fakeram_256x128`` halves (Albion-ADE architecture, section Wide-bank derivative). Every other unit, the function, the pass schedule and the ports are those of the metal-only change, so the cube takes the same cycles. The level is a drop-in for the 1.12 GHz macro, with its top module, ports, die of 207.36 x 140.40 um, pin places and M7 reservation. The targets are those under Targets, except for the three below.
 
 ================================ ===================================================== ==========================================================
 target                           1.12 GHz                                              wide-bank derivative
@@ -1108,4 +1108,4 @@ These are the views' 128.9 uW for each instance and are estimates. The leakage c
 Verification of the derivative
 ------------------------------
 
-The derivative runs the twelve testbench runs of the metal-only change, with the change's test changes, unchanged. ``signoff run signoff/albion_ade_wide.toml`` runs them on its RTL and netlists against the locked limits of the level, which are the base's with 8 mW for each 256x256 macro. The RTL assertions check the broadcast latency, that a corner-turn write comes without a read, that no Doppler store read meets a write, and the sharing of the map port, in every run. The project's checks run on the derivative's layout as on the base's, and the drop-in check compares its outline, pins and M7 blockages with the base's. The synthesized netlists and final DEFs of the four released levels are compared byte for byte with a build of the release 1.4 commit (W-1).
+The derivative runs the twelve testbench runs of the metal-only change, with the change's test changes, unchanged. ``signoff run signoff/albion_ade_wide.toml`` runs them on its RTL and netlists against the locked limits of the level, which are the base's with 8 mW for each 256x256 macro. The RTL assertions check the broadcast latency, that a corner-turn write comes without a read, that no Doppler store read meets a write, and the sharing of the map port, in every run. The project's checks run on the derivative's layout as on the base's, and the drop-in check compares its outline, pins and M7 blockages with the base's.

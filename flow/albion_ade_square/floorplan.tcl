@@ -115,12 +115,12 @@ puts "floorplan: $reserved M7 tracks reserved"
 
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 
-# pins of release 1.6
+# pins of the reference floorplan
 # The pin ranges follow the register file, the ingest gap and the Doppler
 # store, and the pin placer packs each group at the start of its range, so a
 # change of the floorplan would move the pins. Every signal pin is put on the
-# layer and box that it has in the floorplan of release 1.6, because the
-# derivative is a drop-in for that release.
+# layer and box that it has in the reference floorplan, which is built from
+# frozen settings in a folder of its own.
 set block [ord::get_db_block]
 set pin_def [flow::env FLOW_PIN_DEF]
 set handle [open $pin_def]
